@@ -180,6 +180,22 @@ broadcast to all engines at commit. Word addresses:
    * - 643
      - ``init``
 
+The commit sends words 512 to 643 first and then words 0 to 511, one word a
+cycle, along a chain of one register stage an engine. An engine keeps
+``class`` in the lower halves of its two byte-class block RAMs and ``first``,
+``sticky`` and ``init`` in flip-flops. It holds ``pred`` and ``trig`` as truth
+tables in 16 x 4 LUT RAM, as described under Engine size, and builds them
+itself: words 512 to 639 are written into the unused upper halves of the
+byte-class RAMs as they arrive, and two builders read them back a block at a
+time and write the tables. Word 512 starts a new build of the enable tables
+and word 576 one of the trigger tables, and the last word of a block releases
+that block, so words 512 to 639 must arrive in ascending order. The builds
+take 266 cycles from word 512, which is inside the 512 cycles of the byte
+classes that follow, so the tables are complete when the broadcast ends. The
+engine starts no scan until both builds have finished, and accepts, copies
+and loads jobs meanwhile. A ``core`` reset rebuilds both tables from the
+parked words in the same 266 cycles, inside the 512 cycles of the tag clear.
+
 Context
 =======
 
@@ -581,7 +597,7 @@ Block RAMs
      - Contents
    * - Engines
      - 8 x 4 = 32
-     - packet buffer (2), byte-class RAM (2)
+     - packet buffer (2), byte classes with the parked table words (2)
    * - Dispatcher
      - 4
      - tags (2), scoreboard (2)
@@ -610,11 +626,19 @@ Block RAMs
 Engine size
 -----------
 
-The loop of every engine is built from 4-input LUTs. A position needs 16 LUTs
-to form the 32 products of ``S`` and ``pred`` two at a time, 5 more to reduce
-them, and one to combine the class hit with the chain or enable. A state needs
-32 LUTs for the 64 products of ``P'`` and ``trig``, and 11 to reduce them with
-the sticky term.
+The step is built around 16 x 4 LUT RAMs (TRELLIS_DPR16X4) that hold ``pred``
+and ``trig`` as truth tables, so that no product of the two OR trees needs a
+gate or a configuration flip-flop of its own.
+
+An enable table serves positions ``4q`` to ``4q + 3`` and states ``4g`` to
+``4g + 3``. It is read at ``S[4g + 3:4g]``, and bit ``j`` of its entry ``a``
+is set when ``a`` and ``pred[4q + j][4g + 3:4g]`` share a set bit, which is
+the OR of the four products of those states. A position ORs the outputs of its
+8 tables. A trigger table serves states ``4k`` to ``4k + 3`` and positions
+``4g`` to ``4g + 3``, is read at ``P'[4g + 3:4g]`` and is built the same way
+from ``trig``, and a state ORs the outputs of its 16 tables. The sticky term
+and a context load enter each state flip-flop through its synchronous set, so
+neither widens a tree.
 
 .. list-table::
    :header-rows: 1
@@ -622,20 +646,31 @@ the sticky term.
    * - Part
      - Arithmetic
      - LUTs
+   * - Enable tables
+     - 16 x 8 = 128 tables
+     - 128 LUT RAMs
+   * - Trigger tables
+     - 8 x 16 = 128 tables
+     - 128 LUT RAMs
    * - Positions
-     - 64 x 22
-     - 1,408
+     - 64 x 4 (two ORs of four table outputs, then the class hit with the chain or the enable)
+     - 256
    * - States
-     - 32 x 43
-     - 1,376
-   * - Match tracking, context, verdict, control
+     - 32 x 5 (four ORs of four table outputs and one of the four)
+     - 160
+   * - Table builders, match tracking, context, verdict, control
      -
-     - about 700
+     - about 1,300
    * - Engine
      -
-     - about 3,500
+     - about 1,700 and 256 LUT RAMs
 
-Eight engines take about 28,000 LUTs against the estimate of 30,400. With
-C = 128 the loop alone would need about 5,600 LUTs an engine, and with S = 64
-the state term doubles, so C = 64, S = 32 and R = 16 are the largest sizes in
-the budget. The configuration takes 4,224 flip-flops an engine, 33,792 in all.
+A LUT RAM takes the four LUTs of two slices and a third slice for its write
+port, so 256 of them occupy about 1,500 LUT sites. An engine therefore takes
+about 3,300 LUT sites, and eight engines about 26,500 against the estimate of
+30,400. The loop is a table read and two LUT levels on each side of the
+position register. With C = 128 the position half of the tables and the
+trigger reads would double, and with S = 64 the enable tables would double and
+every state OR would widen, so C = 64, S = 32 and R = 16 remain the sizes of
+the plan. The configuration takes 128 flip-flops (``first``, ``sticky`` and
+``init``) and 2,048 LUT-RAM entries of four bits an engine.

@@ -21,6 +21,8 @@ rtl/core/dispatch_tags.sv
 rtl/core/dispatch_age.sv
 rtl/core/dispatch_replay.sv
 rtl/core/dispatcher.sv
+rtl/engine/engine_table.sv
+rtl/engine/engine_table_build.sv
 rtl/engine/engine_automaton.sv
 rtl/engine/engine.sv
 rtl/mem/cache_data_bank.sv

@@ -283,13 +283,13 @@ case $mode in
     stale=1
     if [ -f "$netlist/kk_top_netlist.v" ]; then
       # shellcheck disable=SC2086
-      stale=$(find $sources "$root/rtl/files.f" -newer "$netlist/kk_top_netlist.v" | wc -l)
+      stale=$(find $sources "$root/rtl/files.f" "$root/sim/prims/TRELLIS_DPR16X4.sv" -newer "$netlist/kk_top_netlist.v" | wc -l)
     fi
     if [ "$stale" != 0 ]; then
       rm -f "$netlist/kk_top_netlist.v"
       # shellcheck disable=SC2086
       (cd "$root" && timeout 5400 yosys -q -l "$netlist/yosys.log" -p "
-        read_slang --empty-blackboxes $cells/cells_bb.v $(echo $sources) --top kk_top -G CLEAR_CONTEXTS=$contexts
+        read_slang --empty-blackboxes $cells/cells_bb.v $root/sim/prims/TRELLIS_DPR16X4.sv $(echo $sources) --top kk_top -G CLEAR_CONTEXTS=$contexts
         synth_ecp5 -iopad -top kk_top
         write_verilog -noattr $netlist/kk_top_netlist.v
         tee -q -o $netlist/stat.txt stat

@@ -202,13 +202,14 @@ module engine
   logic ready_oldest, ready_younger;
   logic start_candidate_valid, start_candidate;
   logic [11:0] candidate_length;
+  logic tables_ready;
 
   assign ready_oldest = slot_valid[oldest] && !slot_started[oldest] && slot_copied[oldest]
     && (!slot_loads[oldest] || (load_busy && load_half == oldest && load_ready));
   assign ready_younger = slot_valid[!oldest] && !slot_started[!oldest] && slot_copied[!oldest]
     && slot_started[oldest]
     && (!slot_loads[!oldest] || (load_busy && load_half == !oldest && load_ready));
-  assign start_candidate_valid = !feeding && (ready_oldest || ready_younger);
+  assign start_candidate_valid = !feeding && tables_ready && (ready_oldest || ready_younger);
   assign start_candidate = ready_oldest ? oldest : !oldest;
   assign candidate_length = slot_job[start_candidate].length;
 
@@ -280,9 +281,11 @@ module engine
 
   engine_automaton automaton (
     .clk,
+    .reset,
     .config_write (config_write_q),
     .config_address (config_address_q),
     .config_data (config_data_q),
+    .tables_ready,
     .advance,
     .byte_valid (token[2].valid && !token[2].start),
     .byte_value (packet_byte),

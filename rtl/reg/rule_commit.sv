@@ -27,6 +27,8 @@ module rule_commit
   // a job already on its way to an engine when commit_stop rises must pull
   // engines_idle low within this wait, or the broadcast starts under it
   localparam int SETTLE_CYCLES = 8;
+  // words 512 to 643 are sent first, then words 0 to 511
+  localparam int TABLE_FIRST = 512;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -71,14 +73,20 @@ module rule_commit
           if (settle != 0) begin
             settle <= settle - 4'd1;
           end else if (engines_idle) begin
-            staging_address <= '0;
+            staging_address <= 10'(TABLE_FIRST);
             state <= BROADCAST;
           end
 
-        BROADCAST: begin
-          staging_address <= staging_address + 10'd1;
-          if (staging_address == 10'(IMAGE_WORDS - 1)) state <= FLUSH;
-        end
+        // the words an engine builds its tables from go first, so the
+        // builds finish while the byte classes are sent
+        BROADCAST:
+          if (staging_address == 10'(IMAGE_WORDS - 1)) begin
+            staging_address <= '0;
+          end else if (staging_address == 10'(TABLE_FIRST - 1)) begin
+            state <= FLUSH;
+          end else begin
+            staging_address <= staging_address + 10'd1;
+          end
 
         FLUSH:
           if (!read_valid && !config_write) state <= ADVANCE;

@@ -39,26 +39,44 @@ logic  0.18  2.45 Source automaton.enable_blocks[6].groups[5].table_ram.entry.0.
 1.48 ns logic, 6.51 ns routing
 ```
 
-The engine's own testbench passed on ten seeds, with every table entry
-compared with the image at each job start, resets during a build, and four
-planted faults caught, and a dump of 1,367 scans agreed with the Python model.
-In the top-level testbench the CI set gave 45 passed and 1 failed, with the
-engine's final sources as well as an earlier snapshot: in `link_restart`, the
-verdict of a flow-start frame sent after the second link restart had the wrong
-matches (rule bitmap `0204` instead of `0244`, first offset 7 instead of 3,
-so a match at payload offset 3 was lost). The cause was not found in the
-session, so this engine is not in the design and the first engine stays.
+The engine's own testbench (outside the repository) passed on ten seeds,
+with every table entry compared with the image at each job start, resets
+during a build, and four planted faults caught, and a dump of 1,367 scans
+agreed with the Python model. In the top-level testbench the CI set first gave
+45 passed and 1 failed: in `link_restart`, the verdict of a flow-start frame
+sent after the second link restart had the wrong matches (rule bitmap `0204`
+instead of `0244`, first offset 7 instead of 3, so a match at payload offset 3
+was lost).
+
+## Cause of the link-restart failure
+
+A simulation-only check added to the automaton compared the table outputs with
+`pred` and `trig` kept beside them on every load and step of that run and found
+no difference, so the tables were right. The fault was in the byte-class read.
+The first engine registered the class words only when the pipeline advanced;
+the second read them on every cycle "so a stall re-reads the held byte". That
+turns the class-word register from a pipeline stage into a plain delay: after
+a stall the hit register takes the class of the byte that is one stage too
+young. A stall with payload bytes behind it happens only when a job starts
+right behind one whose context store or verdict is still waiting, which the
+link restart's verdict backpressure produced. The class-word registers now
+load when the pipeline advances or while a builder owns the read port, as in
+the first engine, and the scenario passes; the whole CI set gives 46 of 46 and
+the full set 50 of 50.
 
 | | First engine | Tables |
 |---|---|---|
 | Eight engines, COMB sites | about 42,000 | 27,832 |
 | Eight engines, flip-flops | 41,934 | 17,311 |
-| Top-level CI set | 46 passed | 45 passed, 1 failed |
+| Top-level CI set | 46 passed | 46 passed after the fix above |
 
-Next: find the link-restart failure (the tables or the split class hit after
-a core flush), send the table words first in the commit, register the job and
-cache-read buses per engine so synthesis cannot share logic between engines,
-and give each engine a square region with its loop in a sub-region.
+This engine replaced the first one in the design. The commit now sends words
+512 to 643 before words 0 to 511, so the table builds end inside the
+broadcast, and the tables are instances of the LUT-RAM cell rather than
+inferred memories, because mapping 2,048 inferred memories in the flattened
+design had not finished after a quarter of an hour, where the whole synthesis
+with instances takes 136 s. The full-device results are in the full-device
+place-and-route record.
 
-Not run: the engine inside a full-device place and route, hold analysis, a
-four-state run of the engine.
+Not run: a four-state run of the engine; the engine's own testbench is not in
+the repository.
