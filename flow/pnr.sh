@@ -7,21 +7,22 @@ seed=$2
 mode=$3
 
 # ci packs a bitstream even while timing is open; the release run may not
-allow_fail=""
-if [ "$mode" = ci ]; then
-  allow_fail="--timing-allow-fail"
-fi
+case $mode in
+  ci) allow_fail="--timing-allow-fail" ;;
+  full) allow_fail="" ;;
+  *) echo "pnr.sh: mode $mode is neither ci nor full" >&2; exit 2 ;;
+esac
 
 status=0
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json "$netlist" --lpf constr/kk_top.lpf \
   --placer static --seed "$seed" $allow_fail \
-  --report "$out/report.json" --textcfg "$out/kk_top.config" \
+  --report "$out/report.json" --textcfg "$out/kk_top.config" --write "$out/kk_top_routed.json" \
   --log "$out/nextpnr.log" -q || status=$?
 
+# nextpnr still writes its outputs when timing fails, and the run is recorded
+# and packed all the same; its status decides the stage
 python3 flow/timing_report.py --mode "$mode" "$out" || status=1
-if [ "$status" -ne 0 ]; then
-  exit "$status"
-fi
-
-ecppack --compress "$out/kk_top.config" "$out/kk_top.bit"
+python3 flow/placement_picture.py "$out/kk_top_routed.json" "$out/placement.png" || status=1
+ecppack --compress "$out/kk_top.config" "$out/kk_top.bit" || status=1
+exit "$status"

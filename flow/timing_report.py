@@ -10,7 +10,7 @@ import re
 import sys
 from pathlib import Path
 
-FMAX = re.compile(r"Max frequency for clock '([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
+FMAX = re.compile(r"Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
 HOLD = re.compile(r"(\d+) Hold/min time violations")
 UTIL = re.compile(r"^Info:\s+(\w+):\s+(\d+)/\s*(\d+)\s+(\d+)%")
 
@@ -33,6 +33,10 @@ def parse(run_dir):
             clocks[match.group(1)] = (float(match.group(2)), float(match.group(4)), match.group(3))
     if not clocks:
         sys.exit(f"timing_report: {log} has no routed Fmax lines")
+    # nextpnr prints a hold line only when it finds violations, so a zero is
+    # taken only from a log whose routed path report is present
+    if not any("Critical path report for clock" in line for line in tail):
+        sys.exit(f"timing_report: {log} has no routed path report")
     hold = 0
     for line in tail:
         match = HOLD.search(line)
