@@ -145,8 +145,8 @@ module dispatcher
   // registered and the first one is chosen a cycle later, without the slot inserted in
   // between. The tag pipeline takes at most every other cycle, so the choice is still
   // free when it is used.
-  logic [WINDOW-1:0] free_slot, available, last_insert, insert_onehot, dispatch_onehot;
-  logic [SLOT_BITS-1:0] insert_slot, first_free_slot;
+  logic [WINDOW-1:0] free_slot, available, first_available, last_insert, insert_onehot, dispatch_onehot;
+  logic [SLOT_BITS-1:0] insert_slot, first_available_slot;
   logic insert_room;
 
   always_ff @(posedge clk) begin
@@ -156,25 +156,19 @@ module dispatcher
 
   assign available = free_slot & ~last_insert;
 
-  // first available slot, in groups of eight to keep the priority chain short
+  // first available slot, the lowest set bit taken along the carry chain
+  assign first_available = available & (~available + 1'b1);
+
   always_comb begin
-    logic [2:0] group_free;
-    logic [1:0] group;
-    logic [7:0] group_bits;
-    logic [2:0] bit_index;
-    for (int g = 0; g < 3; g++) group_free[g] = |available[8*g +: 8];
-    group = group_free[0] ? 2'd0 : group_free[1] ? 2'd1 : group_free[2] ? 2'd2 : 2'd3;
-    group_bits = available[8*group +: 8];
-    bit_index = '0;
-    for (int b = 7; b >= 0; b--)
-      if (group_bits[b]) bit_index = 3'(b);
-    first_free_slot = {group, bit_index};
+    first_available_slot = '0;
+    for (int i = 0; i < WINDOW; i++)
+      if (first_available[i]) first_available_slot = first_available_slot | SLOT_BITS'(i);
   end
 
   always_ff @(posedge clk) begin
-    insert_onehot <= |available ? WINDOW'(1) << first_free_slot : '0;
+    insert_onehot <= first_available;
     insert_room <= |available;
-    insert_slot <= first_free_slot;
+    insert_slot <= first_available_slot;
   end
 
   // The entering descriptor is compared by context, the write stage result by line.

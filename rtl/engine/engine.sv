@@ -81,7 +81,10 @@ module engine
   logic [1:0] slot_valid, slot_started, slot_copied, slot_loads;
   engine_job_t slot_job [2];
   logic oldest;
-  logic accept, release_slot;
+  logic accept;
+  // kept, so that the stall and release are each one LUT from their registers
+  // and not folded into the slot and age logic they feed
+  (* keep *) logic release_slot;
   logic release_half;
 
   assign job_ready = !reset && !(&slot_valid);
@@ -194,7 +197,7 @@ module engine
   assign cache_write_data = port_beat ? '0 : store_beat0;
 
   // feeder, a start token and then one byte a cycle
-  logic advance;
+  (* keep *) logic advance;
   token_t token [6];
   logic feeding;
   logic feed_half;

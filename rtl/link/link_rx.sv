@@ -43,20 +43,11 @@ module link_rx
 
   // word register after the gearing, with the frame code decoded
   logic [31:0] word;
-  logic [3:0] code;
   logic is_start, is_data, is_end, is_idle;
   logic header_length_bad;
 
-  always_ff @(posedge clk) begin
-    word <= raw_word;
-    code <= raw_code;
-    is_start <= raw_code == CODE_START;
-    is_data <= raw_code == CODE_DATA;
-    is_end <= raw_code == CODE_END;
-    is_idle <= raw_code == CODE_IDLE;
-    header_length_bad <= raw_word[11:0] == 12'd0 || raw_word[11:0] > 12'(MAX_LENGTH);
-  end
-
+  // the idle patterns are decoded beside the word register, because the
+  // alignment and training decisions that use them must finish in one cycle
   logic rotated_idle, train_word, sync_word, ready_word;
   logic [7:0] lane_rotated;
 
@@ -64,13 +55,18 @@ module link_rx
     return nibble == 4'b0110 || nibble == 4'b0011 || nibble == 4'b1001;
   endfunction
 
-  assign rotated_idle = rotation_of_idle(code);
-  assign train_word = is_idle && word == IDLE_TRAIN;
-  assign sync_word = is_idle && word == IDLE_SYNC;
-  assign ready_word = is_idle && word == IDLE_READY;
-
-  for (genvar lane = 0; lane < 8; lane++) begin : lane_check
-    assign lane_rotated[lane] = rotation_of_idle(word[4*lane +: 4]);
+  always_ff @(posedge clk) begin
+    word <= raw_word;
+    is_start <= raw_code == CODE_START;
+    is_data <= raw_code == CODE_DATA;
+    is_end <= raw_code == CODE_END;
+    is_idle <= raw_code == CODE_IDLE;
+    header_length_bad <= raw_word[11:0] == 12'd0 || raw_word[11:0] > 12'(MAX_LENGTH);
+    rotated_idle <= rotation_of_idle(raw_code);
+    train_word <= raw_code == CODE_IDLE && raw_word == IDLE_TRAIN;
+    sync_word <= raw_code == CODE_IDLE && raw_word == IDLE_SYNC;
+    ready_word <= raw_code == CODE_IDLE && raw_word == IDLE_READY;
+    for (int lane = 0; lane < 8; lane++) lane_rotated[lane] <= rotation_of_idle(raw_word[4*lane +: 4]);
   end
 
   // restart from the core domain

@@ -237,7 +237,9 @@ module context_store
   logic cke_q = 1'b0;
   /* verilator lint_on PROCASSINIT */
   logic [31:0] dq_out_q, dq_in_q;
-  logic data_step;
+  /* verilator lint_off PROCASSINIT */
+  logic data_step = 1'b0;
+  /* verilator lint_on PROCASSINIT */
   /* verilator lint_off PROCASSINIT */
   logic [31:0] dq_tristate_q = '1;
   /* verilator lint_on PROCASSINIT */
@@ -548,7 +550,20 @@ module context_store
   assign sdram_dqm = pin_dqm;
 
   // write data enables
-  assign data_step = state == SDRAM_WRITE && step >= 5'(RCD_CYCLES) && step <= 5'(WRITE_LAST_DATA_STEP);
+  // registered one step ahead, because the enable fans out to the whole
+  // staging register. step counts up by one in SDRAM_WRITE, which is left
+  // only after the last data step or on an sdram reset.
+  always_ff @(posedge sdram_clk)
+    data_step <= !sdram_reset && state == SDRAM_WRITE
+      && step >= 5'(RCD_CYCLES - 1) && step <= 5'(WRITE_LAST_DATA_STEP - 1);
+
+`ifndef SYNTHESIS
+  always_ff @(posedge sdram_clk)
+    if (powered)
+      assert (data_step == (state == SDRAM_WRITE && step >= 5'(RCD_CYCLES)
+                            && step <= 5'(WRITE_LAST_DATA_STEP)))
+      else $error("context_store: registered data step differs from the write step");
+`endif
 
   // one kept flop a bit with no logic after it, so each can sit beside its I/O cell
   for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_dq_enable
