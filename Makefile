@@ -40,10 +40,12 @@ model:
 
 pnr: synth
 	printf '%s\n' $(SEEDS) | xargs -P 4 -I{} $(CACHED) pnr-seed{} \
-	  --inputs build/synth/current/kk_top.json constr/kk_top.lpf flow/pnr.sh --tools nextpnr-ecp5 ecppack \
+	  --inputs build/synth/current/kk_top.json constr/kk_top.lpf flow/pnr.sh flow/timing_report.py \
+	    flow/crossing_check.py flow/placement_picture.py --tools nextpnr-ecp5 ecppack \
 	  -- flow/pnr.sh build/synth/current/kk_top.json {} full; \
 	status=$$?; \
 	$(PYTHON) flow/timing_report.py --mode full $(foreach seed,$(SEEDS),build/pnr-seed$(seed)/current) || status=1; \
+	$(PYTHON) flow/crossing_check.py $(foreach seed,$(SEEDS),build/pnr-seed$(seed)/current/report.json) || status=1; \
 	exit $$status
 
 coverage:

@@ -93,7 +93,10 @@ Gray-coded pointers, a dual-clock block RAM whose ownership is handed over by
 such a FIFO or a handshake, or a two-flop synchronizer on a quasi-static or
 handshaked signal. A Gray-coded pointer or count must arrive within one period
 of the receiving clock of its own earlier bits, so its routed skew is bounded
-by that period.
+by that period. Every place-and-route run checks this bound on the worst
+routed path of each pair of clocks, which bounds every path of that pair. The
+SDRAM clock and its capture clock come from one PLL with a fixed phase, so
+their paths are timed by the SDRAM interface budget instead.
 
 .. list-table::
    :header-rows: 1

@@ -23,6 +23,7 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
 # nextpnr still writes its outputs when timing fails, and the run is recorded
 # and packed all the same; its status decides the stage
 python3 flow/timing_report.py --mode "$mode" "$out" || status=1
+python3 flow/crossing_check.py "$out/report.json" || status=1
 python3 flow/placement_picture.py "$out/kk_top_routed.json" "$out/placement.png" || status=1
 ecppack --compress "$out/kk_top.config" "$out/kk_top.bit" || status=1
 exit "$status"
