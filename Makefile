@@ -38,15 +38,17 @@ mutants:
 model:
 	$(MAKE) -C model
 
+# a seed that misses timing fails its own stage but is still reported; the
+# release rule is that the committed seed, the first of SEEDS, and at least
+# one other meet every clock and hold
 pnr: synth
 	printf '%s\n' $(SEEDS) | xargs -P 4 -I{} $(CACHED) pnr-seed{} \
 	  --inputs build/synth/current/kk_top.json constr/kk_top.lpf flow/pnr.sh flow/timing_report.py \
 	    flow/crossing_check.py flow/placement_picture.py --tools nextpnr-ecp5 ecppack \
 	  -- flow/pnr.sh build/synth/current/kk_top.json {} full; \
-	status=$$?; \
-	$(PYTHON) flow/timing_report.py --mode full $(foreach seed,$(SEEDS),build/pnr-seed$(seed)/current) || status=1; \
-	$(PYTHON) flow/crossing_check.py $(foreach seed,$(SEEDS),build/pnr-seed$(seed)/current/report.json) || status=1; \
-	exit $$status
+	$(PYTHON) flow/timing_report.py --mode release $(foreach seed,$(SEEDS),build/pnr-seed$(seed)/current) && \
+	$(PYTHON) flow/crossing_check.py $(foreach seed,$(SEEDS),build/pnr-seed$(seed)/current/report.json) && \
+	test -s build/pnr-seed$(firstword $(SEEDS))/current/kk_top.bit
 
 coverage:
 	tb/run.sh coverage

@@ -64,6 +64,9 @@ def main():
         if result_dir.exists():
             shutil.rmtree(result_dir)
         result_dir.mkdir(parents=True)
+        # a run that dies leaves no current result behind
+        if current.is_symlink() or current.exists():
+            current.unlink()
         environment = dict(os.environ, STAGE_DIR=str(result_dir.resolve()))
         print(f"cached: {args.stage} {key} running")
         status = subprocess.run(command, env=environment).returncode

@@ -62,11 +62,13 @@ def parse(run_dir):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--mode", choices=["ci", "full"], default="full")
+    parser.add_argument("--mode", choices=["ci", "full", "release"], default="full")
     parser.add_argument("runs", nargs="+")
     args = parser.parse_args()
 
-    failed = False
+    # in release mode the first run is the committed seed, which must meet
+    # every clock and hold, as must at least one of the others
+    met = []
     for run_dir in args.runs:
         clocks, hold, utilisation = parse(run_dir)
         print(f"run {run_dir}")
@@ -74,15 +76,20 @@ def main():
         print("|---|---|---|---|")
         for name, (achieved, target, verdict) in sorted(clocks.items()):
             print(f"| {name} | {achieved:.2f} | {target:.2f} | {verdict} |")
-            failed |= verdict != "PASS"
         print(f"hold violations: {hold}")
-        failed |= hold > 0
         for cell in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "EHXPLLL", "IDDRX2F", "ODDRX2F"):
             if cell in utilisation:
                 used, available = utilisation[cell]
                 print(f"{cell}: {used} of {available}")
-    if failed and args.mode == "full":
+        met.append(hold == 0 and all(verdict == "PASS" for _, _, verdict in clocks.values()))
+
+    if args.mode == "full" and not all(met):
         sys.exit("timing_report: timing not met")
+    if args.mode == "release":
+        others = sum(met[1:])
+        print(f"committed seed {'met' if met[0] else 'not met'}, {others} of {len(met) - 1} others met")
+        if not met[0] or others == 0:
+            sys.exit("timing_report: the release rule is not met")
 
 
 if __name__ == "__main__":

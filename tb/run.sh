@@ -43,7 +43,8 @@ check_model() {
     failed=$((failed + 1))
     return
   fi
-  if timeout 300 "$build/$name/obj/$name" >"$logs/$name.log" 2>&1 && grep -q "^$name : passed" "$logs/$name.log"; then
+  if timeout 300 "$build/$name/obj/$name" >"$logs/$name.log" 2>&1 && grep -q "^$name : passed" "$logs/$name.log" \
+      && ! grep -q "%Error" "$logs/$name.log"; then
     echo "pass $name"
     passed=$((passed + 1))
   else
@@ -165,6 +166,11 @@ run_scenario() {
   timeout "$limit" "$binary" +vectors="$vectors/$vector" +verilator+error+limit+1000 "$@" >"$log" 2>&1
   status=$?
   summary=$(grep -E "^[0-9]+ passed, [0-9]+ failed$" "$log" | tail -1)
+  # an assertion in the design reports with %Error and lets the run go on
+  if grep -q "%Error" "$log"; then
+    summary="${summary:+$summary, }$(grep -c "%Error" "$log") assertion errors"
+    status=1
+  fi
   if [ $status = 0 ] && [[ $summary =~ ^[0-9]+\ passed,\ 0\ failed$ ]]; then
     echo "pass $name ($(($(date +%s) - start)) s, $summary)" >"$result"
   else

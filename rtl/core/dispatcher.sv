@@ -563,11 +563,25 @@ module dispatcher
 
   assign resolve_binding = dispatch_setup && dispatch_line == resolve_line ? dispatch_binding : resolve_hit;
 
+  // The payload and retry context of an insert are written a cycle late, so that
+  // the grant does not drive the write enables of the LUT RAMs directly. An
+  // inserted slot is looked up before it can be retried or dispatched, so
+  // neither reads it in that cycle.
+  logic payload_write;
+  logic [SLOT_BITS-1:0] payload_write_slot;
+  payload_t payload_write_data;
+
+  always_ff @(posedge clk) begin
+    payload_write <= !reset && grant_insert;
+    payload_write_slot <= insert_slot;
+    payload_write_data <= '{held.sequence_number, held.flow_start, held.length,
+                            held.head_block, held.context_number};
+  end
+
   always_ff @(posedge clk)
-    if (grant_insert) begin
-      payload_ram[insert_slot] <= '{held.sequence_number, held.flow_start, held.length,
-                                    held.head_block, held.context_number};
-      retry_context_ram[insert_slot] <= held.context_number;
+    if (payload_write) begin
+      payload_ram[payload_write_slot] <= payload_write_data;
+      retry_context_ram[payload_write_slot] <= payload_write_data.context_number;
     end
 
   always_ff @(posedge clk)
@@ -667,6 +681,10 @@ module dispatcher
       if (grant_insert)
         assert ($onehot0(predecessor))
         else $error("context %h has two tails", held.context_number);
+      if (payload_write)
+        assert (!(dispatch_valid && dispatch_slot == payload_write_slot)
+                && !(grant_retry && retry_slot == payload_write_slot))
+        else $error("slot %0d read in the cycle of its late payload write", payload_write_slot);
     end
 `endif
 

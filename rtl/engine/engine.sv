@@ -392,24 +392,34 @@ module engine
   assign release_half = run_half;
   assign advance = !(token[5].valid && token[5].last && finish_state != FINISH_EMPTY);
 
+  // the match fields are taken from the tally register a cycle after the
+  // release, which keeps the tally logic off the verdict register. the store
+  // ahead of the verdict takes at least two cycles, so they are in place first.
+  logic finish_tally_load;
+
   always_ff @(posedge clk)
+    if (reset) finish_tally_load <= 1'b0;
+    else finish_tally_load <= release_slot;
+
+  always_ff @(posedge clk) begin
     if (release_slot) begin
       finish_position <= position_vector;
       finish_state_vector <= state_vector;
       finish_line <= run_line;
-      finish_verdict <= '{
-        sequence_number: run_sequence,
-        status: run_status,
-        context_number: run_context,
-        first_valid: tally_next.found,
-        first_rule: tally_next.first_rule,
-        rule_bitmap: tally_next.rule_bitmap,
-        first_offset: tally_next.first_offset,
-        match_count: tally_next.match_count,
-        length: run_length,
-        flow_offset: run_flow_end
-      };
+      finish_verdict.sequence_number <= run_sequence;
+      finish_verdict.status <= run_status;
+      finish_verdict.context_number <= run_context;
+      finish_verdict.length <= run_length;
+      finish_verdict.flow_offset <= run_flow_end;
     end
+    if (finish_tally_load) begin
+      finish_verdict.first_valid <= tally.found;
+      finish_verdict.first_rule <= tally.first_rule;
+      finish_verdict.rule_bitmap <= tally.rule_bitmap;
+      finish_verdict.first_offset <= tally.first_offset;
+      finish_verdict.match_count <= tally.match_count;
+    end
+  end
 
   always_ff @(posedge clk)
     if (reset) finish_state <= FINISH_EMPTY;
@@ -424,5 +434,12 @@ module engine
   assign verdict = finish_verdict;
 
   assign idle = slot_valid == '0 && finish_state == FINISH_EMPTY && !port_busy;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!reset && finish_tally_load)
+      assert (finish_state == FINISH_STORE)
+      else $error("engine %0d: verdict offered before its match fields were loaded", INDEX);
+`endif
 
 endmodule

@@ -107,10 +107,17 @@ module host_link
     .clk(rx_sclk), .reset(rx_reset), .in({restart, up}), .out({rx_restart, rx_up})
   );
 
+  logic [3:0] tx_control;
+
   sync_bit #(.WIDTH(4), .RESET_VALUE(4'b1000)) tx_control_sync (
-    .clk(tx_sclk), .reset(tx_reset), .in({restart, trained, send_ready, up}),
-    .out({tx_restart, tx_trained, tx_send_ready, tx_up})
+    .clk(tx_sclk), .reset(tx_reset), .in({restart, trained, send_ready, up}), .out(tx_control)
   );
+
+  // registered once more beside the transmitter, which the synchronizer's
+  // place between the two domains would otherwise leave a long route away
+  always_ff @(posedge tx_sclk or posedge tx_reset)
+    if (tx_reset) {tx_restart, tx_trained, tx_send_ready, tx_up} <= 4'b1000;
+    else {tx_restart, tx_trained, tx_send_ready, tx_up} <= tx_control;
 
   // receive
   logic rx_running, rx_restart_seen, rx_trained, rx_peer_synced, rx_peer_ready, rx_event;

@@ -86,3 +86,12 @@ def test_crossing_check_needs_its_sections(tmp_path):
     target = tmp_path / "empty.json"
     target.write_text("{}")
     assert run("crossing_check.py", target).returncode != 0
+
+
+def test_timing_report_release_rule(tmp_path):
+    committed = write_log(tmp_path / "committed")
+    missed = write_log(tmp_path / "missed", "88.00", "FAIL")
+    other = write_log(tmp_path / "other")
+    assert run("timing_report.py", "--mode", "release", committed, missed, other).returncode == 0
+    assert run("timing_report.py", "--mode", "release", committed, missed, missed).returncode != 0
+    assert run("timing_report.py", "--mode", "release", missed, other, other).returncode != 0
