@@ -66,9 +66,9 @@ module kk_xcheck;
   initial begin
     #(SETTLE_TIME);
     if (dut.core_reset !== 1'b0 || dut.sdram_reset !== 1'b0 || dut.reg_reset !== 1'b0 ||
-        dut.rx_reset !== 1'b0 || dut.tx_reset !== 1'b0) begin
+        dut.rx_reset !== 1'b0 || dut.link.tx_reset !== 1'b0) begin
       $display("kk_xcheck: a domain is still in reset at %0.0f ns: core %b sdram %b reg %b rx %b tx %b",
-               $realtime, dut.core_reset, dut.sdram_reset, dut.reg_reset, dut.rx_reset, dut.tx_reset);
+               $realtime, dut.core_reset, dut.sdram_reset, dut.reg_reset, dut.rx_reset, dut.link.tx_reset);
       unknown++;
     end
     repeat (int'(CHECK_TIME / 40.0)) begin
@@ -84,6 +84,9 @@ module kk_xcheck;
       check("sdram_a", {20'd0, sdram_a});
       check("sdram_dqm", {28'd0, sdram_dqm});
       check("flash_cs_n", {31'd0, flash_cs_n});
+      check("flash_io output enable", {28'd0, dut.flash_io_oe});
+      check("flash clock and its enable", {30'd0, dut.registers.flash.clock_pin.CCLK,
+                                           dut.registers.flash.clock_pin.CCLK_ENABLE});
       check("qspi_io output enable", {31'd0, dut.qspi_io_oe});
       check("sdram_dq output enable", {31'd0, dut.sdram_dq_oe});
     end

@@ -15,15 +15,20 @@ module dispatch_age
 
   // A row is written in the cycle after its entry is inserted, which is early enough
   // because an entry needs several cycles to become eligible. No other entry enters in
-  // that cycle.
+  // that cycle. Rows are changed through a copy, because Icarus takes a variable index
+  // in the first dimension only.
   logic [WINDOW-1:0] inserted;
 
   always_ff @(posedge clk) begin
     inserted <= insert;
-    for (int i = 0; i < WINDOW; i++)
+    for (int i = 0; i < WINDOW; i++) begin
+      logic [WINDOW-1:0] row;
+      row = older[i];
       for (int j = 0; j < WINDOW; j++)
-        if (remove[j]) older[i][j] <= 1'b0;
-        else if (inserted[i]) older[i][j] <= i != j && valid[j];
+        if (remove[j]) row[j] = 1'b0;
+        else if (inserted[i]) row[j] = i != j && valid[j];
+      older[i] <= row;
+    end
   end
 
   always_comb

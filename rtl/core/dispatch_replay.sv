@@ -36,10 +36,14 @@ module dispatch_replay
   assign request_valid = send != tail && !restarted;
   assign request = entries[send[POINTER_BITS-1:0]];
 
-  // a response must answer the oldest request
+  // a response must answer the oldest request, by kind and line
+  /* verilator lint_off UNUSEDSIGNAL */
+  mover_request_t oldest;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign oldest = entries[head[POINTER_BITS-1:0]];
   assign response_expected = count != '0 && send != head
-    && entries[head[POINTER_BITS-1:0]].kind == response.kind
-    && entries[head[POINTER_BITS-1:0]].line == response.line;
+    && oldest.kind == response.kind && oldest.line == response.line;
   assign pop = response_valid && response_take && response_expected;
 
   always_ff @(posedge clk)

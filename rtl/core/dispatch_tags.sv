@@ -41,8 +41,10 @@ module dispatch_tags
   set_t cleared;
 
   always_comb begin
+    logic [WAYS-1:0][1:0] order;
+    for (int w = 0; w < WAYS; w++) order[w] = 2'(w);
     cleared = '0;
-    for (int w = 0; w < WAYS; w++) cleared.order[w] = 2'(w);
+    cleared.order = order;
   end
 
   always_ff @(posedge clk)
@@ -87,6 +89,18 @@ module dispatch_tags
     else forward = set_t'({pin_data, tag_data});
   end
 
+  // Per-way fields are indexed through these copies, because Icarus takes no variable
+  // index into a struct member.
+  way_entry_t [WAYS-1:0] forward_ways, value_ways;
+  logic [WAYS-1:0][PIN_BITS-1:0] forward_pins, value_pins;
+  logic [WAYS-1:0][1:0] forward_order;
+
+  assign forward_ways = forward.ways;
+  assign forward_pins = forward.pins;
+  assign forward_order = forward.order;
+  assign value_ways = d_value.ways;
+  assign value_pins = d_value.pins;
+
   // compare: hit way and victim, from the forwarded set
   logic [WAYS-1:0] match;
   logic compare_hit, compare_found;
@@ -96,16 +110,16 @@ module dispatch_tags
     logic [WAYS-1:0] invalid, candidate;
 
     for (int w = 0; w < WAYS; w++)
-      match[w] = forward.ways[w].state != WAY_INVALID && forward.ways[w].tag == c_op.tag;
+      match[w] = forward_ways[w].state != WAY_INVALID && forward_ways[w].tag == c_op.tag;
     compare_hit = |match;
     compare_way = '0;
     for (int w = WAYS - 1; w >= 0; w--)
       if (match[w]) compare_way = 2'(w);
 
     for (int w = 0; w < WAYS; w++) begin
-      invalid[w] = forward.ways[w].state == WAY_INVALID;
-      candidate[w] = (forward.ways[w].state == WAY_CLEAN || forward.ways[w].state == WAY_DIRTY)
-        && forward.pins[w] == '0;
+      invalid[w] = forward_ways[w].state == WAY_INVALID;
+      candidate[w] = (forward_ways[w].state == WAY_CLEAN || forward_ways[w].state == WAY_DIRTY)
+        && forward_pins[w] == '0;
     end
 
     // first invalid way, else the least recent unpinned resident way
@@ -116,8 +130,8 @@ module dispatch_tags
         if (invalid[w]) compare_victim = 2'(w);
     end else
       for (int position = 0; position < WAYS; position++)
-        if (candidate[forward.order[position]]) begin
-          compare_victim = forward.order[position];
+        if (candidate[forward_order[position]]) begin
+          compare_victim = forward_order[position];
           compare_found = 1'b1;
         end
   end
@@ -126,8 +140,14 @@ module dispatch_tags
   always_comb begin
     logic [1:0] way, victim;
     logic [SET_BITS-1:0] set;
+    logic [WAYS-1:0][PIN_BITS-1:0] pins;
+    way_entry_t [WAYS-1:0] ways;
+    way_entry_t entry;
 
     decided = d_value;
+    pins = value_pins;
+    ways = value_ways;
+    entry = '0;
     set = d_op.set;
     decided_result = '0;
     decided_result.kind = d_op.kind;
@@ -142,50 +162,56 @@ module dispatch_tags
     case (d_op.kind)
       OP_LOOKUP:
         if (d_pending_match) begin
-          decided.pins[d_value.pending_way] = d_pins_plus[d_value.pending_way];
+          pins[d_value.pending_way] = d_pins_plus[d_value.pending_way];
           decided_result.entry_state = ENTRY_WAIT;
           decided_result.line = {set, d_value.pending_way};
         end else if (d_hit) begin
           decided_result.line = {set, way};
-          if (d_value.ways[way].state == WAY_FILL_PENDING) begin
-            decided.pins[way] = d_pins_plus[way];
+          if (value_ways[way].state == WAY_FILL_PENDING) begin
+            pins[way] = d_pins_plus[way];
             decided_result.entry_state = ENTRY_WAIT;
-          end else if (d_value.ways[way].state != WAY_EVICTING) begin
-            decided.pins[way] = d_pins_plus[way];
+          end else if (value_ways[way].state != WAY_EVICTING) begin
+            pins[way] = d_pins_plus[way];
             decided_result.entry_state = ENTRY_READY;
             decided.order = touch(d_value.order, way);
           end
         end else if (d_found && replay_room
-                     && !(d_value.ways[victim].state == WAY_DIRTY && d_value.pending_valid)) begin
-          decided.pins[victim] = PIN_BITS'(1);
+                     && !(value_ways[victim].state == WAY_DIRTY && d_value.pending_valid)) begin
+          pins[victim] = PIN_BITS'(1);
           decided.order = touch(d_value.order, victim);
           decided_result.entry_state = ENTRY_WAIT;
           decided_result.line = {set, victim};
           decided_result.push = 1'b1;
           decided_result.request.line = {set, victim};
-          if (d_value.ways[victim].state == WAY_DIRTY) begin
-            decided.ways[victim].state = WAY_EVICTING;
+          entry = value_ways[victim];
+          if (entry.state == WAY_DIRTY) begin
+            entry.state = WAY_EVICTING;
             decided.pending_valid = 1'b1;
             decided.pending_way = victim;
             decided.pending_tag = d_op.tag;
             decided_result.request.kind = MOVER_EVICT;
-            decided_result.request.context_number = context_of(set, d_value.ways[victim].tag);
+            decided_result.request.context_number = context_of(set, value_ways[victim].tag);
           end else begin
-            decided.ways[victim].state = WAY_FILL_PENDING;
-            decided.ways[victim].tag = d_op.tag;
+            entry.state = WAY_FILL_PENDING;
+            entry.tag = d_op.tag;
             decided_result.request.kind = MOVER_FILL;
             decided_result.request.context_number = context_of(set, d_op.tag);
           end
+          ways[victim] = entry;
         end
 
       OP_STORE_DONE: begin
-        decided.ways[d_op.way].state = WAY_DIRTY;
-        decided.pins[d_op.way] = d_value.pins[d_op.way] - 1'b1;
+        entry = value_ways[d_op.way];
+        entry.state = WAY_DIRTY;
+        ways[d_op.way] = entry;
+        pins[d_op.way] = value_pins[d_op.way] - 1'b1;
       end
 
       OP_EVICT_DONE: begin
-        decided.ways[d_op.way].state = WAY_FILL_PENDING;
-        decided.ways[d_op.way].tag = d_value.pending_tag;
+        entry = value_ways[d_op.way];
+        entry.state = WAY_FILL_PENDING;
+        entry.tag = d_value.pending_tag;
+        ways[d_op.way] = entry;
         decided.pending_valid = 1'b0;
         decided_result.push = 1'b1;
         decided_result.request.kind = MOVER_FILL;
@@ -194,11 +220,16 @@ module dispatch_tags
       end
 
       OP_FILL_DONE: begin
-        decided.ways[d_op.way].state = WAY_CLEAN;
+        entry = value_ways[d_op.way];
+        entry.state = WAY_CLEAN;
+        ways[d_op.way] = entry;
       end
 
       default: ;
     endcase
+
+    decided.pins = pins;
+    decided.ways = ways;
   end
 
   function automatic logic [WAYS-1:0][1:0] touch(input logic [WAYS-1:0][1:0] order, input logic [1:0] way);
@@ -242,7 +273,7 @@ module dispatch_tags
     d_way <= compare_way;
     d_found <= compare_found;
     d_victim <= compare_victim;
-    for (int w = 0; w < WAYS; w++) d_pins_plus[w] <= forward.pins[w] + 1'b1;
+    for (int w = 0; w < WAYS; w++) d_pins_plus[w] <= forward_pins[w] + 1'b1;
     w_value <= decided;
     w_set <= d_op.set;
     w_result <= decided_result;
@@ -271,19 +302,19 @@ module dispatch_tags
     if (!reset && d_valid)
       case (d_op.kind)
         OP_STORE_DONE:
-          assert ((d_value.ways[d_op.way].state == WAY_CLEAN || d_value.ways[d_op.way].state == WAY_DIRTY)
-                  && d_value.pins[d_op.way] != '0)
+          assert ((value_ways[d_op.way].state == WAY_CLEAN || value_ways[d_op.way].state == WAY_DIRTY)
+                  && value_pins[d_op.way] != '0)
           else $error("store done for line %0d in state %0d with pin count %0d",
-                      {d_op.set, d_op.way}, d_value.ways[d_op.way].state, d_value.pins[d_op.way]);
+                      {d_op.set, d_op.way}, value_ways[d_op.way].state, value_pins[d_op.way]);
         OP_EVICT_DONE:
-          assert (d_value.ways[d_op.way].state == WAY_EVICTING && d_value.pending_valid
+          assert (value_ways[d_op.way].state == WAY_EVICTING && d_value.pending_valid
                   && d_value.pending_way == d_op.way)
           else $error("EVICT_DONE for line %0d that is not evicting", {d_op.set, d_op.way});
         OP_FILL_DONE:
-          assert (d_value.ways[d_op.way].state == WAY_FILL_PENDING)
+          assert (value_ways[d_op.way].state == WAY_FILL_PENDING)
           else $error("FILL_DONE for line %0d that is not fill pending", {d_op.set, d_op.way});
         OP_LOOKUP:
-          assert (decided_result.entry_state == ENTRY_RETRY || d_value.pins[decided_result.line[1:0]] != '1)
+          assert (decided_result.entry_state == ENTRY_RETRY || value_pins[decided_result.line[1:0]] != '1)
           else $error("pin count overflow in set %0d", d_op.set);
         default: ;
       endcase

@@ -195,21 +195,30 @@ module dispatcher
   logic [ENGINES-1:0][TRACKED-1:0] tracked_valid;
   logic [ENGINES-1:0] uniform, skip_ok, tracked_hit, tracked_more;
 
+  // Each engine's entries are read and written through a copy of its row, because
+  // Icarus takes a variable index in the first dimension only.
   always_comb begin
     tracked_hit = '0;
     for (int e = 0; e < ENGINES; e++) begin
+      logic [TRACKED-1:0] continues, valid_lines;
+      logic [TRACKED-1:0][LINE_BITS-1:0] lines;
+      continues = tracked_continues[e];
+      valid_lines = tracked_valid[e];
+      lines = tracked_line[e];
+
       uniform[e] = tracked_count[e] != '0;
       for (int k = 1; k < TRACKED; k++)
-        if (3'(k) < tracked_count[e] && !tracked_continues[e][tracked_head[e] + 2'(k)]) uniform[e] = 1'b0;
-      tracked_more[e] = tracked_count[e] >= 3'd2 && tracked_continues[e][tracked_head[e] + 2'd1];
+        if (3'(k) < tracked_count[e] && !continues[tracked_head[e] + 2'(k)]) uniform[e] = 1'b0;
+      tracked_more[e] = tracked_count[e] >= 3'd2 && continues[tracked_head[e] + 2'd1];
       for (int k = 0; k < TRACKED; k++)
-        if (tracked_valid[e][k] && tracked_line[e][k] == tag_result.line) tracked_hit[e] = 1'b1;
+        if (valid_lines[k] && lines[k] == tag_result.line) tracked_hit[e] = 1'b1;
     end
   end
 
   // store done queue
   logic [STORE_QUEUE-1:0][2:0] store_queue_engine;
   logic [STORE_QUEUE-1:0][LINE_BITS-1:0] store_queue_line;
+  logic [LINE_BITS-1:0] store_line;
   logic [1:0] store_head, store_tail;
   logic [2:0] store_count;
   logic store_pop;
@@ -230,6 +239,8 @@ module dispatcher
       store_queue_engine[store_tail] <= store_done_engine;
       store_queue_line[store_tail] <= store_done_line;
     end
+
+  assign store_line = store_queue_line[store_head];
 
   // tag pipeline input: store done, then mover response, then descriptor or retry in turn
   logic op_valid, op_ready, tags_ready, replay_room, response_expected;
@@ -284,11 +295,12 @@ module dispatcher
     op_valid = 1'b1;
     if (grant_store) begin
       op.kind = OP_STORE_DONE;
-      op.set = store_queue_line[store_head][LINE_BITS-1:2];
-      op.way = store_queue_line[store_head][1:0];
+      op.set = store_line[LINE_BITS-1:2];
+      op.way = store_line[1:0];
       op.engine = store_queue_engine[store_head];
     end else if (grant_response) begin
-      op.kind = mover_response.kind == MOVER_EVICT ? OP_EVICT_DONE : OP_FILL_DONE;
+      if (mover_response.kind == MOVER_EVICT) op.kind = OP_EVICT_DONE;
+      else op.kind = OP_FILL_DONE;
       op.set = mover_response.line[LINE_BITS-1:2];
       op.way = mover_response.line[1:0];
       op_valid = response_expected;
@@ -349,18 +361,18 @@ module dispatcher
 
   // engine occupancy; the least loaded engine is registered with the eligibility
   logic [ENGINES-1:0][1:0] reserved;
-  logic [ENGINES-1:0][1:0] occupied;
   logic [ENGINES-1:0] idle_engine, single_engine, has_room, free_half, bound_ok;
   logic [2:0] least, least_engine;
   logic least_room;
 
   always_comb begin
     for (int e = 0; e < ENGINES; e++) begin
-      occupied[e] = half_busy[e] | reserved[e];
-      idle_engine[e] = occupied[e] == 2'b00;
-      single_engine[e] = ^occupied[e];
-      has_room[e] = !(&occupied[e]) && tracked_count[e] != 3'(TRACKED);
-      free_half[e] = occupied[e][0];
+      logic [1:0] occupied;
+      occupied = half_busy[e] | reserved[e];
+      idle_engine[e] = occupied == 2'b00;
+      single_engine[e] = ^occupied;
+      has_room[e] = !(&occupied) && tracked_count[e] != 3'(TRACKED);
+      free_half[e] = occupied[0];
       bound_ok[e] = uniform[e] && skip_ok[e] && has_room[e];
     end
     least = '0;
@@ -507,16 +519,29 @@ module dispatcher
     for (int e = 0; e < ENGINES; e++)
       if (reset) reserved[e] <= '0;
       else begin
-        reserved[e] <= reserved[e] & ~half_busy[e];
-        if (dispatch_setup && dispatch_engine == 3'(e)) reserved[e][free_half[e]] <= 1'b1;
+        logic [1:0] halves;
+        halves = reserved[e] & ~half_busy[e];
+        if (dispatch_setup && dispatch_engine == 3'(e)) halves[free_half[e]] = 1'b1;
+        reserved[e] <= halves;
       end
 
   // tracked jobs: pushed in the first cycle of a dispatch, popped by the write stage
   always_ff @(posedge clk)
     for (int e = 0; e < ENGINES; e++) begin
       logic pop, push;
+      logic [TRACKED-1:0] continues, valid_lines;
+      logic [TRACKED-1:0][LINE_BITS-1:0] lines;
       pop = store_result && result_engine == 3'(e);
       push = dispatch_setup && dispatch_engine == 3'(e);
+
+      valid_lines = tracked_valid[e];
+      if (push) valid_lines[tracked_tail[e]] = 1'b1;
+      if (pop) valid_lines[tracked_head[e]] = 1'b0;
+      continues = tracked_continues[e];
+      continues[tracked_tail[e]] = dispatch_skip;
+      lines = tracked_line[e];
+      lines[tracked_tail[e]] = dispatch_line;
+
       if (reset) begin
         tracked_count[e] <= '0;
         tracked_head[e] <= '0;
@@ -525,20 +550,15 @@ module dispatcher
         skip_ok[e] <= 1'b0;
       end else begin
         tracked_count[e] <= tracked_count[e] + 3'(push) - 3'(pop);
-        if (push) begin
-          tracked_tail[e] <= tracked_tail[e] + 1'b1;
-          tracked_valid[e][tracked_tail[e]] <= 1'b1;
-        end
-        if (pop) begin
-          tracked_head[e] <= tracked_head[e] + 1'b1;
-          tracked_valid[e][tracked_head[e]] <= 1'b0;
-        end
+        tracked_valid[e] <= valid_lines;
+        if (push) tracked_tail[e] <= tracked_tail[e] + 1'b1;
+        if (pop) tracked_head[e] <= tracked_head[e] + 1'b1;
         if (!dispatch_enable) skip_ok[e] <= 1'b0;
         else if (push) skip_ok[e] <= 1'b1;
       end
       if (push) begin
-        tracked_line[e][tracked_tail[e]] <= dispatch_line;
-        tracked_continues[e][tracked_tail[e]] <= dispatch_skip;
+        tracked_line[e] <= lines;
+        tracked_continues[e] <= continues;
       end
     end
 
@@ -662,6 +682,10 @@ module dispatcher
   assign window_empty = !(|valid) && !held_valid && !dispatch_valid && !error_valid;
 
 `ifndef SYNTHESIS
+  logic [TRACKED-1:0][LINE_BITS-1:0] result_lines;
+
+  assign result_lines = tracked_line[result_engine];
+
   always_ff @(posedge clk)
     if (!reset) begin
       assert (!(store_done_valid && store_count == 3'(STORE_QUEUE)))
@@ -671,7 +695,7 @@ module dispatcher
         else $error("unexpected mover response for line %0d", mover_response.line);
       if (store_result)
         assert (tracked_count[result_engine] != '0
-                && tracked_line[result_engine][tracked_head[result_engine]] == tag_result.line)
+                && result_lines[tracked_head[result_engine]] == tag_result.line)
         else $error("store done of engine %0d for line %0d out of job order", result_engine, tag_result.line);
       assert (!(resolve_valid && tag_result_valid))
       else $error("write stage results in consecutive cycles");

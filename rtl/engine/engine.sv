@@ -79,7 +79,7 @@ module engine
 
   // job slots, one per buffer half
   logic [1:0] slot_valid, slot_started, slot_copied, slot_loads;
-  engine_job_t slot_job [2];
+  engine_job_t [1:0] slot_job;
   logic oldest;
   logic accept;
   // kept, so that the stall and release are each one LUT from their registers
@@ -198,7 +198,7 @@ module engine
 
   // feeder, a start token and then one byte a cycle
   (* keep *) logic advance;
-  token_t token [6];
+  token_t [5:0] token;
   logic feeding;
   logic feed_half;
   logic [10:0] feed_offset, feed_last_offset;
@@ -226,13 +226,19 @@ module engine
       if (advance) begin
         token[0] <= '0;
         if (feeding) begin
-          token[0] <= '{valid: 1'b1, start: 1'b0, last: feed_offset == feed_last_offset,
-                        half: feed_half, offset: feed_offset};
+          token[0].valid <= 1'b1;
+          token[0].start <= 1'b0;
+          token[0].last <= feed_offset == feed_last_offset;
+          token[0].half <= feed_half;
+          token[0].offset <= feed_offset;
           feed_offset <= feed_offset + 1'b1;
           feeding <= feed_offset != feed_last_offset;
         end else if (start_candidate_valid) begin
-          token[0] <= '{valid: 1'b1, start: 1'b1, last: candidate_length == 0,
-                        half: start_candidate, offset: '0};
+          token[0].valid <= 1'b1;
+          token[0].start <= 1'b1;
+          token[0].last <= candidate_length == 0;
+          token[0].half <= start_candidate;
+          token[0].offset <= '0;
           slot_started[start_candidate] <= 1'b1;
           feeding <= candidate_length != 0;
           feed_half <= start_candidate;
