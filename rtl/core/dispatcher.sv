@@ -245,7 +245,7 @@ module dispatcher
   // tag pipeline input: store done, then mover response, then descriptor or retry in turn
   logic op_valid, op_ready, tags_ready, replay_room, response_expected;
   op_t op;
-  logic insert_ready, retry_ready, retry_turn, retry_valid;
+  logic insert_ready, retry_ready, retry_pick, retry_turn, retry_valid;
   logic [SLOT_BITS-1:0] retry_slot, retry_first, retry_next;
   logic [CONTEXT_BITS-1:0] lookup_context;
   logic [WINDOW-1:0] retry_waiting, retry_after, retry_mask, retry_last;
@@ -281,14 +281,14 @@ module dispatcher
   assign retry_ready = retry_valid;
   assign grant_store = op_ready && store_count != '0;
   assign grant_response = op_ready && !grant_store && mover_response_valid;
-  assign grant_retry = op_ready && !grant_store && !mover_response_valid && retry_ready
-    && (retry_turn || !insert_ready);
+  assign retry_pick = retry_ready && (retry_turn || !insert_ready);
+  assign grant_retry = op_ready && !grant_store && !mover_response_valid && retry_pick;
   assign grant_insert = op_ready && !grant_store && !mover_response_valid && !grant_retry && insert_ready;
 
   assign store_pop = grant_store;
   assign held_taken = grant_insert || error_take;
   assign mover_response_ready = grant_response;
-  assign lookup_context = grant_retry ? retry_context_ram[retry_slot] : held.context_number;
+  assign lookup_context = retry_pick ? retry_context_ram[retry_slot] : held.context_number;
 
   always_comb begin
     op = '0;
@@ -304,13 +304,15 @@ module dispatcher
       op.set = mover_response.line[LINE_BITS-1:2];
       op.way = mover_response.line[1:0];
       op_valid = response_expected;
-    end else if (grant_retry || grant_insert) begin
+    end else begin
+      // a lookup's fields are formed whether or not it is granted, because a
+      // zero default would put the whole grant chain on the register's reset
       op.kind = OP_LOOKUP;
-      op.slot = grant_retry ? retry_slot : insert_slot;
+      op.slot = retry_pick ? retry_slot : insert_slot;
       op.tag = lookup_context[CONTEXT_BITS-1:SET_BITS];
       op.set = lookup_context[SET_BITS-1:0] ^ lookup_context[CONTEXT_BITS-1:SET_BITS];
-    end else
-      op_valid = 1'b0;
+      op_valid = grant_retry || grant_insert;
+    end
   end
 
   always_ff @(posedge clk)
