@@ -24,6 +24,8 @@ def clock_name(event):
 
 
 def check(report_path):
+    if not Path(report_path).is_file():
+        sys.exit(f"crossing_check: no report {report_path}")
     report = json.loads(Path(report_path).read_text())
     if "fmax" not in report or "critical_paths" not in report:
         sys.exit(f"crossing_check: {report_path} lacks the fmax or critical_paths section")
