@@ -482,7 +482,7 @@ clock domain and reaches the register within 1 µs.
      - every verdict record sent
    * - ``16'h0103``
      - LINK_RESTARTS
-     - every link restart
+     - every link restart after the link first came up
    * - ``16'h0104``
      - ECC_CORRECTED
      - every context load with a corrected word

@@ -17,6 +17,9 @@ module kk_tb
   localparam logic [15:0] REGISTER_FRAMES_RECEIVED = 16'h0100;
   localparam logic [15:0] REGISTER_FRAMES_BAD_CRC = 16'h0101;
   localparam logic [15:0] REGISTER_VERDICTS_SENT = 16'h0102;
+  localparam logic [15:0] REGISTER_LINK_RESTARTS = 16'h0103;
+  localparam logic [15:0] REGISTER_ECC_CORRECTED = 16'h0104;
+  localparam logic [15:0] REGISTER_ECC_UNCORRECTABLE = 16'h0105;
   localparam logic [15:0] REGISTER_LOOKUPS = 16'h0106;
   localparam logic [31:0] DEVICE_ID = 32'h4B4B_4450;
 
@@ -658,6 +661,19 @@ module kk_tb
         fail($sformatf("credits not returned at rest: %0d blocks and %0d slots held of %0d and %0d",
                        host.blocks_granted - host.blocks_used, host.slots_granted - host.slots_used,
                        host.block_allowance, host.slot_allowance));
+    end
+
+    // restart and ECC counters, in every run; no vector asks for an ECC error
+    begin
+      logic [31:0] restarts_counted, corrected_counted, uncorrectable_counted;
+      #2000;
+      read_register(REGISTER_LINK_RESTARTS, restarts_counted);
+      read_register(REGISTER_ECC_CORRECTED, corrected_counted);
+      read_register(REGISTER_ECC_UNCORRECTABLE, uncorrectable_counted);
+      if (restarts_counted != host.restarts || corrected_counted != 0 || uncorrectable_counted != 0)
+        fail($sformatf("counters read %0d link restarts, %0d corrected and %0d uncorrectable loads; the host restarted %0d times",
+                       restarts_counted, corrected_counted, uncorrectable_counted, host.restarts));
+      else passed++;
     end
 
     // link counters, in runs where no frame was lost to a restart

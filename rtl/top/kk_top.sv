@@ -278,10 +278,16 @@ module kk_top
   logic qspi_io_oe;
   logic [3:0] flash_io_out, flash_io_oe;
   logic link_restart_seen, link_restart_event, lookup_event, fill_event, eviction_event;
+  // the bring-up after configuration passes through a restart of its own,
+  // which is not counted, so the count starts once the link has been up
+  /* verilator lint_off PROCASSINIT */
+  logic link_was_up = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge core_clk) begin
     link_restart_seen <= link_restart;
-    link_restart_event <= link_restart && !link_restart_seen;
+    link_restart_event <= link_restart && !link_restart_seen && link_was_up;
+    if (link_up) link_was_up <= 1'b1;
     lookup_event <= descriptor_valid && descriptor_ready;
     fill_event <= mover_request_valid && mover_request_ready && mover_request.kind == MOVER_FILL;
     eviction_event <= mover_request_valid && mover_request_ready && mover_request.kind == MOVER_EVICT;
