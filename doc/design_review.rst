@@ -231,7 +231,9 @@ says so.
      - The plan expected a loop of 3 to 4 LUT levels. The 32-term enable and
        the 64-term trigger OR need at least 7 levels of 4-input LUTs, and with
        routing the engine reaches 95.5 MHz out of context, short of 120 MHz.
-     - Open. Holding the enable and trigger bitmaps in LUT-RAM truth tables
-       met 120 MHz for one engine out of context but not for eight, and is not
-       yet in the design.
-     - Engine out-of-context runs; full-device placement
+     - The enable and trigger bitmaps are held in 16 x 4 LUT-RAM truth
+       tables that the engine builds from the rule image, which leaves a table
+       read and two LUT levels on each side of the position register. One
+       engine reaches 120.8 to 126.2 MHz out of context.
+     - Engine out-of-context runs; full-device place and route; every
+       testbench scenario
