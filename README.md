@@ -101,7 +101,7 @@ These are the known issues. Work may land with them, and each has its reason.
 
 CI (`.ci/run`) runs lint, the Python tests, the pin check, the testbench CI set,
 synthesis, packing for the device with `nextpnr-ecp5 --pack-only`, and the
-planted faults, in about 12 minutes on a clean checkout while place-and-route runs shared the machine. Full place and
+planted faults, in about 8 minutes on a clean checkout. Full place and
 route, `make icarus`, coverage, the netlist smoke test and the rate runs are
 outside CI.
 
