@@ -488,7 +488,7 @@ Register map
    * - ``16'h0001``
      - VERSION
      - RO
-     - ``32'h0001_0000``
+     - ``32'h0001_0001``, release 1.1 with rule windows
    * - ``16'h0002``
      - STATUS
      - RO
@@ -542,10 +542,10 @@ Register map
      - flash master
      - see the field image chapter
      - configuration flash access
-   * - ``16'h1000`` to ``16'h1283``
+   * - ``16'h1000`` to ``16'h12C4``
      - RULE_STAGING
      - RW
-     - rule image words 0 to 643
+     - rule image words 0 to 708, see Rule staging
 
 Reads of unmapped addresses return 0 and writes to them are ignored.
 Write-only registers and the bits that a register does not define also read 0,
@@ -554,6 +554,24 @@ and undefined bits ignore writes. No read has a side effect.
 A ``reg`` reset clears SCRATCH, ``staging_write_dropped`` and the injection
 registers. RULE_STAGING, GENERATION, the counters, LINK_STATUS and LINK_SKEW
 keep their values.
+
+Rule staging
+------------
+
+RULE_STAGING holds the rule image that the next commit broadcasts, one word an
+address, in the layout of the specification under Rule image. It keeps its
+contents across commits, with one exception: when a commit completes, word
+644, the event count, is written 0 in the ``reg`` cycle in which the core's
+done flag arrives, while ``commit_busy`` is still set. An image staged afterwards that leaves words 644 to
+708 unwritten, such as one in the 644-word layout of release 1.0, therefore
+commits without events, and never with the event table of the image before
+it. The clear happens also when a ``reg`` reset falls in the middle of the
+commit. The host reads word 644 as 0 once ``commit_busy`` is clear.
+
+A card of release 1.0 reads VERSION as ``32'h0001_0000``, ignores writes to
+words 644 to 708 as unmapped, and scans every rule of a 709-word image
+without its window. A host must therefore read VERSION before it stages an
+image with events.
 
 Rule generation
 ---------------
@@ -729,6 +747,10 @@ Where requests meet
      - A write to RULE_STAGING is dropped and sets ``staging_write_dropped``.
        A second commit request is ignored. Every other register behaves as
        usual.
+   * - A write to RULE_STAGING word 644 and the clear at the end of a commit
+     - Never in one cycle, because the clear is made while ``commit_busy``
+       is set and writes are dropped then. A write accepted after the commit
+       is kept.
    * - Frames in flight during a rule commit
      - Frames dispatched before the commit are scanned with the old image, and
        later frames with the new one. Which frames fall on which side is free.

@@ -195,7 +195,7 @@ only, which gives flow-anchored rules.
 Rule image
 ----------
 
-A rule image is 644 words of 32 bits, loaded into the rule staging RAM and
+A rule image is 709 words of 32 bits, loaded into the rule staging RAM and
 broadcast to all engines at commit. Word addresses:
 
 .. list-table::
@@ -215,8 +215,19 @@ broadcast to all engines at commit. Word addresses:
      - ``sticky``
    * - 643
      - ``init``
+   * - 644
+     - event count ``n``, 0 to 32, in bits 5 to 0
+   * - 645 to 676
+     - event ``e`` in word ``645 + e``: position in bits 16 to 0, gated state
+       in bits 20 to 17, set flag in bit 21
+   * - 677 to 708
+     - event ``e`` in word ``677 + e``: closed rules in bits 15 to 0
 
-The commit sends words 512 to 643 first and then words 0 to 511, one word a
+Bits that the table does not name are 0, and so are the entries from ``n``
+on. An image of words 0 to 643 alone, the layout of release 1.0, is an image
+without events once its count word reads 0 (see `Windows`_).
+
+The commit sends words 512 to 708 first and then words 0 to 511, one word a
 cycle, along a chain of one register stage an engine. An engine keeps
 ``class`` in the lower halves of its two byte-class block RAMs and ``first``,
 ``sticky`` and ``init`` in flip-flops. It holds ``pred`` and ``trig`` as truth
@@ -231,6 +242,80 @@ classes that follow, so the tables are complete when the broadcast ends. The
 engine starts no scan until both builds have finished, and accepts, copies
 and loads jobs meanwhile. A ``core`` reset rebuilds both tables from the
 parked words in the same 266 cycles, inside the 512 cycles of the tag clear.
+
+Windows
+-------
+
+A rule may carry a window of offset ``o`` and depth ``d``. It then reports a
+match at flow byte ``i`` only if some occurrence of its pattern spans flow
+bytes ``s`` to ``i`` with ``s >= o`` and ``i <= o + d - 1``. Flow bytes are
+counted from the flow's start or restart, the origin of ``^``, so a window
+means the same however the flow is split into packets. Offset is 0 to 65,535
+and depth 1 to 65,535, and either may be absent. A rule without a window
+scans exactly as in release 1.0, and the loop of the automaton is the same
+for both.
+
+The start of a window is a gated start state. The compiler gives every
+distinct non-zero offset a free state of its own that is sticky, not in
+``init`` and triggered by no position, and the start positions of the rules
+with that offset are enabled by it instead of by the shared unanchored start
+state. Each distinct offset therefore takes one of the 16 free states. The end
+of a window is the closed mask ``K``, 16 bits, of rules whose depth has run
+out. ``accept`` is masked by it for reporting, and the automaton keeps
+running.
+
+Both are driven by an event table of at most 32 entries in the rule image. An
+entry holds a flow position ``p`` between 1 and 131,070, the gated state that
+is set there if any, and the rules closed from there on. The compiler merges
+the boundaries at one position into one entry, and only one distinct offset
+can start at a position, so an entry names its gated state by number. Entries
+are in ascending order of position. A flow keeps the index ``x`` of its next
+event with ``K`` in its context.
+
+For a byte at flow position ``q``, the step becomes:
+
+.. code-block:: text
+
+   P', S'     as in Step
+   accept[r]  = S'[16 + r] AND NOT K[r]
+   if x < n and p[x] = q + 1 (mod 2^32):
+       S'[g[x]] = 1, if entry x sets a gated state
+       K        = K OR closed[x]
+       x        = x + 1
+
+An event is thus taken with the step of the byte before its position. That
+byte is the flow's previous byte, in the same packet or in the flow's
+previous packet, so the event is part of the stored context and of the state
+that a packet queued behind its own flow on the same engine takes over,
+alike. A start token takes no event, and the window state does not depend on
+how a packet was dispatched. No event lies at position 0, so a flow that
+starts afresh needs none before its first byte. A flow that starts afresh or
+restarts begins with ``x = 0`` and ``K = 0``. Every position lies below
+2^17, so a flow that has passed its last event never changes its window
+state again, and the wrap of the 32-bit ``flow_offset`` cannot reach an
+event.
+
+Example. Rule 2 is ``GET`` with offset 100 and depth 50 (events at 100,
+setting gated state 1, and at 150, closing rule 2). A flow sends packet A of
+flow bytes 0 to 99 and packet B of bytes 100 to 299 that begins ``GET``.
+The step of byte 99, the last of A, takes the event at 100 and sets state 1,
+and A's stored context holds ``x = 1``. Byte 100 is then enabled as a start,
+the match is reported at byte 102 (payload offset 2 of B), and the step of
+byte 149 closes rule 2, so a second ``GET`` at bytes 160 to 162 is not
+reported. B's verdict is the same whether it loaded A's context or followed A
+on the same engine.
+
+Each engine holds the table in 16 x 4 LUT RAM and the count in flip-flops,
+written from the broadcast. A unit one token stage ahead of the loop keeps
+the entry ``x`` in registers and compares its position with the next byte's
+flow position, one comparison a byte. A match travels with the byte's token
+to the loop stage, where the gated state enters the state flip-flop through
+its synchronous set with the sticky term and the context load, and the next
+entry is read from the table in the same cycle. Events on consecutive bytes
+are therefore taken at one a cycle, and the cycles a packet takes do not
+change. The closed mask is applied in the tally stage. The staged event count
+is cleared when a commit completes (see the interface chapter), so an image
+that does not write the event section commits without events.
 
 Context
 =======
@@ -260,7 +345,13 @@ address ``64 n``.
      - 32
      - ``poisoned``
    * - 2
-     - 63:33
+     - 38:33
+     - ``next_event``, the index ``x`` of the flow's next event
+   * - 2
+     - 54:39
+     - ``closed``, the closed mask ``K``
+   * - 2
+     - 63:55
      - reserved, 0
    * - 3 to 7
      - 63:0
@@ -279,7 +370,8 @@ At the start of a packet the engine takes its start state as follows, in order:
    status ``RESTARTED``.
 #. Otherwise the stored ``P``, ``S`` and ``flow_offset``.
 
-The initial state is ``P = 0``, ``S = init`` and ``flow_offset = 0``. The
+The initial state is ``P = 0``, ``S = init``, ``flow_offset = 0``,
+``next_event = 0`` and ``closed = 0``. The
 stored context after the packet carries the current generation and
 ``poisoned = 0``. Exactly one of ``FLOW_START``, ``CONTEXT_ERROR`` and
 ``RESTARTED`` is set when the flow starts afresh, in the order above.
@@ -623,8 +715,8 @@ and for its own processing.
      - copy 256 + load 20 + scan 2,048 + store and verdict 40 cycles at 90 MHz, plus 0.4 µs of crossings and link
      - 26.6
    * - One rule commit
-     - broadcast of 644 words and 16 cycles of hand-over at 90 MHz; the engine drain is work already counted as ahead
-     - 7.3
+     - broadcast of 709 words and 16 cycles of hand-over, 725 cycles at 90 MHz; the engine drain is work already counted as ahead
+     - 8.1
    * - Packets ahead, slot cap
      - ``SLOT_CAP`` / 1.72 Mpps, the slowest packet rate (64-byte packets that all miss)
      - 37.2
@@ -633,10 +725,10 @@ and for its own processing.
      - 22.8
    * - Total
      -
-     - 93.9
+     - 94.7
 
 The caps are therefore ``SLOT_CAP`` = 64 reorder slots and ``BLOCK_CAP`` = 256
-ingress blocks (16 KB), which leaves 6.1 µs of margin. Both remain above what
+ingress blocks (16 KB), which leaves 5.3 µs of margin. Both remain above what
 line rate needs. At 64-byte frames 64 slots cover 8.2 µs of traffic, against a
 round trip of about 4 µs through a miss. At 512-byte frames 256 blocks cover
 32 packets, or 33 µs. The reorder buffer keeps the 1,024 slots and the ingress
@@ -649,7 +741,7 @@ verdict wait for them. The bound is a token bucket: in any interval of length
 ``T`` a flow sends at most 50 MB/s x ``T`` + 2,048 bytes of payload. At 50 MB/s
 against an engine's 90 MB/s, a flow's backlog never exceeds its burst and the
 packet in hand, 4,096 bytes, which drains in 45.5 µs. That is inside the
-66.1 µs that remain after the packet's own processing and one commit, and the
+65.3 µs that remain after the packet's own processing and one commit, and the
 other engines drain the rest in parallel.
 
 Block RAMs
