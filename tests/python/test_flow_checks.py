@@ -5,18 +5,11 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 
-ROUTED_LOG = """\
-Info: Routing complete.
-Info: Router1 time 10.00s
-Info: Max frequency for clock        '$glbnet$core_clk': {core} MHz ({verdict} at 90.00 MHz)
-Info: Max frequency for clock      '$glbnet$tx_sclk': 160.00 MHz (PASS at 150.01 MHz)
-{path_report}
-{hold}
-Info: Device utilisation:
-Info: 	        TRELLIS_COMB:   41314/  83640    49%
-Info: 	          TRELLIS_FF:   29109/  83640    34%
-"""
-PATH_REPORT = "Info: Critical path report for clock '$glbnet$core_clk' (posedge -> posedge):"
+# lines of a routed nextpnr 0.11.1 log of the whole design, seed 1; the two
+# variants change the core PLL to 85 MHz and drop the routed rx_sclk line
+REPORT_CASE = ROOT / "tests" / "cases" / "pnr_report.txt"
+CORE_FMAX = "Info: Max frequency for clock       '$glbnet$core_clk': 95.44 MHz (PASS at 90.00 MHz)"
+PATH_REPORT = "Info: Critical path report for clock '$glbnet$tx_sclk' (posedge -> posedge):"
 
 
 def run(script, *arguments):
@@ -24,9 +17,14 @@ def run(script, *arguments):
                           capture_output=True, text=True)
 
 
-def write_log(directory, core="95.00", verdict="PASS", path_report=PATH_REPORT, hold=""):
+def write_log(directory, core="95.44", verdict="PASS", path_report=PATH_REPORT, hold="", edit=None):
+    text = REPORT_CASE.read_text()
+    assert CORE_FMAX in text and PATH_REPORT in text
+    text = text.replace(CORE_FMAX, CORE_FMAX.replace("95.44", core).replace("PASS", verdict))
+    text = text.replace(PATH_REPORT, path_report + "\n" + hold)
+    if edit:
+        text = edit(text)
     directory.mkdir(exist_ok=True)
-    text = ROUTED_LOG.format(core=core, verdict=verdict, path_report=path_report, hold=hold)
     (directory / "nextpnr.log").write_text(text)
     return directory
 
@@ -34,7 +32,8 @@ def write_log(directory, core="95.00", verdict="PASS", path_report=PATH_REPORT, 
 def test_timing_report_passes_a_met_run(tmp_path):
     result = run("timing_report.py", "--mode", "full", write_log(tmp_path / "met"))
     assert result.returncode == 0, result.stderr
-    assert "| $glbnet$core_clk | 95.00 | 90.00 | PASS |" in result.stdout
+    assert "| core_clk | $glbnet$core_clk | 90 | 95.44 | 90.00 | PASS |" in result.stdout
+    assert "| sdram_capture_clk | $glbnet$sdram_capture_clk | 100 | no paths | | |" in result.stdout
 
 
 def test_timing_report_fails_a_missed_clock(tmp_path):
@@ -52,6 +51,71 @@ def test_timing_report_needs_the_path_report(tmp_path):
     result = run("timing_report.py", "--mode", "full", write_log(tmp_path / "short", path_report=""))
     assert result.returncode != 0
     assert "no routed path report" in result.stderr
+
+
+# nextpnr derives 85 MHz from the PLL and passes the clock against that
+def test_timing_report_fails_a_clock_off_the_plan(tmp_path):
+    for mode in ("ci", "full"):
+        result = run("timing_report.py", "--mode", mode, ROOT / "tests" / "cases" / "pnr_report_core_85mhz.txt")
+        assert result.returncode != 0
+        assert "| core_clk | $glbnet$core_clk | 90 | 95.44 | 85.00 | PASS |" in result.stdout
+        assert "net core_clk of core_clk is constrained to 85 MHz, the plan has 90 MHz" in result.stdout
+        assert "timed at 85.00 MHz, the plan has 90 MHz" in result.stdout
+
+
+def test_timing_report_fails_a_clock_missing_from_the_routed_report(tmp_path):
+    result = run("timing_report.py", "--mode", "ci", ROOT / "tests" / "cases" / "pnr_report_no_rx_sclk.txt")
+    assert result.returncode != 0
+    assert "clock rx_sclk of the plan is missing from the routed report" in result.stdout
+
+
+def test_timing_report_fails_a_clock_without_a_constraint(tmp_path):
+    def drop(text):
+        return "\n".join(line for line in text.splitlines() if not line.endswith("for net reg_clk"))
+    result = run("timing_report.py", "--mode", "ci", write_log(tmp_path / "unconstrained", edit=drop))
+    assert result.returncode != 0
+    assert "clock reg_clk of the plan has no constraint in the log" in result.stdout
+
+
+def test_timing_report_fails_a_clock_outside_the_plan(tmp_path):
+    extra_fmax = "Info: Max frequency for clock '$glbnet$link.rx_half_clk': 80.00 MHz (PASS at 75.00 MHz)"
+    extra_net = "Info:     Derived frequency constraint of 75.0 MHz for net link.rx_half_clk"
+    def add(text):
+        text = text.replace(CORE_FMAX, CORE_FMAX + "\n" + extra_fmax)
+        return text.replace("Info: Promoting globals...", extra_net + "\nInfo: Promoting globals...")
+    result = run("timing_report.py", "--mode", "ci", write_log(tmp_path / "extra", edit=add))
+    assert result.returncode != 0
+    assert "net link.rx_half_clk is constrained to 75 MHz but is no clock of the plan" in result.stdout
+    assert "routed clock $glbnet$link.rx_half_clk is no clock of the plan" in result.stdout
+
+
+def test_timing_report_fails_an_unparsed_constraint(tmp_path):
+    def garble(text):
+        return text.replace("for net sdram_clock", "for the net sdram_clock and more")
+    result = run("timing_report.py", "--mode", "ci", write_log(tmp_path / "garbled", edit=garble))
+    assert result.returncode != 0
+    assert "cannot parse" in result.stderr
+
+
+def test_timing_report_follows_the_plan(tmp_path):
+    plan = (ROOT / "doc" / "clock_reset_plan.rst").read_text()
+    assert "   * - ``core_clk``\n     - 90 MHz\n" in plan
+    changed = tmp_path / "plan.rst"
+    changed.write_text(plan.replace("   * - ``core_clk``\n     - 90 MHz\n", "   * - ``core_clk``\n     - 85 MHz\n"))
+    result = run("timing_report.py", "--mode", "ci", "--plan", changed, ROOT / "tests" / "cases" / "pnr_report_core_85mhz.txt")
+    assert result.returncode == 0, result.stdout + result.stderr
+    result = run("timing_report.py", "--mode", "ci", "--plan", changed, REPORT_CASE)
+    assert result.returncode != 0
+
+
+def test_timing_report_needs_the_clock_table(tmp_path):
+    plan = (ROOT / "doc" / "clock_reset_plan.rst").read_text()
+    for name, text in (("none.rst", ""), ("untitled.rst", plan.replace("Clocks\n======", "Clock\n=====")),
+                       ("short.rst", plan.replace("   * - ``reg_clk``\n     - 50 MHz\n", "   * - ``reg_clk``\n     - fifty\n"))):
+        target = tmp_path / name
+        target.write_text(text)
+        result = run("timing_report.py", "--mode", "ci", "--plan", target, REPORT_CASE)
+        assert result.returncode != 0, name
 
 
 CROSSING_CASE = ROOT / "tests" / "cases" / "crossing_report.json"
