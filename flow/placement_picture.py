@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Draw a placed nextpnr netlist as a small PNG, one colour per top-level unit.
+"""Draw a placed nextpnr netlist as a small PNG, one colour per top-level unit and engine.
 
 Reads the NEXTPNR_BEL attribute of every cell in a JSON written by
 nextpnr --write after placement, and paints each tile by the unit that holds
@@ -13,8 +13,19 @@ import struct
 import sys
 import zlib
 
-UNITS = [
-    ("core.engines[", (230, 80, 60)),
+# reds on the left flank and browns on the right, four high on each; light
+# and dark alternate down each flank and across the middle
+ENGINE_SHADES = [
+    (250, 90, 70),
+    (130, 20, 15),
+    (255, 165, 140),
+    (170, 35, 45),
+    (120, 55, 25),
+    (255, 130, 40),
+    (150, 70, 25),
+    (250, 165, 100),
+]
+UNITS = [(f"core.engines[{index}].", shade) for index, shade in enumerate(ENGINE_SHADES)] + [
     ("core.dispatcher", (60, 160, 230)),
     ("core.cache", (240, 190, 40)),
     ("core.reorder", (160, 90, 200)),
@@ -106,7 +117,7 @@ def main():
     for counts in tiles.values():
         summary[counts.most_common(1)[0][0]] += 1
     for unit, count in summary.most_common():
-        print(f"{unit}: {count} tiles")
+        print(f"{unit.rstrip('.')}: {count} tiles")
 
 
 if __name__ == "__main__":
