@@ -280,6 +280,15 @@ case $mode in
       failed=$((failed + 1))
     fi
     sort -n "$coverage_directory/files.txt" | head -12
+
+    # Verilator gives package functions and continuous assignments no line
+    # points, so such files are outside the figure above
+    sources=$(rtl_sources) || abort "rtl/files.f names a missing file"
+    uncounted=()
+    for file in $sources; do
+      grep -qxF "SF:$file" "$coverage_directory/merged.info" || uncounted+=("${file#"$root"/rtl/}")
+    done
+    echo "rtl/ files without line points: ${uncounted[*]:-none}"
     ;;
 
   rates)
