@@ -7,7 +7,7 @@ ROOT = Path(__file__).resolve().parents[2]
 
 # lines of a routed nextpnr 0.11.1 log of the whole design, seed 1; the two
 # variants change the core PLL to 85 MHz and drop the routed rx_sclk line
-REPORT_CASE = ROOT / "tests" / "cases" / "pnr_report.txt"
+REPORT_CASE = ROOT / "tests" / "cases" / "pnr_report.rpt"
 CORE_FMAX = "Info: Max frequency for clock       '$glbnet$core_clk': 95.44 MHz (PASS at 90.00 MHz)"
 PATH_REPORT = "Info: Critical path report for clock '$glbnet$tx_sclk' (posedge -> posedge):"
 
@@ -56,7 +56,7 @@ def test_timing_report_needs_the_path_report(tmp_path):
 # nextpnr derives 85 MHz from the PLL and passes the clock against that
 def test_timing_report_fails_a_clock_off_the_plan(tmp_path):
     for mode in ("ci", "full"):
-        result = run("timing_report.py", "--mode", mode, ROOT / "tests" / "cases" / "pnr_report_core_85mhz.txt")
+        result = run("timing_report.py", "--mode", mode, ROOT / "tests" / "cases" / "pnr_report_core_85mhz.rpt")
         assert result.returncode != 0
         assert "| core_clk | $glbnet$core_clk | 90 | 95.44 | 85.00 | PASS |" in result.stdout
         assert "net core_clk of core_clk is constrained to 85 MHz, the plan has 90 MHz" in result.stdout
@@ -64,7 +64,7 @@ def test_timing_report_fails_a_clock_off_the_plan(tmp_path):
 
 
 def test_timing_report_fails_a_clock_missing_from_the_routed_report(tmp_path):
-    result = run("timing_report.py", "--mode", "ci", ROOT / "tests" / "cases" / "pnr_report_no_rx_sclk.txt")
+    result = run("timing_report.py", "--mode", "ci", ROOT / "tests" / "cases" / "pnr_report_no_rx_sclk.rpt")
     assert result.returncode != 0
     assert "clock rx_sclk of the plan is missing from the routed report" in result.stdout
 
@@ -102,7 +102,7 @@ def test_timing_report_follows_the_plan(tmp_path):
     assert "   * - ``core_clk``\n     - 90 MHz\n" in plan
     changed = tmp_path / "plan.rst"
     changed.write_text(plan.replace("   * - ``core_clk``\n     - 90 MHz\n", "   * - ``core_clk``\n     - 85 MHz\n"))
-    result = run("timing_report.py", "--mode", "ci", "--plan", changed, ROOT / "tests" / "cases" / "pnr_report_core_85mhz.txt")
+    result = run("timing_report.py", "--mode", "ci", "--plan", changed, ROOT / "tests" / "cases" / "pnr_report_core_85mhz.rpt")
     assert result.returncode == 0, result.stdout + result.stderr
     result = run("timing_report.py", "--mode", "ci", "--plan", changed, REPORT_CASE)
     assert result.returncode != 0
