@@ -5,7 +5,7 @@ SEEDS ?= 1 2 3 4
 RTL_FILES := $(shell cat rtl/files.f)
 CACHED := $(PYTHON) flow/cached.py
 
-.PHONY: test lint pytest tb engine icarus synth pack pins mutants model full pnr coverage netlist-smoke rates clean
+.PHONY: test lint pytest tb engine icarus synth pack pins mutants model full pnr coverage netlist-smoke rates field-image clean
 
 # ci entry point
 test: lint pytest pins tb engine synth pack mutants
@@ -62,7 +62,13 @@ netlist-smoke: synth
 rates:
 	tb/run.sh rates
 
-full: model pnr coverage netlist-smoke rates icarus
+# flash image with the committed seed as field image over the release 1.0 golden image
+field-image: pnr
+	flow/golden_image.sh release-1.0 build/golden-image
+	flow/field_image.sh build build/golden-image/kk_top.config \
+	  build/pnr-seed$(firstword $(SEEDS))/current/kk_top.config build/field-image
+
+full: model pnr coverage netlist-smoke rates icarus field-image
 
 clean:
 	rm -rf build/*

@@ -254,6 +254,70 @@ and 0.06 ms through the register port at an SCK of 10 MHz, against a typical
 page program time of about 0.7 ms, so the whole image is written in about 7 s
 after an erase of a few seconds.
 
+Upgrade from release 1.0
+========================
+
+A card of release 1.0 is moved to release 1.1 by the update procedure above,
+run on its own flash master, which has the same registers and protection in
+both releases. Only ``field_update.bin`` of the release 1.1 build is written.
+The golden slot keeps the release 1.0 image that the card shipped with,
+because the flash master refuses every erase or program there.
+
+#. Read ID and VERSION. A card of release 1.0 reads ``32'h4B4B_4450`` and
+   ``32'h0001_0000``.
+#. Write ``field_update.bin`` of release 1.1 into the field slot with steps 1
+   to 6 of the update procedure, which end with the page at ``0x000000`` and
+   its read-back. The card goes on scanning meanwhile, because the running
+   configuration does not depend on the flash.
+#. Stop sending frames and power-cycle the card. The host fails every frame
+   that has no verdict, as after a link restart, and every flow restarts,
+   because the contexts are cleared after configuration.
+#. Wait until STATUS shows ``store_ready`` and ``link_up``, then read VERSION.
+#. If VERSION reads ``32'h0001_0001``, the card runs release 1.1. Stage the
+   709-word rule image at ``16'h1000`` to ``16'h12C4``, read it back, and
+   commit it.
+
+Failed field image
+------------------
+
+When the release 1.1 image fails to configure, the configuration engine loads
+the release 1.0 golden image through the jump table, and VERSION reads
+``32'h0001_0000`` after the power cycle. No register shows which slot was
+loaded, so VERSION is the only sign of the fallback. The card then works as a release 1.0
+card and must be given a rule image in the release 1.0 layout, 644 words at
+``16'h1000`` to ``16'h1283``. For a rule file without windows, words 0 to 643
+of the release 1.1 compiler's output are such an image.
+
+A card of release 1.0 does not refuse a 709-word image. Words 644 to 708 fall
+on ``16'h1284`` to ``16'h12C4``, which are unmapped in release 1.0, so their
+writes are ignored without an error bit and they read back as 0. The commit
+broadcasts words 0 to 643 alone, and each rule scans as the table shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule in a release 1.1 image
+     - Scan on a release 1.0 card
+   * - no window
+     - as on release 1.1
+   * - depth, with no offset or offset 0
+     - as if it had no window, so matches after the end of the window are
+       reported
+   * - non-zero offset
+     - no match is ever reported, because the rule starts only from its
+       gated start state, which no event sets on release 1.0 and which is
+       neither in ``init`` nor triggered by a position
+
+A windowed rule can therefore not be kept on a release 1.0 card. The host
+either leaves it out of the release 1.0 image or gives it without its window.
+
+The host should then read the field slot back with operation 1 and compare it
+with ``field_update.bin``. A difference means that the write was damaged, and
+the update is repeated from the erase. An equal slot will fail again on every
+power-up, and the card stays on release 1.0. A power-up always tries the field
+image first, so a card whose field slot fails takes the extra time of the
+failed load and the jump at every start.
+
 Image build
 ===========
 
@@ -299,6 +363,9 @@ missing file or tool, and reports every failed item.
        256, a preamble, the LFE5U-85F device ID, and the unused end of the
        slot erased
    * - each image
+     - configuration clock code ``0x38`` (38.8 MHz) in control register 0,
+       which ``ecpunpack`` does not show
+   * - each image
      - unpacked with ``ecpunpack``, it is the configuration of its input
        bitstream apart from the next boot address
    * - next boot addresses
@@ -311,3 +378,38 @@ missing file or tool, and reports every failed item.
        ``03h`` and ``0x200000``, and ``0xFF`` to the end of the flash
    * - update file
      - equal to the field slot of the image
+
+Release 1.1 flash image
+-----------------------
+
+``make field-image`` builds the flash image of release 1.1 with the committed
+seed of ``make pnr`` as the field image and release 1.0, the shipping image,
+as the golden image. The golden image is rebuilt from the git tag
+``release-1.0`` by ``flow/golden_image.sh`` and is never committed. The tag's
+tree is extracted with ``git archive`` into ``build/golden/<commit>/`` and
+built there by its own flow. Its synthesis is followed by place and route of
+seed 1, the committed seed of release 1.0, with its own ``flow/pnr.sh`` in
+full mode. The release 1.0 ``pnr`` target is not called, because its release
+rule needs a second seed. The extracted tree and its results are kept, so the
+golden image is routed once for each commit of the tag.
+
+Both images are passed to ``flow/field_image.sh build`` as text
+configurations, so that each is packed with the 38.8 MHz configuration clock.
+A ``.bit`` file from ``flow/pnr.sh`` keeps the default clock, which the
+structure check rejects.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path under ``build/``
+     - Contents
+   * - ``golden-image/kk_top.config``
+     - release 1.0, seed 1, text configuration
+   * - ``golden-image/timing.txt``
+     - clocks and hold violations of that run
+   * - ``field-image/``
+     - the outputs of ``flow/field_image.sh build`` listed above
+
+The target fails when the tag is missing, when synthesis, place and route or
+timing of release 1.0 fails, when the configuration of either image is
+missing, and when the structure check fails.

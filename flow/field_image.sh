@@ -10,7 +10,11 @@ if [ "$mode" = build ]; then
   golden=${2:?golden image missing}
   field=${3:?field image missing}
   out=${4:?output directory missing}
+  for input in "$golden" "$field"; do
+    [ -s "$input" ] || { echo "field_image: $input missing" >&2; exit 1; }
+  done
   mkdir -p "$out"
+  rm -f "$out/golden.bit" "$out/field.bit" "$out/flash.bin" "$out/field_update.bin"
 
   # packing
   # the field image names the golden image as its next boot address, and the
@@ -84,6 +88,7 @@ FREE_BASE = 0x400000
 JUMP_TABLE = 0xFFFF00
 LFE5U_85F = 0x41113043
 PREAMBLE = b"\xff\xff\xbd\xb3"
+MCCLK_38_8 = 0x38
 
 # protected blocks in the flash master
 source = open(rtl).read()
@@ -124,6 +129,11 @@ def check_region(base, end, reference, name, next_address):
     idcode = region.find(b"\xe2\x00\x00\x00", start)
     expect(idcode > 0 and int.from_bytes(region[idcode + 4:idcode + 8], "big") == LFE5U_85F,
            f"{name}: device ID is the LFE5U-85F")
+    # ecpunpack does not report the configuration clock, so the code that
+    # ecppack --freq 38.8 writes into control register 0 is read here
+    control = region.find(b"\x22\x00\x00\x00", start)
+    expect(control > 0 and region[control + 7] == MCCLK_38_8,
+           f"{name}: configuration clock code {MCCLK_38_8:#04x} (38.8 MHz) in control register 0")
     used = len(region.rstrip(b"\xff"))
     expect(used < end - base, f"{name}: {used} bytes used, {end - base - used} bytes spare")
     lines, address = unpack(region[256:], name)
