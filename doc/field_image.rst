@@ -258,8 +258,8 @@ Upgrade from release 1.0
 ========================
 
 A card of release 1.0 is moved to release 1.1 by the update procedure above,
-run on its own flash master, which has the same registers and protection in
-both releases. Only ``field_update.bin`` of the release 1.1 build is written.
+run on its release 1.0 flash master, whose registers are those of this
+chapter. Only ``field_update.bin`` of the release 1.1 build is written.
 The golden slot keeps the release 1.0 image that the card shipped with,
 because the flash master refuses every erase or program there.
 
