@@ -45,12 +45,14 @@ ECP5-5G sysCONFIG Usage Guide.
      -
      - read only
 
-An uncompressed LFE5U-85F bitstream is 13,294 frames, 1,927,725 bytes with
-its header, and the same for every design. With the leading pad an image takes
-1,927,981 bytes of its 2 MiB slot, which leaves 169,171 bytes (8 %) spare.
-``ecpmulti`` writes every image uncompressed, even from a compressed input, so
-the slot size holds for any design. Slots start on 64 KB boundaries because
-the next boot address of a bitstream holds only address bits 23 to 16.
+Both images are stored compressed. An uncompressed LFE5U-85F bitstream holds
+13,294 configuration frames, 1,927,725 bytes with its header, and the initial
+contents of every block RAM in use come on top. The 137 block RAMs of release
+1.0 bring it to 2,245,291 bytes, more than a slot. Compressed, release 1.0
+takes 1,393,207 bytes, and 703,693 bytes (34 %) of its slot stay spare. The
+compressed size depends on the design, so the structure check reports the
+spare bytes of each slot. Slots start on 64 KB boundaries because the next
+boot address of a bitstream holds only address bits 23 to 16.
 
 The next boot address is used by a reconfiguration that is requested while an
 image runs, through PROGRAMN or a JTAG REFRESH. From the field image it leads
@@ -62,8 +64,8 @@ Boot sequence
 
 #. After power-up the configuration engine reads from address 0 with the
    standard read command (``03h``). The field image raises the configuration
-   clock to 38.8 MHz in its control register, so the 1.93 MB load takes about
-   0.4 s. The flash part must support ``03h`` reads at that rate.
+   clock to 38.8 MHz in its control register, so the 1.39 MB load of release
+   1.0 takes about 0.3 s. The flash part must support ``03h`` reads at that rate.
 #. Every frame is checked against its CRC-16, and the device ID in the
    bitstream must match the LFE5U-85F. A good image ends with DONE and the
    design starts.
@@ -239,20 +241,21 @@ The host writes a new field image from ``field_update.bin`` (see
    From here until the last step the card falls back to the golden image if it
    is reconfigured.
 #. Program every 256-byte page of the file that is not all ``0xFF``, except the
-   first one: load the page into FLASH_DATA, set FLASH_ADDRESS and
+   one at ``0x000100``: load the page into FLASH_DATA, set FLASH_ADDRESS and
    FLASH_LENGTH to 256, write operation 2 and wait for ``busy`` to clear.
 #. Read every page back with operation 1 and compare it with the file.
-#. Program the page at ``0x000000`` last and read it back. This page holds the
-   start of the bitstream, so an image cut short at any earlier step never has
-   a valid start and cannot half-configure.
+#. Program the page at ``0x000100`` last and read it back. This page holds the
+   bitstream header and preamble, so an image cut short at any earlier step
+   never has a valid start and cannot half-configure. The page at
+   ``0x000000`` holds only the pad and stays erased.
 #. Power-cycle the card. A PROGRAMN pulse or JTAG REFRESH from the running
    field image would load the golden image instead (see `Flash layout`_).
 
 Any error bit after an operation ends the update, which is then started again
 from the erase. The transfer of one page takes about 0.2 ms on the flash side
 and 0.06 ms through the register port at an SCK of 10 MHz, against a typical
-page program time of about 0.7 ms, so the whole image is written in about 7 s
-after an erase of a few seconds.
+page program time of about 0.7 ms, so the 1.39 MB of release 1.0 are written
+in about 5 s after an erase of a few seconds.
 
 Upgrade from release 1.0
 ========================
@@ -266,7 +269,7 @@ because the flash master refuses every erase or program there.
 #. Read ID and VERSION. A card of release 1.0 reads ``32'h4B4B_4450`` and
    ``32'h0001_0000``.
 #. Write ``field_update.bin`` of release 1.1 into the field slot with steps 1
-   to 6 of the update procedure, which end with the page at ``0x000000`` and
+   to 6 of the update procedure, which end with the page at ``0x000100`` and
    its read-back. The card goes on scanning meanwhile, because the running
    configuration does not depend on the flash.
 #. Stop sending frames and power-cycle the card. The host fails every frame
@@ -331,18 +334,18 @@ output directory:
    * - File
      - Contents
    * - ``golden.bit``, ``field.bit``
-     - the packed images; a text configuration is packed with a configuration
-       clock of 38.8 MHz, and the field image with next boot address
-       ``0x200000``
+     - the packed images. A text configuration is packed compressed with a
+       configuration clock of 38.8 MHz, and the field image with next boot
+       address ``0x200000``. A ``.bit`` input is copied as it is.
    * - ``flash.bin``
      - the whole 16 MiB flash, for a programmer
    * - ``field_update.bin``
      - the first 2 MiB of ``flash.bin``, for the update procedure
 
-``ecpmulti`` lays out the two images. The installed version writes the jump
-table only when an alternate image follows the golden one, so the script runs
-it a second time with a throwaway copy of the golden image at ``0x400000`` and
-takes only the jump table from that run.
+The script places both images and the jump table itself. ``ecpmulti`` is not
+used, because it writes every image uncompressed, which no longer fits a slot.
+The jump table bytes are those that ``ecpmulti`` writes for a golden image at
+``0x200000``.
 
 ``flow/field_image.sh check`` repeats the structure check on an existing
 output directory, and ``build`` runs it at the end. It fails on the first
@@ -360,8 +363,8 @@ missing file or tool, and reports every failed item.
        golden slot and the jump table block
    * - each image
      - 256 bytes of ``0xFF``, the bitstream header at the slot start plus
-       256, a preamble, the LFE5U-85F device ID, and the unused end of the
-       slot erased
+       256, the preamble in that page, the LFE5U-85F device ID, and the unused
+       end of the slot erased
    * - each image
      - configuration clock code ``0x38`` (38.8 MHz) in control register 0,
        which ``ecpunpack`` does not show
@@ -394,9 +397,7 @@ rule needs a second seed. The extracted tree and its results are kept, so the
 golden image is routed once for each commit of the tag.
 
 Both images are passed to ``flow/field_image.sh build`` as text
-configurations, so that each is packed with the 38.8 MHz configuration clock.
-A ``.bit`` file from ``flow/pnr.sh`` keeps the default clock, which the
-structure check rejects.
+configurations, so that the field image is packed with its next boot address.
 
 .. list-table::
    :header-rows: 1

@@ -17,44 +17,49 @@ if [ "$mode" = build ]; then
   rm -f "$out/golden.bit" "$out/field.bit" "$out/flash.bin" "$out/field_update.bin"
 
   # packing
-  # the field image names the golden image as its next boot address, and the
-  # golden image names address 0, so a reconfiguration from either reaches the other
+  # Both images are compressed, because the block RAM contents make this
+  # design too large for its 2 MiB slot uncompressed. The field image names
+  # the golden slot as its next boot address, and the golden image names 0.
   case "$golden" in
-    *.config) ecppack --freq 38.8 "$golden" "$out/golden.bit" ;;
+    *.config) ecppack --compress --freq 38.8 "$golden" "$out/golden.bit" ;;
     *.bit) cp "$golden" "$out/golden.bit" ;;
     *) echo "field_image: $golden is neither .config nor .bit" >&2; exit 1 ;;
   esac
   case "$field" in
-    *.config) ecppack --freq 38.8 --bootaddr 0x200000 "$field" "$out/field.bit" ;;
+    *.config) ecppack --compress --freq 38.8 --bootaddr 0x200000 "$field" "$out/field.bit" ;;
     *.bit) cp "$field" "$out/field.bit" ;;
     *) echo "field_image: $field is neither .config nor .bit" >&2; exit 1 ;;
   esac
 
-  # layout
-  ecpmulti --flashsize 128 --input "$out/field.bit" --input "$out/golden.bit" --address 0x200000 \
-    --output "$out/images.bin" > "$out/ecpmulti.log" 2>&1
-
-  # This ecpmulti writes the jump table only when an alternate image follows
-  # the golden one, so a second run with a throwaway copy at 0x400000 supplies
-  # the table, and the images come from the first run.
-  ecpmulti --flashsize 128 --input "$out/field.bit" --golden "$out/golden.bit" --goldenaddr 0x200000 \
-    --input "$out/golden.bit" --address 0x400000 --output "$out/jump.bin" >> "$out/ecpmulti.log" 2>&1
-
-  images_size=$(wc -c < "$out/images.bin")
-  jump_size=$(wc -c < "$out/jump.bin")
-  if [ "$images_size" -gt 4194304 ] || [ "$jump_size" -le 16776960 ]; then
-    echo "field_image: unexpected ecpmulti output sizes $images_size and $jump_size" >&2
+  field_size=$(wc -c < "$out/field.bit")
+  golden_size=$(wc -c < "$out/golden.bit")
+  if [ "$field_size" -gt 2096896 ] || [ "$golden_size" -gt 2096896 ]; then
+    echo "field_image: $field_size and $golden_size bytes, a slot holds 2096896 after its pad" >&2
     exit 1
   fi
 
+  # layout
+  # ecpmulti is not used, because it writes every image uncompressed. The
+  # jump table below is the one that it writes for a golden image at 0x200000.
+  erased() { head -c "$1" /dev/zero | tr '\000' '\377'; }
   {
-    cat "$out/images.bin"
-    head -c $((16776960 - images_size)) /dev/zero | tr '\000' '\377'
-    tail -c +16776961 "$out/jump.bin"
-    head -c $((16777216 - jump_size)) /dev/zero | tr '\000' '\377'
+    erased 256
+    cat "$out/field.bit"
+    erased $((2096896 - field_size))
+    erased 256
+    cat "$out/golden.bit"
+    erased $((2096896 - golden_size))
+    erased $((0xFFFF00 - 0x400000))
+
+    # jump table
+    erased 16
+    printf '\377\377\275\263'
+    erased 4
+    printf '\042\000\000\000\000\000\000\000'
+    printf '\176\000\000\000\003\040\000\000'
+    erased 216
   } > "$out/flash.bin"
   head -c 2097152 "$out/flash.bin" > "$out/field_update.bin"
-  rm "$out/images.bin" "$out/jump.bin"
 elif [ "$mode" = check ]; then
   out=${2:?output directory missing}
 else
@@ -123,7 +128,7 @@ def check_region(base, end, reference, name, next_address):
     expect(region[:256] == b"\xff" * 256, f"{name}: 256 bytes of padding at {base:#08x}")
     expect(region[256:258] == b"\xff\x00", f"{name}: bitstream header at {base + 256:#08x}")
     start = region.find(PREAMBLE)
-    expect(start > 0, f"{name}: preamble found")
+    expect(256 < start < 512, f"{name}: preamble in the page at {base + 256:#08x}")
     if start < 0:
         return
     idcode = region.find(b"\xe2\x00\x00\x00", start)
