@@ -17,7 +17,7 @@ if [ "$mode" = build ]; then
   rm -f "$out/golden.bit" "$out/field.bit" "$out/flash.bin" "$out/field_update.bin"
 
   # packing
-  # Both images are compressed, because the block RAM contents make this
+  # both images are compressed, because the block RAM contents make this
   # design too large for its 2 MiB slot uncompressed. The field image names
   # the golden slot as its next boot address, and the golden image names 0.
   case "$golden" in
@@ -39,8 +39,8 @@ if [ "$mode" = build ]; then
   fi
 
   # layout
-  # ecpmulti is not used, because it writes every image uncompressed. The
-  # jump table below is the one that it writes for a golden image at 0x200000.
+  # ecpmulti is not used, because it writes every image uncompressed, but the
+  # jump table below is the one that it writes for a golden image at 0x200000
   erased() { head -c "$1" /dev/zero | tr '\000' '\377'; }
   {
     erased 256

@@ -21,7 +21,7 @@ if [ ! -f "$tree/.extracted" ]; then
   echo "$tag $commit" > "$tree/.extracted"
 fi
 
-# The committed seed is placed and routed with the stage name and command of
+# the committed seed is placed and routed with the stage name and command of
 # the tree's own pnr target, so a make pnr there would reuse the result. That
 # target is not called, because its release rule needs a second seed.
 (
