@@ -286,10 +286,10 @@ Failed field image
 When the release 1.1 image fails to configure, the configuration engine loads
 the release 1.0 golden image through the jump table, and VERSION reads
 ``32'h0001_0000`` after the power cycle. No register shows which slot was
-loaded, so VERSION is the only sign of the fallback. The card then works as a release 1.0
-card and must be given a rule image in the release 1.0 layout, 644 words at
-``16'h1000`` to ``16'h1283``. For a rule file without windows, words 0 to 643
-of the release 1.1 compiler's output are such an image.
+loaded, so VERSION is the only sign of the fallback. The card then works as a
+release 1.0 card and must be given a rule image in the release 1.0 layout, 644
+words at ``16'h1000`` to ``16'h1283``. For a rule file without windows, words
+0 to 643 of the release 1.1 compiler's output are such an image.
 
 A card of release 1.0 does not refuse a 709-word image. Words 644 to 708 fall
 on ``16'h1284`` to ``16'h12C4``, which are unmapped in release 1.0, so their
@@ -311,8 +311,8 @@ broadcasts words 0 to 643 alone, and each rule scans as the table shows.
        gated start state, which no event sets on release 1.0 and which is
        neither in ``init`` nor triggered by a position
 
-A windowed rule can therefore not be kept on a release 1.0 card. The host
-either leaves it out of the release 1.0 image or gives it without its window.
+A rule cannot keep its window on a release 1.0 card. The host either leaves
+a windowed rule out of the release 1.0 image or gives it without its window.
 
 The host should then read the field slot back with operation 1 and compare it
 with ``field_update.bin``. A difference means that the write was damaged, and
