@@ -45,12 +45,14 @@ ECP5-5G sysCONFIG Usage Guide.
      -
      - read only
 
-An uncompressed LFE5U-85F bitstream is 13,294 frames, 1,927,725 bytes with
-its header, and the same for every design. With the leading pad an image takes
-1,927,981 bytes of its 2 MiB slot, which leaves 169,171 bytes (8 %) spare.
-``ecpmulti`` writes every image uncompressed, even from a compressed input, so
-the slot size holds for any design. Slots start on 64 KB boundaries because
-the next boot address of a bitstream holds only address bits 23 to 16.
+Both images are stored compressed. An uncompressed LFE5U-85F bitstream holds
+13,294 configuration frames, 1,927,725 bytes with its header, and the initial
+contents of every block RAM in use come on top. The 137 block RAMs of release
+1.0 bring it to 2,245,291 bytes, more than a slot. Compressed, release 1.0
+takes 1,393,207 bytes, and 703,693 bytes (34 %) of its slot stay spare. The
+compressed size depends on the design, so the structure check reports the
+spare bytes of each slot. Slots start on 64 KB boundaries because the next
+boot address of a bitstream holds only address bits 23 to 16.
 
 The next boot address is used by a reconfiguration that is requested while an
 image runs, through PROGRAMN or a JTAG REFRESH. From the field image it leads
@@ -62,8 +64,8 @@ Boot sequence
 
 #. After power-up the configuration engine reads from address 0 with the
    standard read command (``03h``). The field image raises the configuration
-   clock to 38.8 MHz in its control register, so the 1.93 MB load takes about
-   0.4 s. The flash part must support ``03h`` reads at that rate.
+   clock to 38.8 MHz in its control register, so the 1.39 MB load of release
+   1.0 takes about 0.3 s. The flash part must support ``03h`` reads at that rate.
 #. Every frame is checked against its CRC-16, and the device ID in the
    bitstream must match the LFE5U-85F. A good image ends with DONE and the
    design starts.
@@ -239,20 +241,85 @@ The host writes a new field image from ``field_update.bin`` (see
    From here until the last step the card falls back to the golden image if it
    is reconfigured.
 #. Program every 256-byte page of the file that is not all ``0xFF``, except the
-   first one: load the page into FLASH_DATA, set FLASH_ADDRESS and
+   one at ``0x000100``: load the page into FLASH_DATA, set FLASH_ADDRESS and
    FLASH_LENGTH to 256, write operation 2 and wait for ``busy`` to clear.
 #. Read every page back with operation 1 and compare it with the file.
-#. Program the page at ``0x000000`` last and read it back. This page holds the
-   start of the bitstream, so an image cut short at any earlier step never has
-   a valid start and cannot half-configure.
+#. Program the page at ``0x000100`` last and read it back. This page holds the
+   bitstream header and preamble, so an image cut short at any earlier step
+   never has a valid start and cannot half-configure. The page at
+   ``0x000000`` holds only the pad and stays erased.
 #. Power-cycle the card. A PROGRAMN pulse or JTAG REFRESH from the running
    field image would load the golden image instead (see `Flash layout`_).
 
 Any error bit after an operation ends the update, which is then started again
 from the erase. The transfer of one page takes about 0.2 ms on the flash side
 and 0.06 ms through the register port at an SCK of 10 MHz, against a typical
-page program time of about 0.7 ms, so the whole image is written in about 7 s
-after an erase of a few seconds.
+page program time of about 0.7 ms, so the 1.39 MB of release 1.0 are written
+in about 5 s after an erase of a few seconds.
+
+Upgrade from release 1.0
+========================
+
+A card of release 1.0 is moved to release 1.1 by the update procedure above,
+run on its release 1.0 flash master, whose registers are those of this
+chapter. Only ``field_update.bin`` of the release 1.1 build is written.
+The golden slot keeps the release 1.0 image that the card shipped with,
+because the flash master refuses every erase or program there.
+
+#. Read ID and VERSION. A card of release 1.0 reads ``32'h4B4B_4450`` and
+   ``32'h0001_0000``.
+#. Write ``field_update.bin`` of release 1.1 into the field slot with steps 1
+   to 6 of the update procedure, which end with the page at ``0x000100`` and
+   its read-back. The card goes on scanning meanwhile, because the running
+   configuration does not depend on the flash.
+#. Stop sending frames and power-cycle the card. The host fails every frame
+   that has no verdict, as after a link restart, and every flow restarts,
+   because the contexts are cleared after configuration.
+#. Wait until STATUS shows ``store_ready`` and ``link_up``, then read VERSION.
+#. If VERSION reads ``32'h0001_0001``, the card runs release 1.1. Stage the
+   709-word rule image at ``16'h1000`` to ``16'h12C4``, read it back, and
+   commit it.
+
+Failed field image
+------------------
+
+When the release 1.1 image fails to configure, the configuration engine loads
+the release 1.0 golden image through the jump table, and VERSION reads
+``32'h0001_0000`` after the power cycle. No register shows which slot was
+loaded, so VERSION is the only sign of the fallback. The card then works as a
+release 1.0 card and must be given a rule image in the release 1.0 layout, 644
+words at ``16'h1000`` to ``16'h1283``. For a rule file without windows, words
+0 to 643 of the release 1.1 compiler's output are such an image.
+
+A card of release 1.0 does not refuse a 709-word image. Words 644 to 708 fall
+on ``16'h1284`` to ``16'h12C4``, which are unmapped in release 1.0, so their
+writes are ignored without an error bit and they read back as 0. The commit
+broadcasts words 0 to 643 alone, and each rule scans as the table shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule in a release 1.1 image
+     - Scan on a release 1.0 card
+   * - no window
+     - as on release 1.1
+   * - depth, with no offset or offset 0
+     - as if it had no window, so matches after the end of the window are
+       reported
+   * - non-zero offset
+     - no match is ever reported, because the rule starts only from its
+       gated start state, which no event sets on release 1.0 and which is
+       neither in ``init`` nor triggered by a position
+
+A rule cannot keep its window on a release 1.0 card. The host either leaves
+a windowed rule out of the release 1.0 image or gives it without its window.
+
+The host should then read the field slot back with operation 1 and compare it
+with ``field_update.bin``. A difference means that the write was damaged, and
+the update is repeated from the erase. An equal slot will fail again on every
+power-up, and the card stays on release 1.0. A power-up always tries the field
+image first, so a card whose field slot fails takes the extra time of the
+failed load and the jump at every start.
 
 Image build
 ===========
@@ -267,18 +334,18 @@ output directory:
    * - File
      - Contents
    * - ``golden.bit``, ``field.bit``
-     - the packed images; a text configuration is packed with a configuration
-       clock of 38.8 MHz, and the field image with next boot address
-       ``0x200000``
+     - the packed images. A text configuration is packed compressed with a
+       configuration clock of 38.8 MHz, and the field image with next boot
+       address ``0x200000``. A ``.bit`` input is copied as it is.
    * - ``flash.bin``
      - the whole 16 MiB flash, for a programmer
    * - ``field_update.bin``
      - the first 2 MiB of ``flash.bin``, for the update procedure
 
-``ecpmulti`` lays out the two images. The installed version writes the jump
-table only when an alternate image follows the golden one, so the script runs
-it a second time with a throwaway copy of the golden image at ``0x400000`` and
-takes only the jump table from that run.
+The script places both images and the jump table itself. ``ecpmulti`` is not
+used, because it writes every image uncompressed, which no longer fits a slot.
+The jump table bytes are those that ``ecpmulti`` writes for a golden image at
+``0x200000``.
 
 ``flow/field_image.sh check`` repeats the structure check on an existing
 output directory, and ``build`` runs it at the end. It fails on the first
@@ -296,8 +363,11 @@ missing file or tool, and reports every failed item.
        golden slot and the jump table block
    * - each image
      - 256 bytes of ``0xFF``, the bitstream header at the slot start plus
-       256, a preamble, the LFE5U-85F device ID, and the unused end of the
-       slot erased
+       256, the preamble in that page, the LFE5U-85F device ID, and the unused
+       end of the slot erased
+   * - each image
+     - configuration clock code ``0x38`` (38.8 MHz) in control register 0,
+       which ``ecpunpack`` does not show
    * - each image
      - unpacked with ``ecpunpack``, it is the configuration of its input
        bitstream apart from the next boot address
@@ -311,3 +381,36 @@ missing file or tool, and reports every failed item.
        ``03h`` and ``0x200000``, and ``0xFF`` to the end of the flash
    * - update file
      - equal to the field slot of the image
+
+Release 1.1 flash image
+-----------------------
+
+``make field-image`` builds the flash image of release 1.1 with the committed
+seed of ``make pnr`` as the field image and release 1.0, the shipping image,
+as the golden image. The golden image is rebuilt from the git tag
+``release-1.0`` by ``flow/golden_image.sh`` and is never committed. The tag's
+tree is extracted with ``git archive`` into ``build/golden/<commit>/`` and
+built there by its own flow. Its synthesis is followed by place and route of
+seed 1, the committed seed of release 1.0, with its own ``flow/pnr.sh`` in
+full mode. The release 1.0 ``pnr`` target is not called, because its release
+rule needs a second seed. The extracted tree and its results are kept, so the
+golden image is routed once for each commit of the tag.
+
+Both images are passed to ``flow/field_image.sh build`` as text
+configurations, so that the field image is packed with its next boot address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path under ``build/``
+     - Contents
+   * - ``golden-image/kk_top.config``
+     - release 1.0, seed 1, text configuration
+   * - ``golden-image/timing.txt``
+     - clocks and hold violations of that run
+   * - ``field-image/``
+     - the outputs of ``flow/field_image.sh build`` listed above
+
+The target fails when the tag is missing, when synthesis, place and route or
+timing of release 1.0 fails, when the configuration of either image is
+missing, and when the structure check fails.
