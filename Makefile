@@ -63,8 +63,12 @@ rates:
 	tb/run.sh rates
 
 # flash image with the committed seed as field image over the release 1.0 golden image
+# the golden image is release 1.0, rebuilt from its tag
+GOLDEN_TAG := release-1.0
+GOLDEN_COMMIT := 9c8455fb7f1fd8c5ba1f784ed44f72b21b5b3503
+
 field-image: pnr
-	flow/golden_image.sh release-1.0 build/golden-image
+	flow/golden_image.sh $(GOLDEN_TAG) $(GOLDEN_COMMIT) build/golden-image
 	flow/field_image.sh build build/golden-image/kk_top.config \
 	  build/pnr-seed$(firstword $(SEEDS))/current/kk_top.config build/field-image
 

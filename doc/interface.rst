@@ -561,17 +561,18 @@ Rule staging
 RULE_STAGING holds the rule image that the next commit broadcasts, one word an
 address, in the layout of the specification under Rule image. It keeps its
 contents across commits, with one exception: when a commit completes, word
-644, the event count, is written 0 in the ``reg`` cycle in which the core's
-done flag arrives, while ``commit_busy`` is still set. An image staged afterwards that leaves words 644 to
+644, the event count, is written 0 in the last ``reg`` cycle of
+``commit_busy``, which is held one cycle longer for it. An image staged afterwards that leaves words 644 to
 708 unwritten, such as one in the 644-word layout of release 1.0, therefore
 commits without events, and never with the event table of the image before
 it. The clear happens also when a ``reg`` reset falls in the middle of the
 commit. The host reads word 644 as 0 once ``commit_busy`` is clear.
 
-A card of release 1.0 reads VERSION as ``32'h0001_0000``, ignores writes to
-words 644 to 708 as unmapped, and scans every rule of a 709-word image
-without its window. A host must therefore read VERSION before it stages an
-image with events.
+A card of release 1.0 reads VERSION as ``32'h0001_0000`` and ignores writes
+to words 644 to 708 as unmapped. With a windowed image it never reports a
+rule with a non-zero offset, because nothing sets the rule's gated start
+state, and it reports a rule with a depth alone beyond its window. A host
+must therefore read VERSION before it stages an image with events.
 
 Rule generation
 ---------------

@@ -1,16 +1,27 @@
 #!/bin/sh
-# golden_image.sh <tag> <output directory>
+# golden_image.sh <tag> <commit> <output directory>
 set -eu
 
-tag=${1:?usage: golden_image.sh <tag> <output directory>}
-out=${2:?output directory missing}
+tag=${1:?usage: golden_image.sh <tag> <commit> <output directory>}
+recorded=${2:?commit of the tag missing}
+out=${3:?output directory missing}
 mkdir -p "$out"
 rm -f "$out/kk_top.config" "$out/timing.txt"
 
-commit=$(git rev-parse --verify -q "refs/tags/$tag^{commit}") || {
-  echo "golden_image: tag $tag not found" >&2
-  exit 1
-}
+# a checkout without tags builds the recorded commit, and a tag that names
+# another commit than the recorded one stops the build
+if commit=$(git rev-parse --verify -q "refs/tags/$tag^{commit}"); then
+  [ "$commit" = "$(git rev-parse --verify -q "$recorded^{commit}")" ] || {
+    echo "golden_image: tag $tag is $commit, not the recorded $recorded" >&2
+    exit 1
+  }
+else
+  commit=$(git rev-parse --verify -q "$recorded^{commit}") || {
+    echo "golden_image: neither tag $tag nor commit $recorded found" >&2
+    exit 1
+  }
+  echo "golden_image: no tag $tag in this checkout, building its recorded commit $commit"
+fi
 
 # source tree of the tag
 tree=build/golden/$commit
