@@ -2,7 +2,8 @@ from dataclasses import dataclass
 
 from . import ecc, frames
 from .frames import Verdict
-from .rules import ACCEPT_BASE, IMAGE_WORDS, POSITIONS
+from .rules import (ACCEPT_BASE, AUTOMATON_WORDS, EVENT_COUNT_WORD, EVENT_MASK_BASE, EVENT_POSITION_BASE, EVENTS,
+                    IMAGE_WORDS, POSITIONS)
 
 MASK64 = (1 << POSITIONS) - 1
 MASK32 = 0xFFFFFFFF
@@ -19,14 +20,27 @@ def _bits(value):
 
 class Engine:
     def __init__(self, words):
-        if len(words) != IMAGE_WORDS:
-            raise ValueError(f"rule image of {len(words)} words, expected {IMAGE_WORDS}")
+        if len(words) not in (AUTOMATON_WORDS, IMAGE_WORDS):
+            raise ValueError(f"rule image of {len(words)} words, expected {IMAGE_WORDS} or {AUTOMATON_WORDS}")
         self.classes = [words[2 * b] | words[2 * b + 1] << 32 for b in range(256)]
         self.predecessor = words[512:576]
         self.trigger = [words[576 + 2 * s] | words[577 + 2 * s] << 32 for s in range(32)]
         self.first = words[640] | words[641] << 32
         self.sticky = words[642]
         self.init = words[643]
+
+        # event table, empty in the layout without events
+        self.event_count = words[EVENT_COUNT_WORD] & 0x3F if len(words) == IMAGE_WORDS else 0
+        if self.event_count > EVENTS:
+            raise ValueError(f"rule image gives {self.event_count} events, the table holds {EVENTS}")
+        self.event_positions = []
+        self.event_sets = []
+        self.event_closes = []
+        for e in range(self.event_count):
+            entry = words[EVENT_POSITION_BASE + e]
+            self.event_positions.append(entry & 0x1FFFF)
+            self.event_sets.append((entry >> 21 & 1) << (entry >> 17 & 0xF))
+            self.event_closes.append(words[EVENT_MASK_BASE + e] & 0xFFFF)
 
         self.enables = [0] * 32
         for c in range(POSITIONS):
@@ -64,12 +78,29 @@ class Engine:
         state = (self.sticky & state) | self._set(positions)
         return positions, state
 
-    def scan(self, positions, state, payload):
-        accepts = []
-        for byte in payload:
-            positions, state = self.step(positions, state, byte)
-            accepts.append(state >> ACCEPT_BASE)
+    def scan(self, positions, state, payload, flow_offset=0, next_event=0, closed=0):
+        positions, state, _, _, accepts = self.scan_events(positions, state, payload, flow_offset, next_event, closed)
         return positions, state, accepts
+
+    def scan_events(self, positions, state, payload, flow_offset=0, next_event=0, closed=0):
+        accepts = []
+        due = self._due(flow_offset, next_event)
+        for index, byte in enumerate(payload):
+            positions, state = self.step(positions, state, byte)
+            accepts.append(state >> ACCEPT_BASE & ~closed)
+
+            # the event at position p is taken with the step of byte p - 1
+            if index == due:
+                state |= self.event_sets[next_event]
+                closed |= self.event_closes[next_event]
+                next_event += 1
+                due = self._due(flow_offset, next_event)
+        return positions, state, next_event, closed, accepts
+
+    def _due(self, flow_offset, next_event):
+        if next_event >= self.event_count:
+            return -1
+        return (self.event_positions[next_event] - 1 - flow_offset) & MASK32
 
 
 @dataclass
@@ -79,10 +110,13 @@ class Context:
     flow_offset: int = 0
     generation: int = 0
     poisoned: bool = False
+    next_event: int = 0
+    closed: int = 0
 
     def words(self):
-        return [self.positions, self.state | self.flow_offset << 32, self.generation | int(self.poisoned) << 32,
-                0, 0, 0, 0, 0]
+        window = self.next_event << 33 | self.closed << 39
+        return [self.positions, self.state | self.flow_offset << 32,
+                self.generation | int(self.poisoned) << 32 | window, 0, 0, 0, 0, 0]
 
 
 class Model:
@@ -195,7 +229,8 @@ class Model:
         else:
             start = stored
 
-        positions, state, accepts = self.engine.scan(start.positions, start.state, payload)
+        positions, state, next_event, closed, accepts = self.engine.scan_events(
+            start.positions, start.state, payload, start.flow_offset, start.next_event, start.closed)
         for offset, accept in enumerate(accepts):
             if not accept:
                 continue
@@ -206,7 +241,7 @@ class Model:
             verdict.rule_bitmap |= accept
             verdict.match_count = min(verdict.match_count + 1, 0xFFFF)
         verdict.flow_offset = (start.flow_offset + length) & MASK32
-        self.contexts[context] = Context(positions, state, verdict.flow_offset, self.generation, False)
+        self.contexts[context] = Context(positions, state, verdict.flow_offset, self.generation, False, next_event, closed)
         store_flips = self._take_injection("store", context)
         if store_flips is not None:
             self.line_flips[context] = store_flips

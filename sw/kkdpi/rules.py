@@ -8,8 +8,15 @@ POSITIONS = 64
 FREE_STATES = 16
 RULES = 16
 ACCEPT_BASE = 16
-IMAGE_WORDS = 644
+AUTOMATON_WORDS = 644
+EVENT_COUNT_WORD = 644
+EVENT_POSITION_BASE = 645
+EVENT_MASK_BASE = 677
+EVENTS = 32
+IMAGE_WORDS = 709
 MAX_REPEAT = 64
+MAX_OFFSET = 65535
+MAX_DEPTH = 65535
 
 ALL_BYTES = (1 << 256) - 1
 START = -1
@@ -28,6 +35,7 @@ CLASS_ESCAPES = {
 CONTROL_ESCAPES = {ord("n"): 0x0A, ord("r"): 0x0D, ord("t"): 0x09}
 HEX_DIGITS = b"0123456789abcdefABCDEF"
 NAME_PATTERN = re.compile(rb"[A-Za-z0-9_.:-]+")
+WINDOW_FORM = "offset=<o>, depth=<d> or offset=<o>,depth=<d>"
 
 
 class RuleError(ValueError):
@@ -40,12 +48,42 @@ class Rule:
     name: str
     pattern: bytes
     line: int = 0
+    offset: int = 0
+    depth: int = None
 
     def label(self):
         return f"rule {self.index} ({self.name})"
 
+    def window(self):
+        if not self.offset and self.depth is None:
+            return None
+        text = f"offset={self.offset}"
+        return text if self.depth is None else f"{text},depth={self.depth}"
+
 
 # rule files
+
+def parse_window(text):
+    if isinstance(text, bytes):
+        text = text.decode(errors="replace")
+    values = {}
+    for item in text.split(","):
+        key, equals, value = item.partition("=")
+        if not equals or key not in ("offset", "depth") or not value.isascii() or not value.isdigit():
+            raise RuleError(f"window {text!r} is malformed, write {WINDOW_FORM}")
+        if key in values:
+            raise RuleError(f"window {text!r} gives {key} twice")
+        if key == "offset" and values:
+            raise RuleError(f"window {text!r} must give offset before depth")
+        values[key] = int(value)
+    offset = values.get("offset", 0)
+    depth = values.get("depth")
+    if offset > MAX_OFFSET:
+        raise RuleError(f"window offset {offset} is not 0 to {MAX_OFFSET}")
+    if depth is not None and not 1 <= depth <= MAX_DEPTH:
+        raise RuleError(f"window depth {depth} is not 1 to {MAX_DEPTH}")
+    return offset, depth
+
 
 def parse_rules(text, source="<rules>"):
     if isinstance(text, str):
@@ -62,13 +100,20 @@ def parse_rules(text, source="<rules>"):
             raise RuleError(f"{where}: expected '<index> <name> <pattern>'")
         if not fields[0].isdigit() or not 0 <= int(fields[0]) < RULES:
             raise RuleError(f"{where}: rule index {fields[0].decode(errors='replace')!r} is not 0 to {RULES - 1}")
-        if not NAME_PATTERN.fullmatch(fields[1]):
-            raise RuleError(f"{where}: rule name {fields[1].decode(errors='replace')!r} may only use letters, digits and _.:-")
+        name, at, window = fields[1].partition(b"@")
+        if not NAME_PATTERN.fullmatch(name):
+            raise RuleError(f"{where}: rule name {name.decode(errors='replace')!r} may only use letters, digits and _.:-")
+        offset, depth = 0, None
+        if at:
+            try:
+                offset, depth = parse_window(window)
+            except RuleError as error:
+                raise RuleError(f"{where}: {error}") from None
         index = int(fields[0])
         if index in seen:
             raise RuleError(f"{where}: rule index {index} already used on line {seen[index]}")
         seen[index] = number
-        rules.append(Rule(index, fields[1].decode(), fields[2], number))
+        rules.append(Rule(index, name.decode(), fields[2], number, offset, depth))
     return sorted(rules, key=lambda rule: rule.index)
 
 
@@ -269,6 +314,21 @@ def parse_pattern(pattern):
     return anchored, node
 
 
+def shortest_match(node):
+    kind = node[0]
+    if kind == "byte":
+        return 1
+    if kind == "cat":
+        return sum(shortest_match(child) for child in node[1])
+    if kind == "alt":
+        return min(shortest_match(child) for child in node[1])
+    if kind == "plus":
+        return shortest_match(node[1])
+    if kind == "repeat":
+        return node[2] * shortest_match(node[1])
+    return 0
+
+
 def _leaves(node):
     kind = node[0]
     if kind == "byte":
@@ -377,6 +437,12 @@ def build_rule(rule):
     nullable, first, last = graph.build(node)
     if nullable:
         raise RuleError(f"{rule.label()}: pattern can match the empty string")
+    if anchored and rule.offset:
+        raise RuleError(f"{rule.label()}: an anchored rule cannot have offset {rule.offset}, "
+                        f"its match starts at flow byte 0")
+    if rule.depth is not None and rule.depth < shortest_match(node):
+        raise RuleError(f"{rule.label()}: depth {rule.depth} is shorter than the shortest match, "
+                        f"{shortest_match(node)} bytes")
     automaton = RuleAutomaton(rule, anchored, graph.classes, last=set(last))
     follow = graph.follow
     if anchored:
@@ -464,6 +530,14 @@ class StateInfo:
     init: bool = False
     enables: set = field(default_factory=set)
     triggers: set = field(default_factory=set)
+    offset: int = 0
+
+
+@dataclass
+class Event:
+    position: int
+    state: int = None
+    closes: int = 0
 
 
 @dataclass
@@ -473,6 +547,7 @@ class CompiledRules:
     positions: list
     states: list
     words: list
+    events: list = field(default_factory=list)
 
     def position_count(self):
         return sum(1 for p in self.positions if p is not None)
@@ -480,8 +555,11 @@ class CompiledRules:
     def free_state_count(self):
         return sum(1 for s in self.states if s.kind != "accept")
 
+    def gated_state(self, offset):
+        return next((s for s in self.states if s.kind == "gated" and s.offset == offset), None)
 
-def _assemble(automata):
+
+def _assemble(automata, gated=True):
     positions = []
     global_index = []
     for automaton in automata:
@@ -491,17 +569,31 @@ def _assemble(automata):
             positions.append((automaton, local))
         global_index.append(mapping)
 
+    def gate(automaton):
+        return automaton.rule.offset if gated and automaton.always_enables else 0
+
     states = []
-    if any(a.always_enables for a in automata):
-        states.append(StateInfo(0, "always", [a.rule.index for a in automata if a.always_enables], sticky=True, init=True))
+    always = None
+    ungated = [a for a in automata if a.always_enables and not gate(a)]
+    if ungated:
+        always = StateInfo(0, "always", [a.rule.index for a in ungated], sticky=True, init=True)
+        states.append(always)
     anchored = [a for a in automata if a.anchor_enables]
     anchor = None
     if anchored:
         anchor = StateInfo(0, "anchor", [a.rule.index for a in anchored], init=True)
         states.append(anchor)
+
+    # one sticky start state per distinct offset, set only by the event table
+    starts = {}
+    for offset in sorted({gate(a) for a in automata} - {0}):
+        starts[offset] = StateInfo(0, "gated", [a.rule.index for a in automata if gate(a) == offset],
+                                   sticky=True, offset=offset)
+        states.append(starts[offset])
+
     for automaton, mapping in zip(automata, global_index):
         if automaton.always_enables:
-            states[0].enables |= {mapping[p] for p in automaton.always_enables}
+            (starts[gate(automaton)] if gate(automaton) else always).enables |= {mapping[p] for p in automaton.always_enables}
         if automaton.anchor_enables:
             anchor.enables |= {mapping[p] for p in automaton.anchor_enables}
 
@@ -527,7 +619,18 @@ def _assemble(automata):
     return positions, global_index, states
 
 
-def _image(positions, global_index, states, automata):
+def event_table(rules, states):
+    starts = {s.offset: s.index for s in states if s.kind == "gated"}
+    events = {}
+    for rule in rules:
+        if rule.offset:
+            events.setdefault(rule.offset, Event(rule.offset)).state = starts[rule.offset]
+        if rule.depth is not None:
+            events.setdefault(rule.offset + rule.depth, Event(rule.offset + rule.depth)).closes |= 1 << rule.index
+    return [events[position] for position in sorted(events)]
+
+
+def _image(positions, global_index, states, automata, events):
     classes = [0] * 256
     first = 0
     predecessor = [0] * POSITIONS
@@ -557,13 +660,24 @@ def _image(positions, global_index, states, automata):
     for s in range(32):
         words += [trigger[s] & 0xFFFFFFFF, trigger[s] >> 32]
     words += [first & 0xFFFFFFFF, first >> 32, sticky, init]
+
+    entries = events + [None] * (EVENTS - len(events))
+    words.append(len(events))
+    for event in entries:
+        if event is None:
+            words.append(0)
+        elif event.state is None:
+            words.append(event.position)
+        else:
+            words.append(event.position | event.state << 17 | 1 << 21)
+    words += [event.closes if event else 0 for event in entries]
     if len(words) != IMAGE_WORDS:
         raise AssertionError(f"image has {len(words)} words")
     return words
 
 
-def _usage(automata):
-    positions, _, states = _assemble(automata)
+def _usage(automata, gated):
+    positions, _, states = _assemble(automata, gated)
     return len(positions), sum(1 for s in states if s.kind != "accept")
 
 
@@ -575,8 +689,9 @@ def compile_rules(rules):
         raise RuleError(f"rule indices {sorted(indices)} must be distinct and 0 to {RULES - 1}")
     automata = [build_rule(rule) for rule in sorted(rules, key=lambda rule: rule.index)]
 
+    # rules first, as if every one shared the unanchored start state
     for count in range(1, len(automata) + 1):
-        positions, states = _usage(automata[:count])
+        positions, states = _usage(automata[:count], gated=False)
         if positions <= POSITIONS and states <= FREE_STATES:
             continue
         automaton = automata[count - 1]
@@ -586,12 +701,27 @@ def compile_rules(rules):
             f"{automaton.rule.index} together need {positions} of {POSITIONS} positions and "
             f"{states} of {FREE_STATES} states")
 
+    # then the gated start states, which may free the shared one
     positions, global_index, states = _assemble(automata)
-    words = _image(positions, global_index, states, automata)
+    gated = [s for s in states if s.kind == "gated"]
+    used = sum(1 for s in states if s.kind != "accept")
+    if used > FREE_STATES:
+        offsets = ", ".join(str(s.offset) for s in gated)
+        raise RuleError(
+            f"too many gated start states: offsets {offsets} need {len(gated)} gated start states, "
+            f"but only {FREE_STATES - used + len(gated)} of the {FREE_STATES} free states are left")
+
+    events = event_table([a.rule for a in automata], states)
+    if len(events) > EVENTS:
+        raise RuleError(
+            f"too many events: the windows need {len(events)} events after merging, "
+            f"from position {events[0].position} to {events[-1].position}, and the table holds {EVENTS}")
+
+    words = _image(positions, global_index, states, automata, events)
     table = [None] * POSITIONS
     for number, entry in enumerate(positions):
         table[number] = entry
-    return CompiledRules(list(rules), automata, table, states, words)
+    return CompiledRules(list(rules), automata, table, states, words, events)
 
 
 def compile_file(path):
@@ -630,18 +760,45 @@ def describe_class(mask):
     return f"[{'^' if negated else ''}{text}]"
 
 
+def _bits(value):
+    return [bit for bit in range(value.bit_length()) if value >> bit & 1]
+
+
+def _setters(state):
+    if state.kind == "gated":
+        return f"event at {state.offset}"
+    return sorted(state.triggers) or "-"
+
+
+def _window_text(compiled, rule):
+    if rule.depth is None:
+        text = f"flow bytes {rule.offset} on"
+    else:
+        text = f"flow bytes {rule.offset} to {rule.offset + rule.depth - 1}"
+    start = compiled.gated_state(rule.offset) if rule.offset else None
+    if start is not None:
+        text += f", start state {start.index}"
+    for number, event in enumerate(compiled.events):
+        if event.closes >> rule.index & 1:
+            text += f", closed by event {number}"
+    return text
+
+
 def format_map(compiled):
     first_word = compiled.words[640] | compiled.words[641] << 32
     lines = []
     for automaton in compiled.automata:
         rule = automaton.rule
         numbers = [n for n, entry in enumerate(compiled.positions) if entry is not None and entry[0] is automaton]
-        own = [s for s in compiled.states if s.index < ACCEPT_BASE and s.rules == [rule.index] and s.kind != "always"]
+        own = [s for s in compiled.states
+               if s.index < ACCEPT_BASE and s.rules == [rule.index] and s.kind not in ("always", "gated")]
         lines.append(f"rule {rule.index} {rule.name} {'anchored' if automaton.anchored else 'unanchored'}: "
                      f"positions {numbers[0]}-{numbers[-1]} ({len(numbers)}), "
                      f"{'states ' + ' '.join(str(s.index) for s in own) if own else 'no free state'}, "
                      f"accept {ACCEPT_BASE + rule.index}")
         lines.append(f"  pattern {rule.pattern.decode(errors='backslashreplace')}")
+        if rule.window():
+            lines.append(f"  window {rule.window()}: {_window_text(compiled, rule)}")
         for number in numbers:
             kind = "start" if first_word >> number & 1 else "chain"
             lines.append(f"  position {number:2d} {kind} {describe_class(automaton.classes[compiled.positions[number][1]])}")
@@ -650,10 +807,20 @@ def format_map(compiled):
         flags = " ".join(flag for flag, on in (("sticky", state.sticky), ("init", state.init)) if on)
         rules = ",".join(str(r) for r in state.rules)
         lines.append(f"state {state.index:2d} {state.kind} rules {rules}{' ' + flags if flags else ''}: "
-                     f"set by {sorted(state.triggers) or '-'} enables {sorted(state.enables) or '-'}")
+                     f"set by {_setters(state)} enables {sorted(state.enables) or '-'}")
+    if compiled.events:
+        lines.append("")
+    for number, event in enumerate(compiled.events):
+        actions = []
+        if event.state is not None:
+            actions.append(f"sets state {event.state}")
+        if event.closes:
+            actions.append(f"closes rules {','.join(str(r) for r in _bits(event.closes))}")
+        lines.append(f"event {number:2d} at {event.position}: {', '.join(actions)}")
     lines.append("")
     lines.append(f"positions {compiled.position_count()} of {POSITIONS}, "
-                 f"states {compiled.free_state_count()} of {FREE_STATES}, rules {len(compiled.automata)} of {RULES}")
+                 f"states {compiled.free_state_count()} of {FREE_STATES}, rules {len(compiled.automata)} of {RULES}, "
+                 f"events {len(compiled.events)} of {EVENTS}")
     return "\n".join(lines) + "\n"
 
 
@@ -669,8 +836,9 @@ def read_image(path):
         raise RuleError(f"cannot read image {path}: {error.strerror}") from None
     if lines and lines[-1] == "":
         lines.pop()
-    if len(lines) != IMAGE_WORDS:
-        raise RuleError(f"{path}: {len(lines)} lines, an image has {IMAGE_WORDS}")
+    if len(lines) not in (AUTOMATON_WORDS, IMAGE_WORDS):
+        raise RuleError(f"{path}: {len(lines)} lines, an image has {IMAGE_WORDS}, "
+                        f"or {AUTOMATON_WORDS} in the layout without events")
     words = []
     for number, line in enumerate(lines, 1):
         if not re.fullmatch(r"[0-9a-fA-F]{8}", line):
@@ -707,7 +875,7 @@ def example(node, rng, filler=b"abcdefgh0123 "):
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="kkdpi.rules", description="Compile a rule file into a rule image.")
     parser.add_argument("rules", help="rule file")
-    parser.add_argument("-o", "--output", help="image file to write, 644 lines of 8 hex digits")
+    parser.add_argument("-o", "--output", help="image file to write, 709 lines of 8 hex digits")
     parser.add_argument("--map", help="write the position and state map to this file, '-' for standard output")
     arguments = parser.parse_args(argv)
     try:

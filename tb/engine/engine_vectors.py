@@ -95,6 +95,7 @@ def random_image(rng):
     # sticky and init stay off the accepting states, as in every compiled image
     words.append(sparse(16, 0.3))
     words.append(sparse(16, 0.5) | 1)
+    words += [0] * (rules.IMAGE_WORDS - len(words))
     return words
 
 
