@@ -707,9 +707,9 @@ def compile_rules(rules):
     used = sum(1 for s in states if s.kind != "accept")
     if used > FREE_STATES:
         offsets = ", ".join(str(s.offset) for s in gated)
-        raise RuleError(
-            f"too many gated start states: offsets {offsets} need {len(gated)} gated start states, "
-            f"but only {FREE_STATES - used + len(gated)} of the {FREE_STATES} free states are left")
+        need = f"offset {offsets} needs one free state" if len(gated) == 1 else f"offsets {offsets} need {len(gated)} free states"
+        raise RuleError(f"too many gated start states: {need}, but only {FREE_STATES - used + len(gated)} "
+                        f"of the {FREE_STATES} are left")
 
     events = event_table([a.rule for a in automata], states)
     if len(events) > EVENTS:
