@@ -3,13 +3,14 @@ Rule language
 =============
 
 Scan rules are written as regular expressions over bytes, one rule per line,
-and compiled into the 644-word rule image that every engine loads at a commit.
+and compiled into the 709-word rule image that every engine loads at a commit.
 A rule reports a match at every payload byte where some occurrence of its
 pattern ends. An unanchored rule may start anywhere in the flow. An anchored
 rule must start at the first byte of the flow, counted from the last flow
-start or restart. Because the automaton state is carried in the flow context,
-an occurrence that spans several packets of a flow is reported exactly as if
-the payloads had been one stream.
+start or restart. A rule may also carry a window, which limits the flow bytes
+that its occurrences may cover. Because the automaton state and the window
+state are carried in the flow context, an occurrence that spans several
+packets of a flow is reported exactly as if the payloads had been one stream.
 
 Rule files
 ==========
@@ -22,10 +23,10 @@ Each rule line holds three fields separated by blanks:
 
 The index is 0 to 15 and selects the rule's bit in ``rule_bitmap`` and its
 accepting state ``16 + index``. Every index may appear once. The name uses
-letters, digits and ``_.:-`` and is used only in messages and in the map. The
-pattern is the rest of the line with leading and trailing blanks removed, so a
-pattern that begins or ends with a space must write it as ``\x20`` or
-``[ ]``. A line whose first non-blank character is ``#`` is a comment, and
+letters, digits and ``_.:-`` and is used only in messages and in the map, and
+it may carry a window as described below. The pattern is the rest of the line
+with leading and trailing blanks removed, so a pattern that begins or ends
+with a space must write it as ``\x20`` or ``[ ]``. A line whose first non-blank character is ``#`` is a comment, and
 blank lines are ignored. Patterns are read as bytes, so any byte other than a
 metacharacter, including one above ``0x7F``, stands for itself.
 
@@ -35,6 +36,43 @@ metacharacter, including one above ``0x7F``, stands for itself.
    0 admin_path GET /adm
    1 shell_exe (cmd|ps)\.exe
    6 elf_magic ^\x7fELF
+
+Windows
+=======
+
+A window is written after the name, joined to it by ``@``, with no blank
+inside the field:
+
+.. code-block:: text
+
+   <index> <name>@offset=<o>,depth=<d> <pattern>
+   <index> <name>@offset=<o> <pattern>
+   <index> <name>@depth=<d> <pattern>
+
+A rule with offset ``o`` and depth ``d`` reports a match at flow byte ``i``
+only if some occurrence of its pattern covers flow bytes ``s`` to ``i`` with
+``s >= o`` and ``i <= o + d - 1``. Flow bytes are counted from the flow's
+start or restart, the same origin as ``^``. The offset is 0 to 65,535 and
+defaults to 0. The depth is 1 to 65,535, and a rule without one has no end.
+Both are decimal, each may be given once, and the offset comes first.
+``offset=0`` is allowed and has no cost. An anchored rule may have a depth
+but no offset other than 0, and a depth must be at least the length of the
+rule's shortest match. Because ``@`` was never allowed in a name, a rule file
+without windows means what it meant before windows were added.
+
+.. code-block:: text
+
+   1 host_header@offset=16,depth=200 Host:\x20
+   2 late_magic@offset=100 \x7fELF
+   4 tenth_digit@offset=10,depth=1 [0-9]
+   6 short_path@depth=12 ^GET /[a-z]+
+
+Here ``host_header`` reports ``Host:`` and a space only when all six bytes
+lie in flow bytes 16 to 215, ``late_magic`` reports the ELF magic only when
+it starts at flow byte 100 or later, and ``tenth_digit`` reports a digit at
+flow byte 10 and nowhere else. ``short_path`` reports every byte of a
+lower-case path after a ``GET /`` at the start of the flow up to flow byte 11.
+A window limits reporting only, and the automaton runs on past its end.
 
 Patterns
 ========
@@ -105,9 +143,19 @@ Capacity
    * - Rules (R)
      - 16
      -
+   * - Gated start states
+     - one free state for each distinct non-zero offset
+     - the rules with that offset
+   * - Events
+     - 32
+     - all rules
 
 The engine's state vector has S = 32 bits, the free and the accepting states
-together.
+together. The event table holds the window boundaries of all rules, one entry
+for each distinct non-zero offset ``o`` and each distinct end ``o + d``, with
+boundaries at the same flow byte merged into one entry. A rule adds at most
+two entries, so 16 rules never need more than 32. The free states are the
+tighter limit, because the gated start states are taken from the same 16.
 
 How rules are built
 ===================
@@ -192,9 +240,33 @@ The shared start states come on top, one for the unanchored rules and one for
 the anchored rules if there are any. Note that a class costs one position
 whatever its size, so ``[a-f0-9]{4}`` costs 4 positions and no state.
 
+A rule with a non-zero offset does not use the shared unanchored start state.
+Every distinct non-zero offset gets a gated start state of its own, which is
+sticky, not set in ``init`` and set by no position, and which enables the
+first positions of every rule with that offset. The event at ``o`` sets it in
+time to enable flow byte ``o``, and from then on it acts as the shared state
+would. When
+every unanchored rule has an offset, the shared state is not allocated. A
+depth costs no state. The event at ``o + d`` marks the rule closed, and its
+accepting state is masked out of ``accept`` from that byte on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rules
+     - Free states
+   * - ``0 a abc`` and ``1 b xyz``
+     - 1 (shared start state)
+   * - ``0 a@offset=40 abc`` and ``1 b@offset=40,depth=9 xyz``
+     - 1 (gated start state for 40)
+   * - ``0 a@offset=40 abc`` and ``1 b@offset=80 xyz``
+     - 2 (gated start states for 40 and 80)
+   * - ``0 a@depth=40 abc`` and ``1 b xyz``
+     - 1 (shared start state)
+
 The image layout is given in the Rule image section of the specification.
-Unused positions have an empty class and ``first`` clear, and unused states
-are never set.
+Unused positions have an empty class and ``first`` clear, unused states are
+never set, and event entries past the event count are 0.
 
 Errors
 ======
@@ -213,6 +285,10 @@ rule start with the rule's index and name, as in
      - a line with fewer than three fields
    * - ``rule index ... is not 0 to 15``, ``already used on line ...``
      - a bad or repeated index
+   * - ``window ... is malformed``, ``gives offset twice``, ``must give offset before depth``
+     - a window field that is not one of the three forms above
+   * - ``window offset ... is not 0 to 65535``, ``window depth ... is not 1 to 65535``
+     - a window value out of range
    * - ``nothing to repeat``, ``repeat of a repeat is not supported``
      - a quantifier without an operand, or after another quantifier
    * - ``missing ')'``, ``unbalanced ')'``, ``missing ']'``
@@ -229,22 +305,46 @@ rule start with the rule's index and name, as in
      - unsupported anchors and groups
    * - ``pattern can match the empty string``
      - the rule is nullable, for example ``a*`` or ``(a|)``
+   * - ``an anchored rule cannot have offset ...``
+     - ``^`` with a non-zero offset
+   * - ``depth ... is shorter than the shortest match, ... bytes``
+     - a window that no occurrence fits in
    * - ``needs more than 64 positions once repeats are expanded``
      - one rule alone exceeds C
    * - ``does not fit, it needs ... positions and ... states of its own, and rules ... to ... together need ...``
-     - the rule is the first, in index order, at which the positions or the free states run out
+     - the rule is the first, in index order, at which the positions or the free states run out, counted as if no rule had an offset
+   * - ``too many gated start states: ...``
+     - the rules fit, but the distinct non-zero offsets need more free states than are left
+   * - ``too many events: ...``
+     - the merged boundaries exceed the 32 entries of the event table
 
 Compiler output
 ===============
 
-The compiler writes the image as 644 lines of eight hex digits, word 0 first,
-and on request a map that lists for every rule its positions with their byte
-classes and whether they start a token, and for every state its kind, its
-rules, the positions that set it and the positions it enables.
+The compiler writes the image as 709 lines of eight hex digits, word 0 first,
+and on request a map. The map lists for every rule its window and its
+positions with their byte classes and whether they start a token, for every
+state its kind, its rules, what sets it and the positions it enables, and
+then the event table.
 
 .. code-block:: text
 
-   PYTHONPATH=sw python3 -m kkdpi.rules tests/cases/basic.rules -o basic.image --map -
+   PYTHONPATH=sw python3 -m kkdpi.rules tests/cases/windows.rules -o windows.image --map -
+
+An image without windows has an event count of 0 and words 0 to 643 as
+before windows were added. An image file of 644 lines, the layout without the
+event table, is also read, and the model takes it as an image with no events.
+Lines of the map of ``tests/cases/windows.rules``:
+
+.. code-block:: text
+
+   rule 4 tenth_digit unanchored: positions 28-28 (1), no free state, accept 20
+     pattern [0-9]
+     window offset=10,depth=1: flow bytes 10 to 10, start state 3, closed by event 3
+   state  3 gated rules 4 sticky: set by event at 10 enables [28]
+   event  2 at 10: sets state 3
+   event  3 at 11: sets state 4, closes rules 4
+   positions 55 of 64, states 13 of 16, rules 11 of 16, events 11 of 32
 
 Test vectors
 ============
@@ -262,7 +362,7 @@ the top-level testbench replays, and is deterministic for a given seed.
    * - File
      - Contents
    * - ``<scenario>.image``
-     - the rule image, 644 lines of eight hex digits
+     - the rule image, 709 lines of eight hex digits
    * - ``<scenario>.frames``
      - one frame a line, ``<flow_start> <context, 5 hex digits> <length> <bad_crc> <payload hex>``, and phase lines
    * - ``<scenario>.verdicts``
@@ -361,5 +461,6 @@ escapes, optionally followed by ``*N`` to repeat it, and must be followed by
 an ``expect`` line that gives ``status``, ``first``, ``bitmap``, ``count`` and
 ``flow_offset``, and may give ``sequence``. ``first`` is ``none`` or
 ``<rule>@<offset>``, and ``status`` is ``0`` or status names joined by ``+``.
+A ``rule`` line may give a window in the name field as in a rule file.
 The lines ``link_restart``, ``reset <domain>`` and ``poison <context>`` act as
 in the vector files.
