@@ -139,8 +139,6 @@ def compile_text(text):
 # replay
 
 class Replay:
-    """Drives the model and the reference over one schedule of frames on any number of flows."""
-
     def __init__(self, windowed, words, check_reference=True):
         self.windowed = windowed
         self.words = words
@@ -436,6 +434,16 @@ HAND_CASES = {
         [("start", b"a"), ("next", b"b"), ("next", b"ab")],
         {2: [(1, 0x0001)]},
     ),
+    "opens_and_closes_inside_a_packet": (
+        [WindowedRule(0, b"[ab]", 5, 3)],
+        [("start", b"a" * 10)],
+        {0: [(5, 0x0001), (6, 0x0001), (7, 0x0001)]},
+    ),
+    "offset_on_a_last_byte": (
+        [WindowedRule(0, b"a", 4), WindowedRule(5, b"a", 4, 2)],
+        [("start", b"aaaaa"), ("next", b"aa")],
+        {0: [(4, 0x0021)], 1: [(0, 0x0021), (1, 0x0001)]},
+    ),
     "open_for_one_byte": (
         [WindowedRule(0, b"[0-9]", 10, 1), WindowedRule(1, b"[0-9]", 11, 1)],
         [("start", b"0123456789"), ("next", b"0"), ("next", b"123456789")],
@@ -642,6 +650,19 @@ def test_window_errors(line, tmp_path):
 ])
 def test_window_accepted(line):
     assert len(compile_text(line + "\n")) == WINDOW_IMAGE_WORDS
+
+
+def test_depth_against_the_shortest_match():
+    rng = random.Random(11)
+    for _ in range(300):
+        pattern, shortest, anchored = random_rule_pattern(rng)
+        offset = 0 if anchored else rng.choice((None, 0, 1, 300))
+        fitting = WindowedRule(3, pattern.encode(), offset, shortest)
+        assert len(compile_text(fitting.line() + "\n")) == WINDOW_IMAGE_WORDS, fitting.line()
+        if shortest > 1:
+            short = WindowedRule(3, pattern.encode(), offset, shortest - 1)
+            with pytest.raises(rules.RuleError, match="shorter than the shortest match"):
+                compile_text(short.line() + "\n")
 
 
 def test_gated_states_share_the_free_states():
