@@ -24,6 +24,7 @@ rtl/core/dispatcher.sv
 rtl/engine/engine_table.sv
 rtl/engine/engine_table_build.sv
 rtl/engine/engine_automaton.sv
+rtl/engine/engine_events.sv
 rtl/engine/engine.sv
 rtl/mem/ecc_inject.sv
 rtl/mem/cache_data_bank.sv

@@ -5,7 +5,14 @@ package kk_pkg;
   localparam int STATES = 32;
   localparam int RULES = 16;
   localparam int RULE_STATE_BASE = 16;
-  localparam int IMAGE_WORDS = 644;
+  localparam int IMAGE_WORDS = 709;
+
+  // window events, after the automaton words of the image
+  localparam int EVENTS = 32;
+  localparam int EVENT_COUNT_WORD = 644;
+  localparam int EVENT_ENTRY_BASE = 645;
+  localparam int EVENT_MASK_BASE = 677;
+  localparam int EVENT_POSITION_BITS = 17;
 
   // flow contexts and cache
   localparam int CONTEXT_BITS = 18;
@@ -102,7 +109,9 @@ package kk_pkg;
   // context words within a 256-bit beat
   typedef struct packed {
     logic [63:0] word3;
-    logic [30:0] reserved;
+    logic [8:0] reserved;
+    logic [RULES-1:0] closed;
+    logic [5:0] next_event;
     logic poisoned;
     logic [31:0] generation;
     logic [31:0] flow_offset;

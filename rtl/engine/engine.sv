@@ -122,6 +122,8 @@ module engine
   logic [POSITIONS-1:0] start_position_saved;
   logic [STATES-1:0] start_state_saved;
   logic [31:0] start_offset_saved;
+  logic [5:0] start_event_saved;
+  logic [RULES-1:0] start_closed_saved;
   logic load_pending_oldest, load_pending_younger;
   logic load_candidate_valid, load_candidate;
   // words 3 and the reserved bits of a loaded context are ignored
@@ -140,6 +142,8 @@ module engine
       start_position_saved <= read_beat0.position_vector;
       start_state_saved <= read_beat0.state_vector;
       start_offset_saved <= read_beat0.flow_offset;
+      start_event_saved <= read_beat0.next_event;
+      start_closed_saved <= read_beat0.closed;
       start_gen_match <= read_beat0.generation == generation;
       start_poisoned <= read_beat0.poisoned;
     end
@@ -157,6 +161,8 @@ module engine
   finish_state_t finish_state;
   logic [POSITIONS-1:0] finish_position;
   logic [STATES-1:0] finish_state_vector;
+  logic [5:0] finish_next_event;
+  logic [RULES-1:0] finish_closed;
   verdict_t finish_verdict;
   logic [LINE_BITS-1:0] finish_line;
   context_beat0_t store_beat0;
@@ -186,15 +192,25 @@ module engine
   assign cache_write = port_write;
   assign cache_line = port_line;
 
+  // the registers that only the store reads are cleared once beat 0 is
+  // taken, so that only the shared fields need gating for the zero beat 1
+  logic store_first_taken;
+
+  assign store_first_taken = port_busy && port_write && !port_beat && cache_ack;
+
   always_comb begin
     store_beat0 = '0;
     store_beat0.position_vector = finish_position;
     store_beat0.state_vector = finish_state_vector;
-    store_beat0.flow_offset = finish_verdict.flow_offset;
-    store_beat0.generation = generation;
+    store_beat0.next_event = finish_next_event;
+    store_beat0.closed = finish_closed;
+    if (!port_beat) begin
+      store_beat0.flow_offset = finish_verdict.flow_offset;
+      store_beat0.generation = generation;
+    end
   end
 
-  assign cache_write_data = port_beat ? '0 : store_beat0;
+  assign cache_write_data = store_beat0;
 
   // feeder, a start token and then one byte a cycle
   (* keep *) logic advance;
@@ -288,6 +304,35 @@ module engine
   assign load_position = loop_initial ? '0 : start_position_saved;
   assign load_state = loop_initial ? initial_state : start_state_saved;
 
+  // window events, from one stage ahead of the loop to the tally
+  logic ahead_start, ahead_loads, ahead_initial, ahead_fresh;
+  logic [RULE_STATE_BASE-1:0] gated_set;
+  logic [RULES-1:0] closed;
+  logic [5:0] tally_next_event;
+
+  assign ahead_fresh = slot_job[token[3].half].flow_start;
+  assign ahead_start = token[3].valid && token[3].start;
+  assign ahead_loads = ahead_fresh || slot_loads[token[3].half];
+  assign ahead_initial = ahead_fresh || start_poisoned || start_uncorrectable || !start_gen_match;
+
+  engine_events events (
+    .clk,
+    .reset,
+    .config_write (config_write_q),
+    .config_address (config_address_q),
+    .config_data (config_data_q),
+    .advance,
+    .ahead_byte (token[3].valid && !token[3].start),
+    .ahead_load (ahead_start && ahead_loads),
+    .ahead_next_event (ahead_initial ? '0 : start_event_saved),
+    .ahead_flow_offset (ahead_initial ? '0 : start_offset_saved),
+    .loop_load,
+    .loop_closed (loop_initial ? '0 : start_closed_saved),
+    .gated_set,
+    .closed,
+    .tally_next_event
+  );
+
   engine_automaton automaton (
     .clk,
     .reset,
@@ -302,6 +347,7 @@ module engine
     .load (loop_load),
     .start_position (load_position),
     .start_state (load_state),
+    .gated_set,
     .position_vector,
     .state_vector,
     .initial_state
@@ -364,7 +410,7 @@ module engine
   logic [RULES-1:0] accept_vector;
   logic [3:0] lowest_rule;
 
-  assign accept_vector = state_vector[RULE_STATE_BASE +: RULES];
+  assign accept_vector = state_vector[RULE_STATE_BASE +: RULES] & ~closed;
 
   always_comb begin
     lowest_rule = '0;
@@ -407,10 +453,23 @@ module engine
     if (reset) finish_tally_load <= 1'b0;
     else finish_tally_load <= release_slot;
 
+  always_ff @(posedge clk)
+    if (store_first_taken) begin
+      finish_position <= '0;
+      finish_state_vector <= '0;
+      finish_next_event <= '0;
+      finish_closed <= '0;
+    end else begin
+      if (release_slot) begin
+        finish_position <= position_vector;
+        finish_state_vector <= state_vector;
+        finish_next_event <= tally_next_event;
+      end
+      if (finish_tally_load) finish_closed <= closed;
+    end
+
   always_ff @(posedge clk) begin
     if (release_slot) begin
-      finish_position <= position_vector;
-      finish_state_vector <= state_vector;
       finish_line <= run_line;
       finish_verdict.sequence_number <= run_sequence;
       finish_verdict.status <= run_status;
@@ -446,6 +505,19 @@ module engine
     if (!reset && finish_tally_load)
       assert (finish_state == FINISH_STORE)
       else $error("engine %0d: verdict offered before its match fields were loaded", INDEX);
+
+  // the event unit reads the start register a stage before the loop does
+  always_ff @(posedge clk)
+    for (int stage = 3; stage <= 4; stage++)
+      if (!reset && token[stage].valid && token[stage].start && slot_loads[token[stage].half])
+        assert (load_busy && load_ready && load_half == token[stage].half && !cache_read_valid)
+        else $error("engine %0d: start register not held for the start token at stage %0d", INDEX, stage);
+
+  // the gated start state enters the loop with no step term of its own
+  always_ff @(posedge clk)
+    if (!reset && gated_set != '0)
+      assert (loop_step)
+      else $error("engine %0d: gated start state set with no byte stepped", INDEX);
 `endif
 
 endmodule

@@ -17,6 +17,7 @@ module engine_automaton
   input  logic load,
   input  logic [POSITIONS-1:0] start_position,
   input  logic [STATES-1:0] start_state,
+  input  logic [RULE_STATE_BASE-1:0] gated_set,
 
   output logic [POSITIONS-1:0] position_vector,
   output logic [STATES-1:0] state_vector,
@@ -198,14 +199,16 @@ module engine_automaton
   assign hit_first = hit & first;
   assign chained = hit & ~first & {position_vector[POSITIONS-2:0], 1'b0};
   assign stepped = (hit_first & enable) | chained;
-  assign early = load ? start_state : sticky & state_vector;
+  assign early = load ? start_state : sticky & state_vector | STATES'(gated_set);
 
   always_ff @(posedge clk)
     if (load || step) position_vector <= stepped | (load ? start_position : '0);
 
   // the early term enters through the synchronous set of each state
   // flip-flop, which keeps the trigger OR at two levels. the set also acts on
-  // idle cycles, where it only holds a sticky state that is already set.
+  // idle cycles, where it only holds a sticky state that is already set. a
+  // gated start state needs no step term, because it is set only with a byte
+  // at this stage and the pipeline never stalls with a byte here.
   always_ff @(posedge clk)
     for (int s = 0; s < STATES; s++)
       if (early[s]) state_vector[s] <= 1'b1;

@@ -79,7 +79,7 @@ module register_block
   localparam logic [15:0] STAGING_BASE = 16'h1000;
 
   localparam logic [31:0] ID_VALUE = 32'h4B4B_4450;
-  localparam logic [31:0] VERSION_VALUE = 32'h0001_0000;
+  localparam logic [31:0] VERSION_VALUE = 32'h0001_0001;
 
   // 640 ns is 16 cycles of the 25 MHz reference, the slowest clock that a
   // request is applied in
@@ -127,14 +127,29 @@ module register_block
   // middle of a commit makes the core start it again. the synchronized core
   // flags have no reset to keep the staging RAM locked across a reg reset
   // while the core is still broadcasting.
-  logic commit_request, commit_busy;
+  logic commit_request, commit_busy, commit_running;
   logic commit_request_sync, commit_active, commit_done, commit_active_sync, commit_done_sync;
+  /* verilator lint_off PROCASSINIT */
+  logic count_clear_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   sync_bit #(.WIDTH(2)) commit_flag_sync (
     .clk(reg_clk), .reset(1'b0), .in({commit_active, commit_done}), .out({commit_active_sync, commit_done_sync})
   );
 
-  assign commit_busy = commit_request || commit_active_sync || commit_done_sync;
+  assign commit_running = commit_request || commit_active_sync || commit_done_sync;
+  assign commit_busy = commit_running || count_clear_armed;
+
+  // event count clear
+  // a commit that the core reported done holds commit_busy for one more cycle,
+  // in which the staging port writes 0 to the event count. the flag has no
+  // reset, to keep a reg reset during the commit from losing the clear.
+  logic count_clear;
+
+  assign count_clear = count_clear_armed && !commit_running;
+
+  always_ff @(posedge reg_clk)
+    count_clear_armed <= commit_running && (count_clear_armed || commit_done_sync);
 
   always_ff @(posedge reg_clk)
     if (reg_reset) commit_request <= 1'b0;
@@ -315,14 +330,27 @@ module register_block
       endcase
 
   // rule staging
-  logic [9:0] staging_core_address;
-  logic [31:0] staging_core_data;
+  logic [9:0] staging_core_address, staging_address;
+  logic [31:0] staging_core_data, staging_read_port, staging_read_last;
+  logic count_clear_last;
+
+  assign staging_address = count_clear ? 10'(EVENT_COUNT_WORD) : address[9:0];
 
   staging_ram staging (
-    .reg_clk, .reg_write(staging_write && !commit_busy), .reg_address(address[9:0]),
-    .reg_write_data(write_data), .reg_read_data(staging_read_data),
+    .reg_clk, .reg_write(staging_write && !commit_busy || count_clear), .reg_address(staging_address),
+    .reg_write_data(count_clear ? '0 : write_data), .reg_read_data(staging_read_port),
     .core_clk, .core_address(staging_core_address), .core_read_data(staging_core_data)
   );
+
+  // the clear takes the port's address for a cycle, so the read data after it
+  // is replaced by that of the cycle before. the host address is held for
+  // several cycles around every read sample.
+  always_ff @(posedge reg_clk) begin
+    staging_read_last <= staging_read_port;
+    count_clear_last <= count_clear;
+  end
+
+  assign staging_read_data = count_clear_last ? staging_read_last : staging_read_port;
 
   // commit, core side
   sync_bit commit_request_sync_core (

@@ -27,7 +27,7 @@ module rule_commit
   // a job already on its way to an engine when commit_stop rises must pull
   // engines_idle low within this wait, or the broadcast starts under it
   localparam int SETTLE_CYCLES = 8;
-  // words 512 to 643 are sent first, then words 0 to 511
+  // words 512 to 708 are sent first, then words 0 to 511
   localparam int TABLE_FIRST = 512;
 
   typedef enum logic [2:0] {
