@@ -309,6 +309,7 @@ module engine
   logic [RULE_STATE_BASE-1:0] gated_set;
   logic [RULES-1:0] closed;
   logic [5:0] tally_next_event;
+  logic [31:0] flow_offset;
 
   assign ahead_fresh = slot_job[token[3].half].flow_start;
   assign ahead_start = token[3].valid && token[3].start;
@@ -326,6 +327,7 @@ module engine
     .ahead_load (ahead_start && ahead_loads),
     .ahead_next_event (ahead_initial ? '0 : start_event_saved),
     .ahead_flow_offset (ahead_initial ? '0 : start_offset_saved),
+    .flow_offset,
     .loop_load,
     .loop_closed (loop_initial ? '0 : start_closed_saved),
     .gated_set,
@@ -376,7 +378,6 @@ module engine
   logic [7:0] run_status;
   logic [31:0] run_flow_end;
   logic run_half;
-  logic [31:0] run_flow_base;
   logic [7:0] load_status;
 
   always_comb begin
@@ -389,11 +390,6 @@ module engine
     end
   end
 
-  always_comb
-    if (!loop_loads) run_flow_base = run_flow_end;
-    else if (loop_initial) run_flow_base = '0;
-    else run_flow_base = start_offset_saved;
-
   always_ff @(posedge clk)
     if (loop_start) begin
       run_sequence <= loop_job.sequence_number;
@@ -402,8 +398,12 @@ module engine
       run_length <= loop_job.length;
       run_half <= token[4].half;
       run_status <= load_status;
-      run_flow_end <= run_flow_base + 32'(loop_job.length);
     end
+
+  // the event unit counts the flow offset a stage ahead, so it holds the
+  // packet's end while the last token is at the loop
+  always_ff @(posedge clk)
+    if (advance && token[4].valid && token[4].last) run_flow_end <= flow_offset;
 
   // match tally, one cycle behind the automaton
   tally_t tally, tally_next;

@@ -18,6 +18,7 @@ module engine_events
   input  logic ahead_load,
   input  logic [5:0] ahead_next_event,
   input  logic [31:0] ahead_flow_offset,
+  output logic [31:0] flow_offset,
 
   // loop stage
   input  logic loop_load,
@@ -51,8 +52,10 @@ module engine_events
   // rule image words
   // The entry and mask words of event e lie 32 words apart at the same offset
   // from a multiple of 32. A mask is stored under index e + 1, the index that
-  // follows the take of its event.
+  // follows the take of its event, and a position is stored less one, the
+  // offset of the byte that takes it.
   logic [5:0] event_count;
+  logic [4*ENTRY_CELLS-1:0] entry_data;
   logic [4:0] entry_index, mask_index;
   logic entry_wrap, entry_write, mask_write;
 
@@ -70,6 +73,9 @@ module engine_events
 
   assign entry_write = config_write && config_address[9:5] == (entry_wrap ? 5'(ENTRY_ROW + 1) : 5'(ENTRY_ROW));
   assign mask_write = config_write && config_address[9:5] == (entry_wrap ? 5'(ENTRY_ROW + 2) : 5'(ENTRY_ROW + 1));
+
+  assign entry_data = {config_data[4*ENTRY_CELLS-1:EVENT_POSITION_BITS],
+    config_data[EVENT_POSITION_BITS-1:0] - 1'b1};
 
   always_ff @(posedge clk)
     if (config_write && config_address == 10'(EVENT_COUNT_WORD)) event_count <= config_data[5:0];
@@ -90,7 +96,7 @@ module engine_events
         .clk,
         .write_enable (entry_write && entry_index[4] == 1'(bank)),
         .write_address (entry_index[3:0]),
-        .write_data (config_data[4*part +: 4]),
+        .write_data (entry_data[4*part +: 4]),
         .read_address (entry_read[3:0]),
         .read_data (entry_bank[bank][4*part +: 4])
       );
@@ -118,13 +124,10 @@ module engine_events
   logic [5:0] next_event, next_event_plus;
   logic take;
 
-  // flow position of the byte ahead, plus one
-  // all 32 bits are counted, because an event below 2^17 is due again once
-  // the flow offset wraps
-  logic [31:0] flow_position;
-
-  assign take = ahead_byte && event_valid && flow_position[31:EVENT_POSITION_BITS] == '0
-    && event_position == flow_position[EVENT_POSITION_BITS-1:0];
+  // flow_offset is that of the next byte to reach this stage. all 32 bits
+  // are counted, because an event below 2^17 is due again once it wraps.
+  assign take = ahead_byte && event_valid && flow_offset[31:EVENT_POSITION_BITS] == '0
+    && event_position == flow_offset[EVENT_POSITION_BITS-1:0];
 
   // a take reloads the entry from the index kept one ahead, so the RAM read
   // starts and ends at a register and the next byte can take the next event
@@ -141,8 +144,7 @@ module engine_events
     end
 
   always_ff @(posedge clk)
-    if (advance && (ahead_load || ahead_byte))
-      flow_position <= (ahead_load ? ahead_flow_offset : flow_position) + 1'b1;
+    if (advance && (ahead_load || ahead_byte)) flow_offset <= ahead_load ? ahead_flow_offset : flow_offset + 1'b1;
 
   // take, carried to the loop and the tally
   // next_event already holds the index after the take of the token at the
