@@ -71,3 +71,56 @@ Not tried: a carry-chain (CCU2C) wide OR for the trigger trees, placement region
 ## Configuration flip-flops
 
 The `pred`, `trig`, `first`, `sticky` and `init` flip-flops and the class RAM have no reset. After the rule loader has written all 644 words they hold the image exactly, and no reset of the core domain changes them. Before the first image they hold whatever the device configuration left in them, which the bitstream sets to zero, and the rule generation check restarts every flow once an image is committed.
+
+## Release 1.1: window events
+
+Release 1.1 adds the window event unit to the engine (`engine_events`): a 32-entry event table in LUT RAM, a 32-bit flow offset counter and the next event a stage ahead of the loop, the gated start states on the early term and the closed-rule mask in the tally. The engine was timed alone before and after, on the same tools and settings, two seeds each.
+
+```
+yosys -p "read_slang --empty-blackboxes $(yosys-config --datdir)/ecp5/cells_bb.v sim/prims/TRELLIS_DPR16X4.sv \
+            rtl/common/kk_pkg.sv rtl/engine/*.sv --top engine; \
+          synth_ecp5 -nowidelut -top engine -run begin:map_luts; abc -lut 4; \
+          synth_ecp5 -nowidelut -top engine -run map_cells:; write_json engine.json"
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 90 --placer static \
+  --threads 1 --seed N --json engine.json --report report.json
+```
+
+| Engine | LUT4 | LUT RAM | Carry | FF | Fmax seed 1 (MHz) | Fmax seed 2 (MHz) |
+|---|---|---|---|---|---|---|
+| release 1.0 | 1,703 | 256 | 57 | 2,266 | 117.79 | 117.08 |
+| release 1.1 | 1,781 | 276 | 66 | 2,440 | 112.89 | 115.61 |
+
+Both designs meet 90 MHz on both seeds with 25 to 31 % of margin. The critical path is still the state loop in all four runs, with the same seven cells and 1.48 ns of logic. The event unit adds about 6 % of cells, the engine spreads a little further, and the loop's routing grows from 7.01 to 7.38 ns (seed 1):
+
+```
+Info:   clk-to-q  0.40  0.40 Source automaton.state_vector_TRELLIS_FF_Q_3.Q
+Info:    routing  1.85  2.24 Net state_vector[29] (53,55) -> (62,43)
+Info:    routing  1.59  5.96 Net automaton.stepped[49] (68,45) -> (68,59)
+Info:    routing  1.35  8.56 Net automaton.trigger_quarter[11] (66,57) -> (53,55)
+Info: 1.48 ns logic, 7.38 ns routing
+Info: Max frequency for clock 'clk': 112.89 MHz (PASS at 90.00 MHz)
+```
+
+The release 1.0 engine reached 120.8 to 126.2 MHz in the runs above with a 120 MHz target. At the 90 MHz target used here the same netlist gives 117 to 118 MHz, so the two rows of this table are the comparison to use.
+
+### Size
+
+The growth limit is a tenth of release 1.0 per engine as `flow/unit_size.py` counts the full synthesis: 2,826 LUT sites, 2,131 flip-flops and 4 block RAMs an engine, so at most 282 LUT sites and 213 flip-flops more.
+
+| Full synthesis, scan engines | LUT sites | Flip-flops | Block RAMs | Per engine, sites | Per engine, flip-flops |
+|---|---|---|---|---|---|
+| release 1.0 | 22,611 | 17,051 | 32 | 2,826.4 | 2,131.4 |
+| first event unit | 25,336 | 18,226 | 32 | 3,167.0 (+340.6) | 2,278.3 (+146.9) |
+| release 1.1 | 24,544 | 18,415 | 32 | 3,068.0 (+241.6) | 2,301.9 (+170.5) |
+
+The first event unit was 59 sites a engine over the limit. Three changes brought it under without removing function:
+
+- The store registers that only beat 0 of a context store reads (position and state vectors, next event and closed mask) are cleared once beat 0 is taken. Beat 1 must be zero, and the AND with the beat flag on 118 bits went away. Only the flow offset and the generation, which are shared, are still gated.
+- The unit counts the offset of the next byte in all 32 bits, and positions are stored less one, so the packet's end is read off the counter when the last token is at the loop. The stage-4 base mux and 32-bit adder went away.
+- The closed masks are stored under the index that follows their event, so the tally reads the mask with the index after the take and needs no index pipeline. Range decodes, the six-bit compare and the index increment are written as logic, because yosys maps any adder or compare to a carry chain, and short ones cost more sites than LUTs.
+
+The event table itself takes 20 LUT RAM cells (80 sites) an engine: 32 entries of 22 bits (position, gated state, set flag) and 32 masks of 16 bits, each in two banks of 16.
+
+### Not run
+
+The timing of the eight engines together, and of the full device with the floorplan, was not run for release 1.1. Only the loop was seen on the critical path, so the event unit's own paths were not reported separately.
