@@ -113,7 +113,7 @@ The growth limit is a tenth of release 1.0 per engine as `flow/unit_size.py` cou
 | first event unit | 25,336 | 18,226 | 32 | 3,167.0 (+340.6) | 2,278.3 (+146.9) |
 | release 1.1 | 24,544 | 18,415 | 32 | 3,068.0 (+241.6) | 2,301.9 (+170.5) |
 
-The first event unit was 59 sites a engine over the limit. Three changes brought it under without removing function:
+The first event unit was 59 sites an engine over the limit. Three changes brought it under without removing function:
 
 - The store registers that only beat 0 of a context store reads (position and state vectors, next event and closed mask) are cleared once beat 0 is taken. Beat 1 must be zero, and the AND with the beat flag on 118 bits went away. Only the flow offset and the generation, which are shared, are still gated.
 - The unit counts the offset of the next byte in all 32 bits, and positions are stored less one, so the packet's end is read off the counter when the last token is at the loop. The stage-4 base mux and 32-bit adder went away.
