@@ -50,9 +50,9 @@ module engine_events
   endfunction
 
   // rule image words
-  // The entry and mask words of event e lie 32 words apart at the same offset
-  // from a multiple of 32. A mask is stored under index e + 1, the index that
-  // follows the take of its event, and a position is stored less one, the
+  // the entry and mask words of event e lie 32 words apart, at the same offset
+  // from a multiple of 32. a mask is stored under index e + 1, the index that
+  // follows the take of its event, and a position is stored less one, as the
   // offset of the byte that takes it.
   logic [5:0] event_count;
   logic [4*ENTRY_CELLS-1:0] entry_data;
