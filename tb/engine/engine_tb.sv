@@ -3,7 +3,8 @@
 module engine_tb;
   import kk_pkg::*;
 
-  localparam int MAX_IMAGES = 8;
+  localparam int MAX_IMAGES = 12;
+  localparam int RELEASE_WORDS = 644;
   localparam int PAYLOAD_BYTES = 1 << 21;
   localparam longint REBUILD_CYCLES = 512;
 
@@ -14,6 +15,11 @@ module engine_tb;
   localparam int ECC_UNCORRECTABLE_0 = 3;
   localparam int ECC_UNCORRECTABLE_1 = 4;
   localparam int ECC_BOTH = 5;
+
+  // dispatch that a job asks for
+  localparam int DISPATCH_ANY = 0;
+  localparam int DISPATCH_FOLLOW = 1;
+  localparam int DISPATCH_LOAD = 2;
 
   logic clk = 1'b0;
   logic reset = 1'b1;
@@ -102,6 +108,7 @@ module engine_tb;
   string directory;
   int seed;
   logic [31:0] image_words [MAX_IMAGES * IMAGE_WORDS];
+  int image_length [MAX_IMAGES];
   logic [7:0] payload [PAYLOAD_BYTES];
   int current_image = -1;
 
@@ -114,12 +121,13 @@ module engine_tb;
     logic skip_load;
     logic half;
     int ecc;
+    int dispatch;
     int length;
     int offset;
     verdict_t expected;
     logic [63:0] positions;
     logic [31:0] state;
-    logic [31:0] store_generation;
+    logic [63:0] word2;
     bit store_acked;
     bit finished;
     longint accept_cycle;
@@ -139,6 +147,9 @@ module engine_tb;
   int count_stores = 0;
   int count_loads = 0;
   int count_skips = 0;
+  int count_forced_follow = 0;
+  int count_forced_load = 0;
+  int count_dispatch_missed = 0;
   int count_ecc = 0;
   int count_table_checks = 0;
   int count_resets = 0;
@@ -180,17 +191,10 @@ module engine_tb;
       memory[line][1] = '0;
     end
 
-  function automatic logic [255:0] context_beat(logic [63:0] positions, logic [31:0] state,
-                                                logic [31:0] offset, logic [31:0] generation_value,
-                                                logic poisoned);
-    context_beat0_t beat;
-    beat = '0;
-    beat.position_vector = positions;
-    beat.state_vector = state;
-    beat.flow_offset = offset;
-    beat.generation = generation_value;
-    beat.poisoned = poisoned;
-    return beat;
+  // word 2 holds the generation, poisoned, the next-event index and the closed mask
+  function automatic logic [255:0] context_beat(logic [63:0] positions, logic [31:0] state, logic [31:0] offset,
+                                                logic [63:0] word2);
+    return {64'd0, word2, offset, state, positions};
   endfunction
 
   // payload copy, one job at a time in acceptance order
@@ -310,10 +314,14 @@ module engine_tb;
     end
     index = store_queue.pop_front();
     expected = context_beat(records[index].positions, records[index].state, records[index].expected.flow_offset,
-                            records[index].store_generation, 1'b0);
+                            records[index].word2);
     if (line != records[index].line)
       fail($sformatf("job %0h stored to line %0d, expected line %0d", records[index].sequence_number, line,
                      records[index].line));
+    if (beat0[191:161] !== expected[191:161])
+      fail($sformatf("job %0h stored next event %0d and closed mask %h, expected %0d and %h",
+                     records[index].sequence_number, beat0[166:161], beat0[182:167], expected[166:161],
+                     expected[182:167]));
     if (beat0 !== expected)
       fail($sformatf("job %0h stored beat 0 %h, expected %h", records[index].sequence_number, beat0, expected));
     if (beat1 !== '0)
@@ -557,16 +565,29 @@ module engine_tb;
                || port_state != PORT_IDLE || read_returns.size() != 0 || !idle);
   endtask
 
+  // words of the last commit, which a short image leaves in staging
+  logic [31:0] staged [IMAGE_WORDS];
+
+  initial
+    for (int address = 0; address < IMAGE_WORDS; address++) staged[address] = '0;
+
   task automatic broadcast(int image);
     wait_drained();
     // the tables are copied at the check cycle and compared one cycle later
     while (table_check_at + 2 >= cycle) next_cycle();
     current_image = image;
+
+    // an image in the release 1.0 layout commits with the event count cleared
+    // and the previous image's entries behind it
+    for (int address = 0; address < IMAGE_WORDS; address++)
+      if (address < image_length[image]) staged[address] = image_words[image * IMAGE_WORDS + address];
+      else if (address == RELEASE_WORDS) staged[address] = '0;
+
     for (int step = 0; step < IMAGE_WORDS; step++) begin
-      int address = step < 132 ? 512 + step : step - 132;
+      int address = step < IMAGE_WORDS - 512 ? 512 + step : step - (IMAGE_WORDS - 512);
       config_write = 1'b1;
       config_address = 10'(address);
-      config_data = image_words[image * IMAGE_WORDS + address];
+      config_data = staged[address];
       next_cycle();
     end
     config_write = 1'b0;
@@ -626,7 +647,7 @@ module engine_tb;
   task automatic issue(job_record_t record, bit first_after_reset);
     int index, hazard;
     longint start;
-    if (!first_after_reset) repeat (pick(0, issue_gap_max)) next_cycle();
+    if (!first_after_reset && record.dispatch != DISPATCH_FOLLOW) repeat (pick(0, issue_gap_max)) next_cycle();
     start = cycle;
     forever begin
       hazard = flow_hazard(record.context_number);
@@ -636,6 +657,16 @@ module engine_tb;
     end
 
     record.skip_load = hazard == 1;
+    if (record.dispatch == DISPATCH_FOLLOW && !record.skip_load)
+      fail($sformatf("job %0h was to follow its flow's previous job, but that job's store is done",
+                     record.sequence_number));
+    if (record.dispatch == DISPATCH_LOAD && hazard != 0)
+      fail($sformatf("job %0h was to load its context, but a store of its flow is outstanding",
+                     record.sequence_number));
+    count_dispatch_missed += record.dispatch == DISPATCH_FOLLOW && !record.skip_load
+                             || record.dispatch == DISPATCH_LOAD && hazard != 0;
+    count_forced_follow += record.dispatch == DISPATCH_FOLLOW;
+    count_forced_load += record.dispatch == DISPATCH_LOAD;
     if (half_busy == 2'b00) record.half = 1'($urandom);
     else record.half = !half_busy[1];
     job_valid = 1'b1;
@@ -699,10 +730,10 @@ module engine_tb;
     string command;
     bit after_reset;
     int image;
-    int sequence_number, context_number, line, flow_start, ecc, length, offset;
+    int sequence_number, context_number, line, flow_start, ecc, dispatch, length, offset;
     int status_bits, first_valid, first_rule, bitmap, first_offset, match_count;
     logic [31:0] flow_offset, state, store_generation;
-    logic [63:0] positions;
+    logic [63:0] positions, word2;
     job_record_t record;
 
     if (!$value$plusargs("dir=%s", directory)) $fatal(1, "engine_tb: no +dir=");
@@ -714,7 +745,9 @@ module engine_tb;
       file = $fopen($sformatf("%s/image%0d.hex", directory, index), "r");
       if (file == 0) break;
       words = read_hex(file, image_words, index * IMAGE_WORDS, IMAGE_WORDS);
-      if (words != IMAGE_WORDS) $fatal(1, "engine_tb: image %0d has %0d words", index, words);
+      if (words != IMAGE_WORDS && words != RELEASE_WORDS)
+        $fatal(1, "engine_tb: image %0d has %0d words", index, words);
+      image_length[index] = words;
       image_count++;
     end
     file = $fopen({directory, "/payload.hex"}, "r");
@@ -752,20 +785,21 @@ module engine_tb;
         end
         "poison": begin
           status = $fscanf(file, "%h", line);
-          memory[line][0] = context_beat('0, '0, '0, '0, 1'b1);
+          memory[line][0] = context_beat('0, '0, '0, 64'd1 << 32);
           memory[line][1] = '0;
         end
         "preload": begin
-          status = $fscanf(file, "%h %h %h %h %h", line, positions, state, flow_offset, store_generation);
-          memory[line][0] = context_beat(positions, state, flow_offset, store_generation, 1'b0);
+          status = $fscanf(file, "%h %h %h %h %h", line, positions, state, flow_offset, word2);
+          if (status != 5) $fatal(1, "engine_tb: preload line does not parse");
+          memory[line][0] = context_beat(positions, state, flow_offset, word2);
           memory[line][1] = '0;
         end
         "job": begin
-          status = $fscanf(file, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h",
-                           sequence_number, context_number, line, flow_start, ecc, length, offset, status_bits,
-                           first_valid, first_rule, bitmap, first_offset, match_count, flow_offset, positions,
-                           state, store_generation);
-          if (status != 17) $fatal(1, "engine_tb: job line does not parse");
+          status = $fscanf(file, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h",
+                           sequence_number, context_number, line, flow_start, ecc, dispatch, length, offset,
+                           status_bits, first_valid, first_rule, bitmap, first_offset, match_count, flow_offset,
+                           positions, state, word2);
+          if (status != 18) $fatal(1, "engine_tb: job line does not parse");
           if (offset + length > payload_count) $fatal(1, "engine_tb: job %0h runs past the payload file", sequence_number);
           record = '{default: '0};
           record.sequence_number = 16'(sequence_number);
@@ -773,6 +807,7 @@ module engine_tb;
           record.line = LINE_BITS'(line);
           record.flow_start = flow_start[0];
           record.ecc = ecc;
+          record.dispatch = dispatch;
           record.length = length;
           record.offset = offset;
           record.expected = '0;
@@ -788,7 +823,7 @@ module engine_tb;
           record.expected.flow_offset = flow_offset;
           record.positions = positions;
           record.state = state;
-          record.store_generation = store_generation;
+          record.word2 = word2;
           issue(record, after_reset);
           after_reset = 1'b0;
         end
@@ -804,6 +839,8 @@ module engine_tb;
       fail("the run exercised no verdict, table check, follower job or load");
     $display("engine_tb: %0d jobs, %0d verdicts, %0d stores, %0d loads (%0d with ECC flags), %0d followers",
              count_jobs, count_verdicts, count_stores, count_loads, count_ecc, count_skips);
+    $display("engine_tb: %0d jobs set to follow and %0d set to load, %0d not dispatched so", count_forced_follow,
+             count_forced_load, count_dispatch_missed);
     $display("engine_tb: %0d table checks, %0d resets (%0d jobs lost, %0d offers in reset, %0d taken in the first cycle after)",
              count_table_checks, count_resets, count_lost, count_reset_offers, count_first_cycle);
     $display("engine_tb: %0d cycles with a verdict held and a job behind it", count_stalled);
