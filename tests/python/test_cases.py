@@ -1,4 +1,6 @@
 import re
+import subprocess
+import sys
 from pathlib import Path
 
 import pytest
@@ -6,7 +8,10 @@ import pytest
 from kkdpi import frames, rules
 from kkdpi.model import Model
 
-CASES = Path(__file__).resolve().parents[1] / "cases"
+ROOT = Path(__file__).resolve().parents[2]
+CASES = ROOT / "tests" / "cases"
+# release 1.0 carries no tag, so its compiler is taken from the release commit itself
+RELEASE = "9c8455fb7f1fd8c5ba1f784ed44f72b21b5b3503"
 FRAME_OPTIONS = {"bad_crc", "corrected", "uncorrectable"}
 EXPECT_FIELDS = {"sequence", "status", "first", "bitmap", "count", "flow_offset"}
 REQUIRED_FIELDS = EXPECT_FIELDS - {"sequence"}
@@ -168,3 +173,33 @@ def test_runner_rejects_bad_case_files(tmp_path, text, reason):
     case.write_text(text)
     with pytest.raises(CaseError, match=reason):
         run_case(case)
+
+
+# rule files of release 1.0
+
+def git(*arguments):
+    return subprocess.run(["git", "-C", str(ROOT), *arguments], capture_output=True, check=True).stdout
+
+
+def release_image(compiler, rule_file, tmp_path):
+    output = tmp_path / (rule_file.stem + ".release")
+    subprocess.run([sys.executable, str(compiler), str(rule_file), "-o", str(output)], check=True)
+    return rules.read_image(output)
+
+
+def test_rule_files_compile_as_in_release_1_0(tmp_path):
+    compiler = tmp_path / "release_rules.py"
+    compiler.write_bytes(git("show", f"{RELEASE}:sw/kkdpi/rules.py"))
+    released = {name for name in git("ls-tree", "--name-only", f"{RELEASE}:tests/cases").decode().split()
+                if name.endswith(".rules")}
+    assert len(released) >= 3
+    current = {path.name for path in CASES.glob("*.rules")
+               if not any(rule.window() for rule in rules.read_rules(path))}
+    assert released <= current, f"rule files of release 1.0 missing or given windows: {sorted(released - current)}"
+
+    for name in sorted(current):
+        words = rules.compile_file(CASES / name).words
+        before = release_image(compiler, CASES / name, tmp_path)
+        assert len(before) == 644 and len(words) == rules.IMAGE_WORDS
+        assert words[:644] == before, f"{name}: words 0 to 643 differ from release 1.0"
+        assert words[644:] == [0] * 65, f"{name}: events in a rule file without windows"

@@ -177,10 +177,13 @@ def test_image_file_round_trip(tmp_path):
     words = compile_text("0 r abc").words
     rules.write_image(words, tmp_path / "r.image")
     assert rules.read_image(tmp_path / "r.image") == words
-    (tmp_path / "short.image").write_text("00000000\n" * 643)
-    with pytest.raises(rules.RuleError, match="643 lines"):
-        rules.read_image(tmp_path / "short.image")
-    (tmp_path / "bad.image").write_text("00000000\n" * 643 + "0000000g\n")
+    rules.write_image(words[:644], tmp_path / "release.image")
+    assert rules.read_image(tmp_path / "release.image") == words[:644]
+    for count in (643, 645, 708, 710):
+        (tmp_path / "short.image").write_text("00000000\n" * count)
+        with pytest.raises(rules.RuleError, match=f"{count} lines"):
+            rules.read_image(tmp_path / "short.image")
+    (tmp_path / "bad.image").write_text("00000000\n" * 708 + "0000000g\n")
     with pytest.raises(rules.RuleError, match="not 8 hex digits"):
         rules.read_image(tmp_path / "bad.image")
 
@@ -194,3 +197,202 @@ def test_command_line(tmp_path, capsys):
     (tmp_path / "bad.rules").write_text("0 r a*\n")
     assert rules.main([str(tmp_path / "bad.rules")]) == 1
     assert "rule 0 (r): pattern can match the empty string" in capsys.readouterr().err
+
+
+# windows
+
+def rejected(tmp_path, capsys, text):
+    source = tmp_path / "window.rules"
+    source.write_text(text)
+    output = tmp_path / "window.image"
+    assert rules.main([str(source), "-o", str(output)]) == 1
+    assert not output.exists()
+    return capsys.readouterr().err
+
+
+@pytest.mark.parametrize("field, offset, depth", [
+    ("r@offset=100,depth=20", 100, 20),
+    ("r@offset=7", 7, None),
+    ("r@depth=65535", 0, 65535),
+    ("r@offset=0", 0, None),
+    ("r@offset=0,depth=3", 0, 3),
+    ("r@offset=65535,depth=65535", 65535, 65535),
+    ("r@offset=007", 7, None),
+])
+def test_window_field(field, offset, depth):
+    (rule,) = rules.parse_rules(f"4 {field} abc")
+    assert (rule.name, rule.offset, rule.depth) == ("r", offset, depth)
+
+
+def test_rule_without_window_has_none():
+    (rule,) = rules.parse_rules("4 plain abc")
+    assert (rule.offset, rule.depth, rule.window()) == (0, None, None)
+
+
+@pytest.mark.parametrize("field, reason", [
+    ("r@", "is malformed"),
+    ("r@offset", "is malformed"),
+    ("r@offset=", "is malformed"),
+    ("r@offset=x1", "is malformed"),
+    ("r@offset=-1", "is malformed"),
+    ("r@offset=+1", "is malformed"),
+    ("r@offset=1,", "is malformed"),
+    ("r@offset=1;depth=2", "is malformed"),
+    ("r@start=1", "is malformed"),
+    ("r@Offset=1", "is malformed"),
+    ("r@offset=\u0661", "is malformed"),
+    ("r@offset=1,offset=2", "gives offset twice"),
+    ("r@depth=1,depth=2", "gives depth twice"),
+    ("r@depth=4,offset=2", "offset before depth"),
+    ("@offset=1", "rule name"),
+    ("r@offset=1@depth=2", "is malformed"),
+])
+def test_malformed_window(tmp_path, capsys, field, reason):
+    assert reason in rejected(tmp_path, capsys, f"0 ok abc\n3 {field} abc\n")
+    with pytest.raises(rules.RuleError, match=f"^case.rules:2: .*{reason}"):
+        rules.parse_rules(f"0 ok abc\n3 {field} abc\n", "case.rules")
+
+
+@pytest.mark.parametrize("field, reason", [
+    ("r@offset=65536", "window offset 65536 is not 0 to 65535"),
+    ("r@depth=0", "window depth 0 is not 1 to 65535"),
+    ("r@offset=5,depth=65536", "window depth 65536 is not 1 to 65535"),
+    ("r@offset=99999999999999999999", "is not 0 to 65535"),
+])
+def test_window_value_out_of_range(tmp_path, capsys, field, reason):
+    assert reason in rejected(tmp_path, capsys, f"3 {field} abc\n")
+
+
+def test_anchored_rule_with_offset(tmp_path, capsys):
+    message = rejected(tmp_path, capsys, "0 ok abc\n6 elf@offset=4 ^\\x7fELF\n")
+    assert "rule 6 (elf): an anchored rule cannot have offset 4" in message
+    compiled = compile_text("6 elf@offset=0,depth=4 ^\\x7fELF")
+    assert [(e.position, e.state, e.closes) for e in compiled.events] == [(4, None, 1 << 6)]
+
+
+@pytest.mark.parametrize("pattern, shortest", [
+    ("abcd", 4),
+    ("(ab|xyz)c", 3),
+    ("a{3,5}b", 4),
+    ("x(ab)+", 3),
+    ("a.*b", 2),
+    ("^GET", 3),
+])
+def test_depth_shorter_than_shortest_match(tmp_path, capsys, pattern, shortest):
+    window = f"depth={shortest - 1}" if pattern.startswith("^") else f"offset=9,depth={shortest - 1}"
+    message = rejected(tmp_path, capsys, f"2 short@{window} {pattern}\n")
+    assert f"rule 2 (short): depth {shortest - 1} is shorter than the shortest match, {shortest} bytes" in message
+    compile_text(f"2 short@depth={shortest} {pattern}")
+
+
+def test_offsets_take_gated_start_states():
+    compiled = compile_text("0 a@offset=100 GET\n1 b@offset=100,depth=9 POST\n2 c@offset=30 xy\n3 d abc")
+    always, first, second = compiled.states[:3]
+    assert (always.kind, always.rules) == ("always", [3])
+    assert [(s.kind, s.offset, s.rules, s.sticky, s.init, s.triggers) for s in (first, second)] == [
+        ("gated", 30, [2], True, False, set()), ("gated", 100, [0, 1], True, False, set())]
+    assert compiled.gated_state(100) is second and compiled.gated_state(5) is None
+
+    words = compiled.words
+    starts = {number for number in range(64) if (words[640] | words[641] << 32) >> number & 1}
+    assert {c for c in starts if words[512 + c] == 1 << second.index} == {0, 3}
+    assert {c for c in starts if words[512 + c] == 1 << first.index} == {7}
+    assert {c for c in starts if words[512 + c] == 1 << always.index} == {9}
+    assert words[642] == 0b111 and words[643] == 0b001
+
+
+def test_always_state_is_dropped_when_every_rule_is_gated():
+    compiled = compile_text("0 a@offset=1 (ab)+c\n1 b@offset=2 x.*y")
+    assert [s.kind for s in compiled.states if s.kind != "accept"] == ["gated", "gated", "sticky"]
+    assert compiled.words[643] == 0
+
+
+def test_gated_start_states_fill_exactly():
+    compiled = compile_text("\n".join(f"{index} loop{index}@offset={index + 1} {chr(97 + index)}(bc)+"
+                                      for index in range(8)))
+    assert compiled.free_state_count() == 16
+    assert [s.kind for s in compiled.states[:8]] == ["gated"] * 8
+
+
+def test_too_many_gated_start_states(tmp_path, capsys):
+    text = "\n".join(f"{index} loop{index}@offset={index + 1} {chr(97 + index)}(bc)+" for index in range(9))
+    message = rejected(tmp_path, capsys, text)
+    assert ("too many gated start states: offsets 1, 2, 3, 4, 5, 6, 7, 8, 9 need 9 as gated start states, "
+            "but only 7 of the 16 free states are left") in message
+
+    # fifteen rules of one state each and the shared start state leave no room for an offset
+    fifteen = "\n".join(f"{index} loop{index} {chr(97 + index)}(bc)+" for index in range(15))
+    assert compile_text(fifteen).free_state_count() == 16
+    message = rejected(tmp_path, capsys, fifteen.replace("0 loop0 ", "0 loop0@offset=5 "))
+    assert "offset 5 needs one as gated start states, but only 0 of the 16 free states are left" in message
+
+
+def test_rule_capacity_is_checked_before_the_gated_states():
+    fifteen = "\n".join(f"{index} loop{index}@offset=3 {chr(97 + index)}(bc)+" for index in range(15))
+    with pytest.raises(rules.RuleError, match="rule 15 \\(loop15\\): does not fit.* 17 of 16 states"):
+        compile_text(fifteen + "\n15 loop15 z(bc)+")
+
+
+# event table
+
+def events(compiled):
+    return [(e.position, e.state, e.closes) for e in compiled.events]
+
+
+def test_events_are_sorted_whatever_the_rule_order():
+    compiled = compile_text("0 a@offset=500 abc\n1 b@depth=40 xyz\n2 c@offset=20,depth=5 pq")
+    start_20, start_500 = compiled.gated_state(20).index, compiled.gated_state(500).index
+    assert events(compiled) == [(20, start_20, 0), (25, None, 0b100), (40, None, 0b010), (500, start_500, 0)]
+
+
+def test_events_at_one_position_are_merged():
+    compiled = compile_text("0 a@offset=10,depth=10 abc\n1 b@offset=20 xyz\n2 c@depth=20 pq\n"
+                            "3 d@offset=10,depth=30 mn\n4 e@offset=20,depth=20 uv")
+    start_10, start_20 = compiled.gated_state(10).index, compiled.gated_state(20).index
+    assert events(compiled) == [(10, start_10, 0), (20, start_20, 0b00101), (40, None, 0b11000)]
+
+
+def test_event_words():
+    compiled = compile_text("0 a@offset=10,depth=10 abc\n1 b@offset=131,depth=65535 xyz\n5 c@offset=65535,depth=65535 pq")
+    words = compiled.words
+    start_10, start_131 = compiled.gated_state(10).index, compiled.gated_state(131).index
+    start_max = compiled.gated_state(65535).index
+    assert words[644] == 6
+    assert words[645:651] == [10 | start_10 << 17 | 1 << 21, 20, 131 | start_131 << 17 | 1 << 21,
+                              65535 | start_max << 17 | 1 << 21, 65666, 131070]
+    assert words[677:683] == [0, 0b1, 0, 0, 0b10, 1 << 5]
+    assert words[651:677] == [0] * 26 and words[683:709] == [0] * 26
+
+
+def test_event_table_fills_exactly():
+    # sixteen rules with their own offset and end give the largest table that can be written
+    text = "\n".join(f"{index} r{index}@offset={100 * index + 1},depth=50 {chr(97 + index)}x" for index in range(16))
+    compiled = compile_text(text)
+    assert len(compiled.events) == rules.EVENTS and compiled.words[644] == 32
+    assert [e.position for e in compiled.events] == sorted(p for i in range(16) for p in (100 * i + 1, 100 * i + 51))
+    assert compiled.free_state_count() == 16 and all(s.kind == "gated" for s in compiled.states[:16])
+
+
+def test_too_many_events(tmp_path, capsys, monkeypatch):
+    # sixteen rules cannot give more than 32 events, so the check is shown on a smaller table
+    monkeypatch.setattr(rules, "EVENTS", 3)
+    message = rejected(tmp_path, capsys, "0 a@offset=10,depth=10 abc\n1 b@depth=5 xyz\n2 c@depth=15 pq\n")
+    assert "too many events: the windows need 4 events after merging, from position 5 to 20, and the table holds 3" in message
+
+
+def test_rules_without_windows_have_no_events():
+    words = compile_text("0 a abc\n1 b ^xyz").words
+    assert words[644:] == [0] * 65
+
+
+def test_map_shows_windows_and_events():
+    compiled = compile_text("0 a@offset=100,depth=20 GET\n1 b@depth=400 cmd\n2 c@offset=100 \\x90{4,}\n3 d abc")
+    text = rules.format_map(compiled)
+    start = compiled.gated_state(100).index
+    assert f"  window offset=100,depth=20: flow bytes 100 to 119, start state {start}, closed by event 1\n" in text
+    assert "  window offset=0,depth=400: flow bytes 0 to 399, closed by event 2\n" in text
+    assert f"  window offset=100: flow bytes 100 on, start state {start}\n" in text
+    assert f"state  {start} gated rules 0,2 sticky: set by event at 100 enables" in text
+    assert f"event  0 at 100: sets state {start}\nevent  1 at 120: closes rules 0\nevent  2 at 400: closes rules 1\n" in text
+    assert "states 3 of 16, rules 4 of 16, events 3 of 32" in text
+    assert text.count("window") == 3
