@@ -91,8 +91,11 @@ module kk_tb
 `endif
 
   // vectors
+  localparam int RELEASE_IMAGE_WORDS = 644;
+  localparam int EVENT_COUNT_WORD = 644;
   string vectors, directory;
   logic [31:0] image [IMAGE_WORDS];
+  int image_length = 0;
   int frame_count = 0;
   bit frame_flow_start [$];
   logic [17:0] frame_context [$];
@@ -104,6 +107,8 @@ module kk_tb
   logic [31:0] expected [$];
   string phase_action [$];
   string phase_argument [$];
+
+  int phase_events [int][$];
 
   // results
   int passed = 0, failed = 0;
@@ -159,11 +164,33 @@ module kk_tb
       image[count++] = word;
     end
     $fclose(fd);
-    if (count != IMAGE_WORDS) begin
-      fail($sformatf("%s has %0d words, %0d needed", name, count, IMAGE_WORDS));
+
+    // an image in the release 1.0 layout stops before the event section
+    if (count != IMAGE_WORDS && count != RELEASE_IMAGE_WORDS) begin
+      fail($sformatf("%s has %0d words, %0d or %0d needed", name, count, IMAGE_WORDS, RELEASE_IMAGE_WORDS));
       return;
     end
+    image_length = count;
     ok = 1;
+  endtask
+
+  // window events of the image, which the dispatch paths below are sorted by
+  int image_events [$];
+
+  function automatic void read_events();
+    image_events = {};
+    if (image_length <= EVENT_COUNT_WORD) return;
+    for (int entry = 0; entry < int'(image[EVENT_COUNT_WORD][5:0]) && entry < 32; entry++)
+      image_events.push_back(int'(image[EVENT_COUNT_WORD + 1 + entry][16:0]));
+  endfunction
+
+  // a commit leaves the staged event count at 0, so that an image without it commits no events
+  task automatic check_count_cleared(input string name);
+    logic [31:0] value;
+    if (IMAGE_WORDS <= EVENT_COUNT_WORD) return;
+    read_register(REGISTER_STAGING + 16'(EVENT_COUNT_WORD), value);
+    if (value !== 32'h0) fail($sformatf("staged event count reads %h after the commit of %s", value, name));
+    else passed++;
   endtask
 
   function automatic int hex_digit(input byte character);
@@ -431,11 +458,11 @@ module kk_tb
     bit ok;
     read_image(path_of(name), ok);
     if (!ok) return;
-    foreach (image[i]) words.push_back(image[i]);
+    for (int i = 0; i < image_length; i++) words.push_back(image[i]);
     read_register(REGISTER_GENERATION, generation_before);
     qspi.write_words(REGISTER_STAGING, words);
-    qspi.read_words(REGISTER_STAGING, IMAGE_WORDS);
-    foreach (image[i])
+    qspi.read_words(REGISTER_STAGING, image_length);
+    for (int i = 0; i < image_length; i++)
       if (qspi.read_buffer[i] !== image[i]) begin
         fail($sformatf("staging word %0d reads %h, written %h", i, qspi.read_buffer[i], image[i]));
         break;
@@ -445,7 +472,10 @@ module kk_tb
     read_register(REGISTER_GENERATION, generation_after);
     if (generation_after == generation_before || generation_after == 32'h0)
       fail($sformatf("GENERATION %h after a commit from %h", generation_after, generation_before));
-    $display("kk_tb: %0.3f ns: image %s committed, generation %0d", $realtime, name, generation_after);
+    check_count_cleared(name);
+    read_events();
+    $display("kk_tb: %0.3f ns: image %s of %0d words committed, generation %0d, %0d window events", $realtime,
+             name, image_length, generation_after, image_events.size());
   endtask
 
   // The image is staged before the phase's frames are queued, and CONTROL is
@@ -471,10 +501,10 @@ module kk_tb
 
     read_image(path_of(name), ok);
     if (!ok) return;
-    foreach (image[i]) words.push_back(image[i]);
+    for (int i = 0; i < image_length; i++) words.push_back(image[i]);
     qspi.write_words(REGISTER_STAGING, words);
-    qspi.read_words(REGISTER_STAGING, IMAGE_WORDS);
-    foreach (image[i])
+    qspi.read_words(REGISTER_STAGING, image_length);
+    for (int i = 0; i < image_length; i++)
       if (qspi.read_buffer[i] !== image[i]) begin
         fail($sformatf("staging word %0d reads %h, written %h", i, qspi.read_buffer[i], image[i]));
         break;
@@ -496,6 +526,7 @@ module kk_tb
           fail($sformatf("GENERATION %h after a commit in traffic from %h", generation_after, generation_before));
         $display("kk_tb: %0.3f ns: image %s committed in traffic, generation %0d, %0d frames of the phase started",
                  $realtime, name, generation_after, host.frames_sent - base);
+        check_count_cleared(name);
         traffic_commits_done++;
       end
     join_none
@@ -1305,6 +1336,7 @@ module kk_tb
     for (int phase = 0; phase < phase_count; phase++) begin
       bit early;
       if (phase > 0 && !action_done[phase]) do_action(phase);
+      phase_events[phase] = image_events;
       for (int i = frames_in_phase(phase); i > 0; i--) send_frame(sent++);
 
       // with +in_traffic a reset or restart goes ahead once this phase is on the link
@@ -1346,6 +1378,9 @@ module kk_tb
     end
 
     check_outcomes(sent);
+`ifndef NETLIST
+    check_window_paths(sent);
+`endif
     check_mover_counters();
     check_link_errors();
 
@@ -1412,6 +1447,86 @@ module kk_tb
 `endif
 
 `ifndef NETLIST
+  // How each job reached its engine: 1 carried over from the flow's previous packet
+  // (skip_load), 2 refilled from SDRAM since the flow's last job, 3 loaded from the cache.
+  // A fill always completes before the job of the packet that missed is dispatched.
+  byte job_path [int];
+  bit context_refilled [int];
+
+  always @(posedge dut.core_clk) begin
+    if (dut.mover_request_valid && dut.mover_request_ready && dut.mover_request.kind == MOVER_FILL)
+      context_refilled[int'(dut.mover_request.context_number)] = 1;
+    if (|(dut.core.job_valid & dut.core.job_ready)) begin
+      int context_number;
+      context_number = int'(dut.core.job.context_number);
+      if (dut.core.job.skip_load) job_path[int'(dut.core.job.sequence_number)] = 1;
+      else if (context_refilled.exists(context_number) && context_refilled[context_number])
+        job_path[int'(dut.core.job.sequence_number)] = 2;
+      else job_path[int'(dut.core.job.sequence_number)] = 3;
+      context_refilled[context_number] = 0;
+    end
+  end
+
+  // Frames that continue their flow are sorted by where their first byte lies: on an
+  // event of the image, or between the first and the last event. +expect_window_paths
+  // names the counts that must not be 0, for example event_carried,inside_refilled.
+  task automatic check_window_paths(input int sent);
+    int counts [string];
+    int sequence_frame [int];
+    string wanted, name;
+    string paths [3] = '{"carried", "refilled", "cached"};
+    int events_seen;
+
+    foreach (paths[i]) begin
+      counts[{"event_", paths[i]}] = 0;
+      counts[{"inside_", paths[i]}] = 0;
+    end
+    for (int i = 0; i < sent; i++) begin
+      int sequence_number;
+      sequence_number = int'(expected[6 * i][15:0]);
+      sequence_frame[sequence_number] = sequence_frame.exists(sequence_number) ? -1 : i;
+    end
+
+    events_seen = 0;
+    foreach (job_path[sequence_number]) begin
+      int i, first, low, high;
+      bit on_event;
+      logic [7:0] status;
+      if (!sequence_frame.exists(sequence_number) || sequence_frame[sequence_number] < 0) continue;
+      i = sequence_frame[sequence_number];
+      status = expected[6 * i][23:16];
+      if (status & 8'h0F || !phase_events.exists(frame_phase[i]) || phase_events[frame_phase[i]].size() == 0) continue;
+      first = int'(expected[6 * i + 4]) - frame_length[i];
+      on_event = 0;
+      low = phase_events[frame_phase[i]][0];
+      high = low;
+      foreach (phase_events[frame_phase[i]][e]) begin
+        int position;
+        position = phase_events[frame_phase[i]][e];
+        on_event |= position == first;
+        if (position < low) low = position;
+        if (position > high) high = position;
+      end
+      events_seen++;
+      if (on_event) counts[{"event_", paths[job_path[sequence_number] - 1]}]++;
+      if (first >= low && first < high) counts[{"inside_", paths[job_path[sequence_number] - 1]}]++;
+    end
+    if (events_seen != 0)
+      $display("kk_tb: frames on a window event carried %0d, refilled %0d, cached %0d; between events carried %0d, refilled %0d, cached %0d",
+               counts["event_carried"], counts["event_refilled"], counts["event_cached"], counts["inside_carried"],
+               counts["inside_refilled"], counts["inside_cached"]);
+
+    if (!$value$plusargs("expect_window_paths=%s", wanted)) return;
+    name = "";
+    for (int c = 0; c <= wanted.len(); c++)
+      if (c == wanted.len() || wanted.getc(c) == ",") begin
+        if (!counts.exists(name)) fail($sformatf("+expect_window_paths names no path %s", name));
+        else if (counts[name] == 0) fail($sformatf("no frame took the window path %s", name));
+        else passed++;
+        name = "";
+      end else name = $sformatf("%s%c", name, wanted.getc(c));
+  endtask
+
   bit rates_run;
   initial rates_run = $test$plusargs("rates");
 

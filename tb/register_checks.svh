@@ -3,7 +3,8 @@
 
   localparam logic [15:0] REGISTER_VERSION = 16'h0001;
   localparam logic [15:0] REGISTER_SCRATCH = 16'h0005;
-  localparam int STAGING_WORDS = 644;
+  localparam int STAGING_WORDS = IMAGE_WORDS;
+  localparam logic [15:0] STAGING_END = REGISTER_STAGING + 16'(STAGING_WORDS);
   localparam logic [31:0] ALL_ONES = 32'hFFFF_FFFF;
 
   // the traffic thread owns the QSPI host until it sets this
@@ -102,14 +103,14 @@
     logic [15:0] read_only [] = '{REGISTER_ID, REGISTER_VERSION, REGISTER_GENERATION};
     logic [15:0] unmapped [] = '{16'h000B, 16'h000C, 16'h000F, 16'h0011, 16'h0013, 16'h0015, 16'h0016, 16'h0018,
                                  16'h0019, 16'h001F, 16'h00FF, 16'h010B, 16'h010F, 16'h01FF, 16'h0280, 16'h02FF,
-                                 16'h0300, 16'h0FFF, 16'h1284, 16'h1400, 16'h1800, 16'h1FFF, 16'h2000,
+                                 16'h0300, 16'h0FFF, STAGING_END, 16'h1400, 16'h1800, 16'h1FFF, 16'h2000,
                                  16'h4000, 16'h8000, 16'hFFFF};
     logic [31:0] scratch_patterns [] = '{32'h0000_0000, ALL_ONES, 32'hA5A5_5A5A, 32'h5A5A_A5A5, 32'h0123_4567};
     bit reached;
 
     // values after configuration
     read_expect("Register map, ID", REGISTER_ID, 32'h4B4B_4450);
-    read_expect("Register map, VERSION", REGISTER_VERSION, 32'h0001_0000);
+    read_expect("Register map, VERSION", REGISTER_VERSION, 32'h0001_0001);
     read_expect("Register map, STATUS (undefined bits read 0)", REGISTER_STATUS, 32'h0, 32'hFFFF_FFFC);
     read_expect("Register map, INJECT_CONTROL", REGISTER_INJECT_CONTROL, 32'h0);
     read_expect("Register map, SCRATCH (0 after configuration)", REGISTER_SCRATCH, 32'h0);
@@ -141,25 +142,29 @@
 
     // rule staging window
     write_staging(1, staged);
-    compare_staging("Register map, RULE_STAGING (RW)", "after a 644-word write", staged);
+    compare_staging("Register map, RULE_STAGING (RW)", $sformatf("after a %0d-word write", STAGING_WORDS), staged);
 
     // bursts
     qspi.read_words(REGISTER_ID, 2);
     expect_value("Register port (address increments)", "burst word 0 (ID)", qspi.read_buffer[0], 32'h4B4B_4450);
-    expect_value("Register port (address increments)", "burst word 1 (VERSION)", qspi.read_buffer[1], 32'h0001_0000);
+    expect_value("Register port (address increments)", "burst word 1 (VERSION)", qspi.read_buffer[1], 32'h0001_0001);
     words = '{32'h0000_0155, 32'h0000_02AA};
     qspi.write_words(REGISTER_INJECT_FIRST, words);
     read_expect("Register port (address increments)", REGISTER_INJECT_FIRST, 32'h155, 32'h3FF);
     read_expect("Register port (address increments)", REGISTER_INJECT_SECOND, 32'h2AA, 32'h3FF);
     words = '{32'h1111_2222, 32'h3333_4444, 32'h5555_6666, 32'h7777_8888};
-    qspi.write_words(REGISTER_STAGING + 16'd642, words);
-    qspi.read_words(REGISTER_STAGING + 16'd642, 4);
-    expect_value("Register map, RULE_STAGING", "word 642 after a burst over the end", qspi.read_buffer[0], words[0]);
-    expect_value("Register map, RULE_STAGING", "word 643 after a burst over the end", qspi.read_buffer[1], words[1]);
-    expect_value("Register map (unmapped reads 0)", "16'h1284 in a burst", qspi.read_buffer[2], 32'h0);
-    expect_value("Register map (unmapped reads 0)", "16'h1285 in a burst", qspi.read_buffer[3], 32'h0);
-    staged[642] = words[0];
-    staged[643] = words[1];
+    qspi.write_words(STAGING_END - 16'd2, words);
+    qspi.read_words(STAGING_END - 16'd2, 4);
+    expect_value("Register map, RULE_STAGING", "second-last word after a burst over the end", qspi.read_buffer[0], words[0]);
+    expect_value("Register map, RULE_STAGING", "last word after a burst over the end", qspi.read_buffer[1], words[1]);
+    expect_value("Register map (unmapped reads 0)", "the first word past RULE_STAGING in a burst", qspi.read_buffer[2], 32'h0);
+    expect_value("Register map (unmapped reads 0)", "the second word past RULE_STAGING in a burst", qspi.read_buffer[3], 32'h0);
+    staged[STAGING_WORDS - 2] = words[0];
+    staged[STAGING_WORDS - 1] = words[1];
+
+    // a legal event count, which the first commit below must clear
+    qspi.write_register(REGISTER_STAGING + 16'(EVENT_COUNT_WORD), 32'd5);
+    staged[EVENT_COUNT_WORD] = 32'd5;
 
     // partial words and unknown commands
     words = {};
@@ -211,6 +216,8 @@
     expect_value("Where requests meet (register write during a rule commit)", "staging_write_dropped", status, 32'h8, 32'h8);
     finish_commit("Rule generation (advanced by a commit)", generation);
     read_expect("Where requests meet (register write during a rule commit)", REGISTER_STAGING + 16'd5, staged[5]);
+    read_expect("Rule staging (event count cleared when a commit completes)", REGISTER_STAGING + 16'(EVENT_COUNT_WORD), 32'h0);
+    staged[EVENT_COUNT_WORD] = 32'h0;
     read_expect("Register map, STATUS (staging_write_dropped is sticky)", REGISTER_STATUS, 32'h8, 32'hC);
 
     // clearing the flag starts no commit
@@ -251,6 +258,21 @@
     read_expect("Register map (a reg reset clears SCRATCH)", REGISTER_SCRATCH, 32'h0);
     read_expect("Register map (a reg reset keeps GENERATION)", REGISTER_GENERATION, generation + 1);
     compare_staging("Register map (a reg reset keeps RULE_STAGING)", "after a reg reset", staged);
+
+    // a reg reset inside a commit still lets the commit clear the event count
+    qspi.write_register(REGISTER_STAGING + 16'(EVENT_COUNT_WORD), 32'd3);
+    start_commit(generation);
+    words = '{32'h10};
+    send_nibbles(8'h02, REGISTER_RESET, words, 0, 0);
+    #700;
+    qspi.read_register(REGISTER_STATUS, status);
+    expect_true("Rule staging (event count cleared after a reg reset inside a commit)", status[2] === 1'b1,
+                $sformatf("commit_busy was clear after the reg reset (STATUS %h), so the reset could not be placed inside the commit", status));
+    finish_commit("Rule generation (advanced by a commit across a reg reset)", generation);
+    read_expect("Rule staging (event count cleared after a reg reset inside a commit)",
+                REGISTER_STAGING + 16'(EVENT_COUNT_WORD), 32'h0);
+    compare_staging("Register map (a reg reset inside a commit keeps RULE_STAGING)", "after a commit across a reg reset",
+                    staged);
   endtask
 
   task automatic check_link_registers(input string section);

@@ -40,6 +40,8 @@ class Scenario:
     heavy_rate: float = 0.0
     flow_limit: bool = False
     commit_at: float = 0.0
+    windows: bool = False
+    cut_plans: tuple = ("rotate",)
 
 
 RESET_PHASES = ["reset rx", "reset tx", "reset core", "reset sdram", "reset reg", "link_restart", "commit", "poison"]
@@ -102,6 +104,30 @@ SCENARIOS = {
     "rate_flow_limit": Scenario(frames=5000, sizes="random", flows=200, heavy_flows=6, heavy_rate=0.1,
                                 flow_limit=True, cold_fraction=0.125, commit_at=0.5,
                                 expect=["match", "restarted", "cross_packet"], in_ci=False),
+    "windows_edges": Scenario(rules="windows_edges.rules", windows=True, frames=240, sizes=[8, 24, 64, 150], flows=6,
+                              burst=3, flow_start=0.1, expect=["match", "window_relations"]),
+    "windows_carry": Scenario(rules="windows_edges.rules", windows=True, cut_plans=("first",), frames=80, sizes=[16, 64],
+                              flows=7, layout="collide", burst=10, flow_start=0.1, scripted="carry",
+                              expect=["match", "carried_at_event"]),
+    "windows_consecutive": Scenario(rules="windows_consecutive.rules", windows=True,
+                                    cut_plans=("single", "rotate"), frames=200, sizes=[1, 3, 8, 30], flows=5,
+                                    burst=6, flow_start=0.15,
+                                    expect=["match", "window_relations", "carried_at_event"]),
+    "windows_release10": Scenario(rules="windows_gated.rules", second_rules="dr01.rules", windows=True, frames=40,
+                                  sizes=[16, 64, 150], flows=5, phases=["commit release10", "recommit"],
+                                  expect=["match", "restarted"]),
+    "windows_evict": Scenario(rules="windows_edges.rules", windows=True, frames=140, sizes=[16, 48, 100], flows=7,
+                              layout="collide", order="round_robin", flow_start=0.3,
+                              expect=["match", "window_evicted"]),
+    "windows_commit": Scenario(rules="windows_edges.rules", second_rules="windows_second.rules", windows=True, frames=80,
+                               sizes=[16, 64, 120], flows=5, phases=["commit", "recommit"],
+                               expect=["match", "restarted", "commit_mid_window"]),
+    "windows_poison": Scenario(rules="windows_edges.rules", windows=True, frames=60, sizes=[16, 64], flows=4,
+                               phases=["poison", "poison"],
+                               expect=["context_error", "error_in_window", "start_in_window"]),
+    "windows_ecc": Scenario(rules="windows_edges.rules", windows=True, frames=60, sizes=[16, 64, 120], flows=5,
+                            phases=["ecc window"],
+                            expect=["match", "context_error", "ecc_corrected"]),
     "xcheck_evict": Scenario(frames=0, flows=WAYS + 1, layout="collide", flow_start=0.0, scripted="evict",
                              expect=["one_set", "cross_packet", "restarted", "bad_crc"], in_ci=False),
 }
@@ -116,6 +142,9 @@ class FlowStream:
         self.anchored = anchored
         self.pending = b""
         self.started = False
+
+    def fresh(self):
+        return FlowStream(self.rng, self.examples, self.anchored)
 
     # a fresh flow sometimes opens with an anchored rule's example, the only place it can match
     def restart(self):
@@ -148,6 +177,120 @@ def _examples(rng, rule_list, anchored):
 
 def _stream(rng, rule_list):
     return FlowStream(rng, _examples(rng, rule_list, False), _examples(rng, rule_list, True))
+
+
+# windowed traffic
+
+FILLER = b"ijlnopstuvw.-_ "
+
+
+def image_events(words):
+    """Event positions of an image, in table order. A release 1.0 image has none."""
+    if len(words) <= rules.EVENT_COUNT_WORD:
+        return []
+    count = min(words[rules.EVENT_COUNT_WORD] & 0x3F, rules.EVENTS)
+    return [words[rules.EVENT_POSITION_BASE + entry] & 0x1FFFF for entry in range(count)]
+
+
+class WindowStream:
+    """A flow's bytes by flow position, with rule examples planted next to window boundaries
+    and packets cut around the image's event positions.
+
+    Each pass over the windows plants one of four groups (a start on the offset, on the byte
+    before it, an end on the last byte of the depth, on the byte after it) and, under the
+    rotate plan, puts every event on the first, the last or a middle byte of its packet.
+    The passes of all flows are counted together, so that a few flows cover every group."""
+
+    def __init__(self, rng, windows, events, plans, passes=None):
+        self.rng = rng
+        self.windows = windows
+        self.events = sorted(events)
+        self.plans = plans
+        self.passes = passes if passes is not None else [0]
+        self.started = False
+        self.position = 0
+        self.data = bytearray()
+        self.cuts = []
+        self.middle = False
+
+    def fresh(self):
+        return WindowStream(self.rng, self.windows, self.events, self.plans, self.passes)
+
+    @property
+    def spent(self):
+        return self.started and self.position > self.events[-1] + 8
+
+    def restart(self, plan=None):
+        number = self.passes[0]
+        self.passes[0] += 1
+        self.started = True
+        self.position = 0
+        self.data = self._planted(number % 4)
+        plan = plan or self.plans[number % len(self.plans)]
+        relation = number // len(self.plans) % 3
+        self.middle = plan == "rotate" and relation == 2
+        self.cuts = []
+        if plan == "first" or (plan == "rotate" and relation == 0):
+            self.cuts = list(self.events)
+        elif plan == "rotate" and relation == 1:
+            self.cuts = [position + 1 for position in self.events]
+        elif plan == "single":
+            self.cuts = sorted({cut for position in self.events for cut in (position - 1, position, position + 1)})
+
+    def take(self, size):
+        end = self.position + size
+        end = next((cut for cut in self.cuts if self.position < cut < end), end)
+
+        # a packet that would end on an event or the byte after it runs on past them
+        while self.middle and any(end in (position, position + 1) for position in self.events):
+            end += 1
+        while len(self.data) < end:
+            if self.rng.random() < 0.3:
+                self.data += self.rng.choice(self.windows)[0]()
+            else:
+                self.data += bytes(self.rng.choice(FILLER) for _ in range(self.rng.randint(1, 12)))
+        payload = bytes(self.data[self.position:end])
+        self.position = end
+        return payload
+
+    def _planted(self, group):
+        length = (self.events[-1] if self.events else 0) + 64
+        data = bytearray(self.rng.choice(FILLER) for _ in range(length))
+        used = bytearray(length)
+        plants = []
+        for maker, offset, depth in self.windows:
+            if offset:
+                plants.append((maker, offset - group % 2, False))
+            if depth is not None:
+                plants.append((maker, offset + depth - 1 + group // 2 % 2, True))
+        self.rng.shuffle(plants)
+        for maker, _, _ in self.windows:
+            plants.append((maker, self.rng.randrange(length), False))
+
+        for maker, where, ends_there in plants:
+            example = maker()
+            start = where - len(example) + 1 if ends_there else where
+            if start < 0 or start + len(example) > length or any(used[start:start + len(example)]):
+                continue
+            data[start:start + len(example)] = example
+            used[start:start + len(example)] = bytes([1]) * len(example)
+        return data
+
+
+def _window_stream(rng, rule_list, image, plans):
+    windows = []
+    for rule in rule_list:
+        _, node = rules.parse_pattern(rule.pattern)
+        windows.append((lambda node=node: rules.example(node, rng), rule.offset, rule.depth))
+    return WindowStream(rng, windows, image_events(image), plans)
+
+
+def _start_position(record):
+    return (record[4].flow_offset - len(record[1])) & 0xFFFFFFFF
+
+
+def _inside(offset, events):
+    return bool(events) and min(events) <= offset < max(events)
 
 
 def _contexts(rng, scenario, count, limit):
@@ -189,16 +332,26 @@ class Writer:
         self.model = model
         self.name = name
         self.model_image = image
+        self.image = image
         self.lines = []
         self.verdicts = []
         self.records = []
+        self.events = []
+        self.found = set()
+        self.stale = None
 
     def frame(self, context, payload, flow_start=False, bad_crc=False):
         verdict = self.model.frame(context, payload, flow_start, crc_good=not bad_crc)
         self.lines.append(f"{int(flow_start)} {context:05x} {len(payload)} {int(bad_crc)} {payload.hex()}")
         self.verdicts.append(frames.encode_verdict(verdict))
         self.records.append((context, payload, flow_start, bad_crc, verdict))
+        self.events.append(image_events(self.image))
         return verdict
+
+    def commit(self, name, words):
+        self.phase("commit", name)
+        self.model.commit(words)
+        self.image = words
 
     def phase(self, action, argument=None):
         self.lines.append(f"phase {action}" + (f" {argument}" if argument is not None else ""))
@@ -221,8 +374,9 @@ def _random_traffic(writer, rng, scenario, count, flows, streams, cold):
                 run_left = rng.randint(1, scenario.burst)
             run_left -= 1
             context = run_flow
-        stream = streams.setdefault(context, FlowStream(rng, streams[None].examples, streams[None].anchored))
+        stream = streams.setdefault(context, streams[None].fresh())
         flow_start = rng.random() < (scenario.flow_start if not stream.started else scenario.flow_start / 4)
+        flow_start = flow_start or getattr(stream, "spent", False)
         if flow_start or not stream.started:
             stream.restart()
         bad_crc = rng.random() < scenario.bad_crc
@@ -234,21 +388,33 @@ def _cold_pool(flows, limit):
     return sorted((n for n in range(limit) if n not in taken), key=lambda n: (n >> 9, cache_set(n)))
 
 
+def _last_offsets(writer):
+    offsets = {}
+    for record in writer.records:
+        if not record[3]:
+            offsets[record[0]] = record[4].flow_offset
+    return offsets
+
+
 def _poison(writer, rng, scenario, streams, limit, flow_start):
     victim = next(record[0] for record in reversed(writer.records) if not record[3])
+    if scenario.windows:
+        offsets = _last_offsets(writer)
+        victim = next((record[0] for record in reversed(writer.records)
+                       if not record[3] and _inside(offsets[record[0]], image_events(writer.image))), victim)
     others = [n for n in set_members(victim, limit) if n != victim]
     if len(others) <= WAYS:
         raise ScenarioError(f"{writer.name}: context {victim:05x} has {len(others)} neighbours, too few to evict it")
 
     # the testbench poisons the SDRAM copy, so the victim's line is first pushed out of its set twice over
     for context in others + others:
-        stream = streams.setdefault(context, FlowStream(rng, streams[None].examples, streams[None].anchored))
+        stream = streams.setdefault(context, streams[None].fresh())
         if not stream.started:
             stream.restart()
         writer.frame(context, stream.take(_size(rng, scenario.sizes)))
     writer.phase("poison", f"{victim:05x}")
     writer.model.poison(victim)
-    if flow_start:
+    if flow_start or scenario.windows:
         streams[victim].restart()
     verdict = writer.frame(victim, streams[victim].take(_size(rng, scenario.sizes)), flow_start=flow_start)
     wanted = frames.FLOW_START if flow_start else frames.CONTEXT_ERROR
@@ -291,11 +457,15 @@ def _used(writer, flows):
     return {record[0] for record in writer.records} | set(flows)
 
 
-def _private_flow(writer, flows, limit):
-    """A flow that has run and shares its cache set with no other context of the scenario."""
+def _private_flow(writer, flows, limit, inside=False):
+    """A flow that has run and shares its cache set with no other context of the scenario,
+    with inside set one whose stored position lies between the image's first and last event."""
     used = _used(writer, flows)
     ran = {record[0] for record in writer.records if not record[3]}
+    offsets = _last_offsets(writer)
     for context in flows:
+        if inside and not _inside(offsets.get(context, 0), image_events(writer.image)):
+            continue
         if context in ran and not any(other in used for other in set_members(context, limit) if other != context):
             return context
     raise ScenarioError(f"{writer.name}: no flow has a cache set to itself")
@@ -317,7 +487,7 @@ def _inject(writer, kind, context, flips):
 
 
 def _take(rng, scenario, streams, context):
-    stream = streams.setdefault(context, FlowStream(rng, streams[None].examples, streams[None].anchored))
+    stream = streams.setdefault(context, streams[None].fresh())
     if not stream.started:
         stream.restart()
     return stream.take(_size(rng, scenario.sizes))
@@ -349,15 +519,17 @@ def _ecc_store(writer, rng, scenario, streams, flows, limit):
 
 
 # the victim's set is filled by four new contexts, so the fourth miss evicts it
-def _ecc_writeback(writer, rng, scenario, streams, flows, limit, double):
-    victim = _private_flow(writer, flows, limit)
+def _ecc_writeback(writer, rng, scenario, streams, flows, limit, double, flips=None, inside=False):
+    victim = _private_flow(writer, flows, limit, inside)
     fresh = [n for n in set_members(victim, limit) if n not in _used(writer, flows)][:WAYS]
     if len(fresh) < WAYS:
         raise ScenarioError(f"{writer.name}: context {victim:05x} has too few free neighbours")
-    _inject(writer, "writeback", victim, _flips(rng, double))
+    _inject(writer, "writeback", victim, flips or _flips(rng, double))
     for context in fresh:
         writer.frame(context, _take(rng, scenario, streams, context), flow_start=True)
     writer.phase("inject", "off")
+    if double and scenario.windows:
+        streams[victim].restart()
     verdict = writer.frame(victim, _take(rng, scenario, streams, victim))
     if bool(verdict.status & frames.CONTEXT_ERROR) != double:
         raise ScenarioError(f"{writer.name}: written-back context gives status {verdict.status:#04x}")
@@ -373,6 +545,96 @@ def _ecc_fill(writer, rng, scenario, streams, flows, limit, double):
     wanted = frames.CONTEXT_ERROR if double else frames.RESTARTED | frames.ECC_CORRECTED
     if verdict.status != wanted:
         raise ScenarioError(f"{writer.name}: filled context gives status {verdict.status:#04x}")
+
+
+# Window fields sit in bits 33 to 54 of context word 2, and a code word keeps its
+# data bits in place, so these are the code word bits too.
+WINDOW_BITS = range(33, 55)
+
+
+def _window_flips(rng, count):
+    return [(2, bit) for bit in rng.sample(WINDOW_BITS, count)]
+
+
+def _ecc_window(writer, rng, scenario, streams, flows, limit):
+    offsets = _last_offsets(writer)
+    events = image_events(writer.image)
+
+    # a double error stored with a flow in mid-window, found by its next load
+    flow = _private_flow(writer, flows, limit, inside=True)
+    _inject(writer, "store", flow, _window_flips(rng, 2))
+    writer.frame(flow, _take(rng, scenario, streams, flow))
+    writer.phase("inject", "off")
+    streams[flow].restart()
+    verdict = writer.frame(flow, _take(rng, scenario, streams, flow))
+    if verdict.status != frames.CONTEXT_ERROR:
+        raise ScenarioError(f"{writer.name}: stored double error gives status {verdict.status:#04x}")
+
+    # a single error on a refill, corrected with the window state kept
+    victim = next((context for context in flows if context != flow and _inside(offsets.get(context, 0), events)
+                   and not any(other in _used(writer, flows) for other in set_members(context, limit) if other != context)),
+                  None)
+    if victim is None:
+        raise ScenarioError(f"{writer.name}: no other flow in mid-window has a cache set to itself")
+    fresh = [n for n in set_members(victim, limit) if n not in _used(writer, flows)][:WAYS]
+    for context in fresh:
+        writer.frame(context, _take(rng, scenario, streams, context), flow_start=True)
+    _inject(writer, "fill", victim, _window_flips(rng, 1))
+    verdict = writer.frame(victim, _take(rng, scenario, streams, victim))
+    if verdict.status != frames.ECC_CORRECTED:
+        raise ScenarioError(f"{writer.name}: corrected refill gives status {verdict.status:#04x}")
+
+    # a double error in a written-back line
+    _ecc_writeback(writer, rng, scenario, streams, [n for n in flows if n not in (flow, victim)], limit, double=True,
+                   flips=_window_flips(rng, 2), inside=True)
+
+
+# The same packets, each starting on an event, go back to back on one flow and then
+# on a second flow whose line is pushed out of its set before each of them.
+def _carry_script(writer, rng, scenario, flows, streams):
+    burst, spaced, *others = flows
+    if len(others) < WAYS:
+        raise ScenarioError(f"{writer.name}: {len(others)} other flows cannot push a line out of a {WAYS}-way set")
+    stream = streams[None].fresh()
+    stream.restart("first")
+    pieces = []
+    while stream.position <= max(stream.events):
+        pieces.append(stream.take(64))
+
+    first = [writer.frame(burst, piece, flow_start=number == 0) for number, piece in enumerate(pieces)]
+    second = []
+    for number, piece in enumerate(pieces):
+        second.append(writer.frame(spaced, piece, flow_start=number == 0))
+        for context in others:
+            writer.frame(context, _take(rng, scenario, streams, context))
+    for one, two in zip(first, second):
+        if (one.status, one.rule_bitmap, one.first_offset, one.match_count, one.flow_offset) != \
+                (two.status, two.rule_bitmap, two.first_offset, two.match_count, two.flow_offset):
+            raise ScenarioError(f"{writer.name}: the same packets give other verdicts on a second flow")
+
+
+# A release 1.0 image, with no event section, committed over a windowed one. Fresh
+# flows then carry every tail of each new rule's example from each old event
+# position on, which is what a stale gated state would complete.
+def _commit_release10(writer, rng, scenario, flows, rules_dir, images):
+    old = image_events(writer.image)
+    second = rules.read_rules(Path(rules_dir) / scenario.second_rules)
+    words = rules.compile_rules(second).words[:rules.AUTOMATON_WORDS]
+    name = f"{writer.name}_b.image"
+    images[name] = words
+    writer.stale = (name, writer.image[rules.AUTOMATON_WORDS:])
+    writer.commit(name, words)
+
+    probes = []
+    for rule in second:
+        anchored, node = rules.parse_pattern(rule.pattern)
+        if anchored:
+            continue
+        example = rules.example(node, rng)
+        probes += [example[cut:] for cut in range(1, len(example))]
+    for number, (position, tail) in enumerate((position, tail) for position in old for tail in probes):
+        payload = bytes(rng.choice(FILLER) for _ in range(position)) + tail + b"."
+        writer.frame(flows[number % len(flows)], payload, flow_start=True)
 
 
 def _check_injections(writer):
@@ -444,9 +706,104 @@ def _eviction_script(writer, flows):
                             f"{resumed.rule_bitmap:#06x} and {repeated.rule_bitmap:#06x}")
 
 
+def _shifted(words, entry, delta):
+    """The image with one event moved by a byte, and with it the run of consecutive
+    events that it would otherwise run into."""
+    positions = image_events(words)
+    moved = [entry]
+    while 0 <= moved[-1] + delta < len(positions) and positions[moved[-1] + delta] == positions[moved[-1]] + delta:
+        moved.append(moved[-1] + delta)
+    if positions[moved[-1]] + delta < 1:
+        return None
+    words = list(words)
+    for index in moved:
+        words[rules.EVENT_POSITION_BASE + index] += delta
+    return words
+
+
+def _find_windows(writer, scenario):
+    records = writer.records
+    found = writer.found
+    starts = [_start_position(record) for record in records]
+
+    # where the events fall within packets
+    relations = {}
+    for record, start, events in zip(records, starts, writer.events):
+        end = start + len(record[1]) - 1
+        for position in events:
+            if position == start:
+                relations.setdefault(position, set()).add("first")
+            if position == end:
+                relations.setdefault(position, set()).add("last")
+            if start < position < end:
+                relations.setdefault(position, set()).add("middle")
+    for relation in ("first", "last", "middle"):
+        if any(relation in seen for seen in relations.values()):
+            found.add(f"window_{relation}")
+    initial = image_events(writer.model_image)
+    missing = [f"{position} {relation}" for position in initial for relation in ("first", "last", "middle")
+               if relation not in relations.get(position, set())]
+    if initial and not missing:
+        found.add("window_relations")
+    elif "window_relations" in scenario.expect:
+        raise ScenarioError(f"{writer.name}: no packet has the event at {', '.join(missing[:6])} byte")
+
+    # a packet on an event straight behind its own flow's previous packet
+    restarting = frames.FLOW_START | frames.RESTARTED | frames.CONTEXT_ERROR
+    for number in range(1, len(records)):
+        before, record = records[number - 1], records[number]
+        if before[0] == record[0] and not before[3] and not record[3] and not record[4].status & restarting \
+                and starts[number] in writer.events[number]:
+            found.add("carried_at_event")
+
+    # flow starts, context errors and evictions between a flow's events
+    previous = {}
+    for number, record in enumerate(records):
+        if record[3]:
+            continue
+        context, verdict, events = record[0], record[4], writer.events[number]
+        if context in previous:
+            last = previous[context]
+            inside = _inside(records[last][4].flow_offset, events)
+            if inside and verdict.status & frames.FLOW_START:
+                found.add("start_in_window")
+            if inside and verdict.status & frames.CONTEXT_ERROR:
+                found.add("error_in_window")
+            between = {records[n][0] for n in range(last + 1, number)
+                       if cache_set(records[n][0]) == cache_set(context)} - {context}
+            takes_event = any(starts[number] < position <= starts[number] + len(record[1]) for position in events)
+            if inside and not verdict.status & restarting and takes_event and len(between) >= WAYS:
+                found.add("window_evicted")
+        previous[context] = number
+
+
+def _check_event_shifts(writer, images):
+    """Every event moved by a byte either way, and the previous image's events left in a
+    release 1.0 image, must each change a verdict."""
+    events = parse_frames(writer.lines, writer.name)
+    for name, words in images.items():
+        for entry, position in enumerate(image_events(words)):
+            for delta in (-1, 1):
+                moved = _shifted(words, entry, delta)
+                if moved is None:
+                    continue
+                changed = {**images, name: moved}
+                verdicts = _replay(events, changed[f"{writer.name}.image"], changed.__getitem__, writer.name)
+                if verdicts == writer.verdicts:
+                    raise ScenarioError(f"{writer.name}: the event at {position} of {name} moved by {delta:+d} "
+                                        f"changes no verdict")
+
+    if writer.stale is not None:
+        name, section = writer.stale
+        verdicts = _replay(events, images[f"{writer.name}.image"],
+                           lambda other: images[other] + section if other == name else images[other], writer.name)
+        if verdicts == writer.verdicts:
+            raise ScenarioError(f"{writer.name}: the previous image's events left in {name} change no verdict")
+
+
 def _check(writer, scenario, contexts):
     records = writer.records
-    found = set()
+    found = set(writer.found)
     for context, payload, flow_start, bad_crc, verdict in records:
         if bad_crc:
             found.add("bad_crc")
@@ -498,27 +855,36 @@ def generate(name, scenario, seed, rules_dir=CASES, frame_count=None, limit=4096
 
     flows = _contexts(rng, scenario, scenario.flows, limit)
     cold = _cold_pool(flows, limit) if scenario.cold_fraction else []
-    streams = {None: _stream(rng, rule_list)}
+    if scenario.windows:
+        streams = {None: _window_stream(rng, rule_list, image, scenario.cut_plans)}
+    else:
+        streams = {None: _stream(rng, rule_list)}
     for context in flows:
-        streams[context] = FlowStream(rng, streams[None].examples, streams[None].anchored)
+        streams[context] = streams[None].fresh()
 
     if scenario.scripted == "dr01":
         _dr01_script(writer, rng, flows)
     if scenario.scripted == "evict":
         _eviction_script(writer, flows)
+    if scenario.scripted == "carry":
+        _carry_script(writer, rng, scenario, flows, streams)
     _random_traffic(writer, rng, scenario, scenario.frames, flows, streams, cold)
 
     poisoned = 0
     injected = {"writeback": 0, "fill": 0}
     for action in scenario.phases:
+        if action.startswith("commit") or action == "recommit":
+            offsets = _last_offsets(writer)
+            if any(_inside(offsets.get(context, 0), image_events(writer.image)) for context in flows):
+                writer.found.add("commit_mid_window")
         if action == "commit":
             second = rules.compile_rules(rules.read_rules(Path(rules_dir) / scenario.second_rules)).words
             images[f"{name}_b.image"] = second
-            writer.phase("commit", f"{name}_b.image")
-            model.commit(second)
+            writer.commit(f"{name}_b.image", second)
+        elif action == "commit release10":
+            _commit_release10(writer, rng, scenario, flows, rules_dir, images)
         elif action == "recommit":
-            writer.phase("commit", f"{name}.image")
-            model.commit(image)
+            writer.commit(f"{name}.image", image)
         elif action == "poison":
             _poison(writer, rng, scenario, streams, limit, flow_start=poisoned % 2 == 1)
             poisoned += 1
@@ -533,18 +899,29 @@ def generate(name, scenario, seed, rules_dir=CASES, frame_count=None, limit=4096
         elif action == "ecc fill":
             _ecc_fill(writer, rng, scenario, streams, flows, limit, double=injected["fill"] % 2 == 1)
             injected["fill"] += 1
+        elif action == "ecc window":
+            _ecc_window(writer, rng, scenario, streams, flows, limit)
         elif action.startswith("reset "):
             domain = action.split()[1]
             writer.phase("reset", domain)
             model.reset(domain)
         else:
             raise ScenarioError(f"{name}: unknown phase action {action!r}")
+
+        # every flow starts again at byte 0 after a commit, and so do its planted windows
+        if scenario.windows and (action.startswith("commit") or action == "recommit"):
+            for stream in streams.values():
+                stream.started = False
         _random_traffic(writer, rng, scenario, scenario.frames, flows, streams, cold)
 
     if any(record[0] >= limit for record in writer.records):
         raise ScenarioError(f"{name}: a context lies beyond the first {limit}")
+    if scenario.windows:
+        _find_windows(writer, scenario)
     _check(writer, scenario, flows)
     _check_injections(writer)
+    if scenario.windows:
+        _check_event_shifts(writer, images)
     return images, writer
 
 
@@ -745,10 +1122,14 @@ def _generate_loaded(name, scenario, rng, writer, images, rule_list, rules_dir, 
 # reading the files back
 
 def read_frames(path):
+    return parse_frames(Path(path).read_text().splitlines(), path)
+
+
+def parse_frames(lines, source):
     events = []
-    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+    for number, line in enumerate(lines, 1):
         fields = line.split()
-        where = f"{path}:{number}"
+        where = f"{source}:{number}"
         if fields and fields[0] == "phase":
             if len(fields) not in (2, 3):
                 raise ScenarioError(f"{where}: bad phase line {line!r}")
@@ -771,10 +1152,15 @@ def read_frames(path):
 def replay(frames_path, image_path):
     """Run a frames file through the model and return the verdict words."""
     directory = Path(frames_path).parent
-    model = Model(rules.read_image(image_path))
+    return _replay(read_frames(frames_path), rules.read_image(image_path),
+                   lambda name: rules.read_image(directory / name), frames_path)
+
+
+def _replay(events, image, load, source):
+    model = Model(image)
     verdicts = []
     deferred = None
-    for event in read_frames(frames_path):
+    for event in events:
         if event[0] == "frame":
             if deferred is not None and deferred[0] == 0:
                 model.commit(deferred[1])
@@ -786,25 +1172,25 @@ def replay(frames_path, image_path):
             continue
         _, action, argument = event
         if action == "commit":
-            model.commit(rules.read_image(directory / argument))
+            model.commit(load(argument))
         elif action == "link_restart":
             model.link_restart()
         elif action == "reset":
             model.reset(argument)
         elif action == "commit_in_traffic":
             image_name, _, count = argument.rpartition("@")
-            deferred = [int(count), rules.read_image(directory / image_name)]
+            deferred = [int(count), load(image_name)]
         elif action == "poison":
             model.poison(int(argument, 16))
         elif action == "inject" and argument == "cancel":
             model.cancel_injection()
         elif action == "inject" and argument == "off":
             if model.pending_injection is not None:
-                raise ScenarioError(f"{frames_path}: an injection is still pending at 'inject off'")
+                raise ScenarioError(f"{source}: an injection is still pending at 'inject off'")
         elif action == "inject":
             model.inject(*parse_injection(argument))
         else:
-            raise ScenarioError(f"{frames_path}: unknown phase action {action!r}")
+            raise ScenarioError(f"{source}: unknown phase action {action!r}")
     return verdicts
 
 

@@ -36,7 +36,11 @@ def test_scenario_files(name, tmp_path):
     assert 10 <= len(verdicts) <= 400
     assert all(event[1] < 4096 for event in frame_events)
     for file_name in images:
-        assert len(rules.read_image(tmp_path / file_name)) == rules.IMAGE_WORDS
+        words = rules.read_image(tmp_path / file_name)
+        if file_name == "windows_release10_b.image":
+            assert len(words) == rules.AUTOMATON_WORDS
+        else:
+            assert len(words) == rules.IMAGE_WORDS
 
     lengths = {len(event[2]) for event in frame_events}
     if name == "short64":
@@ -153,3 +157,75 @@ def test_command_line(tmp_path):
     failed = subprocess.run(command + ["--rules-dir", str(tmp_path / "none"), "short64"], env=environment,
                             capture_output=True, text=True)
     assert failed.returncode == 1 and "cannot read rule file" in failed.stderr
+
+
+WINDOW_SCENARIOS = [name for name in CI_SCENARIOS if name.startswith("windows_")]
+
+
+def test_window_scenarios_are_in_ci():
+    assert {"windows_edges", "windows_carry", "windows_consecutive", "windows_release10", "windows_evict",
+            "windows_commit", "windows_poison", "windows_ecc"} <= set(WINDOW_SCENARIOS)
+
+
+def test_window_events_of_the_edge_rules():
+    words = rules.compile_file(vectors.CASES / "windows_edges.rules").words
+    assert vectors.image_events(words) == [64, 128, 134, 160, 191, 192, 225, 256, 300, 301, 302, 303, 304, 319]
+    words = rules.compile_file(vectors.CASES / "windows_consecutive.rules").words
+    assert vectors.image_events(words) == list(range(40, 48))
+    assert vectors.image_events(words[:rules.AUTOMATON_WORDS]) == []
+
+
+def test_a_shift_moves_the_run_of_consecutive_events():
+    words = rules.compile_file(vectors.CASES / "windows_consecutive.rules").words
+    assert vectors.image_events(vectors._shifted(words, 3, 1)) == [40, 41, 42, 44, 45, 46, 47, 48]
+    assert vectors.image_events(vectors._shifted(words, 3, -1)) == [39, 40, 41, 42, 44, 45, 46, 47]
+    assert vectors._shifted(rules.compile_rules(rules.parse_rules("0 r@offset=1 a")).words, 0, -1) is None
+
+
+# the event at 100 of the gated image sets free state 1, which the release 1.0 image
+# of the split token uses as the follow state that enables its 'c'
+def test_release10_image_reuses_the_gated_state():
+    gated = rules.compile_file(vectors.CASES / "windows_gated.rules")
+    assert gated.words[rules.EVENT_COUNT_WORD] == 1
+    assert gated.words[rules.EVENT_POSITION_BASE] == 100 | 1 << 17 | 1 << 21
+    release = rules.compile_file(vectors.CASES / "dr01.rules")
+    follow = [state for state in release.states if state.index == 1]
+    assert follow and follow[0].kind == "follow" and not follow[0].sticky
+
+
+def test_release10_commit_writes_a_short_image(tmp_path):
+    images, writer = vectors.generate("windows_release10", vectors.SCENARIOS["windows_release10"], seed=1)
+    vectors.write("windows_release10", images, writer, tmp_path)
+    assert len((tmp_path / "windows_release10_b.image").read_text().splitlines()) == rules.AUTOMATON_WORDS
+    commits = [line for line in writer.lines if line.startswith("phase commit")]
+    assert commits == ["phase commit windows_release10_b.image", "phase commit windows_release10.image"]
+
+
+def test_carry_script_sends_one_flow_back_to_back():
+    _, writer = vectors.generate("windows_carry", vectors.SCENARIOS["windows_carry"], seed=1)
+    events = set(vectors.image_events(writer.model_image))
+    burst = writer.records[0][0]
+    run = [record for record in writer.records[:40] if record[0] == burst]
+    starts = [vectors._start_position(record) for record in run]
+    assert writer.records[:len(run)] == run
+    assert events <= set(starts)
+
+
+@pytest.mark.parametrize("name, change, reason", [
+    ("windows_edges", {"cut_plans": ("whole",)}, "no packet has the event at"),
+    ("windows_evict", {"frames": 12}, "changes no verdict"),
+    ("windows_evict", {"layout": "spread"}, "does not contain window_evicted"),
+    ("windows_carry", {"order": "round_robin", "scripted": ""}, "does not contain carried_at_event"),
+    ("windows_poison", {"phases": []}, "does not contain context_error, error_in_window"),
+])
+def test_window_checks_fail(name, change, reason):
+    with pytest.raises(vectors.ScenarioError, match=reason):
+        vectors.generate(name, replace(vectors.SCENARIOS[name], **change), seed=1)
+
+
+def test_release10_check_fails_when_the_stale_state_is_unused(tmp_path):
+    for name in ("windows_gated.rules", "basic.rules"):
+        (tmp_path / name).write_text((vectors.CASES / name).read_text())
+    (tmp_path / "dr01.rules").write_text("0 only_token zzz\n")
+    with pytest.raises(vectors.ScenarioError, match="previous image's events left in"):
+        vectors.generate("windows_release10", vectors.SCENARIOS["windows_release10"], seed=1, rules_dir=tmp_path)
