@@ -317,14 +317,14 @@ def test_gated_start_states_fill_exactly():
 def test_too_many_gated_start_states(tmp_path, capsys):
     text = "\n".join(f"{index} loop{index}@offset={index + 1} {chr(97 + index)}(bc)+" for index in range(9))
     message = rejected(tmp_path, capsys, text)
-    assert ("too many gated start states: offsets 1, 2, 3, 4, 5, 6, 7, 8, 9 need 9 as gated start states, "
-            "but only 7 of the 16 free states are left") in message
+    assert ("too many gated start states: offsets 1, 2, 3, 4, 5, 6, 7, 8, 9 need 9 free states, "
+            "but only 7 of the 16 are left") in message
 
     # fifteen rules of one state each and the shared start state leave no room for an offset
     fifteen = "\n".join(f"{index} loop{index} {chr(97 + index)}(bc)+" for index in range(15))
     assert compile_text(fifteen).free_state_count() == 16
     message = rejected(tmp_path, capsys, fifteen.replace("0 loop0 ", "0 loop0@offset=5 "))
-    assert "offset 5 needs one as gated start states, but only 0 of the 16 free states are left" in message
+    assert "too many gated start states: offset 5 needs one free state, but only 0 of the 16 are left" in message
 
 
 def test_rule_capacity_is_checked_before_the_gated_states():
