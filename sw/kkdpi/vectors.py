@@ -196,10 +196,10 @@ class WindowStream:
     """A flow's bytes by flow position, with rule examples planted next to window boundaries
     and packets cut around the image's event positions.
 
-    Each pass over the windows plants one of four groups (a start on the offset, on the byte
-    before it, an end on the last byte of the depth, on the byte after it) and, under the
-    rotate plan, puts every event on the first, the last or a middle byte of its packet.
-    The passes of all flows are counted together, so that a few flows cover every group."""
+    A pass over the windows starts each example on the offset or on the byte before it, and
+    ends it on the last byte of the depth or on the byte after it, in turn. Under the rotate
+    plan a pass also puts every event on the first, the last or a middle byte of its packet.
+    The passes of all flows are counted together, so that a few flows see every choice."""
 
     def __init__(self, rng, windows, events, plans, passes=None):
         self.rng = rng
