@@ -259,17 +259,17 @@
     read_expect("Register map (a reg reset keeps GENERATION)", REGISTER_GENERATION, generation + 1);
     compare_staging("Register map (a reg reset keeps RULE_STAGING)", "after a reg reset", staged);
 
-    // a reg reset inside a commit still lets the commit clear the event count
+    // a reg reset early in a commit still lets the commit clear the event count
     qspi.write_register(REGISTER_STAGING + 16'(EVENT_COUNT_WORD), 32'd3);
     start_commit(generation);
     words = '{32'h10};
     send_nibbles(8'h02, REGISTER_RESET, words, 0, 0);
     #700;
     qspi.read_register(REGISTER_STATUS, status);
-    expect_true("Rule staging (event count cleared after a reg reset inside a commit)", status[2] === 1'b1,
+    expect_true("Rule staging (event count cleared after a reg reset early in a commit)", status[2] === 1'b1,
                 $sformatf("commit_busy was clear after the reg reset (STATUS %h), so the reset could not be placed inside the commit", status));
     finish_commit("Rule generation (advanced by a commit across a reg reset)", generation);
-    read_expect("Rule staging (event count cleared after a reg reset inside a commit)",
+    read_expect("Rule staging (event count cleared after a reg reset early in a commit)",
                 REGISTER_STAGING + 16'(EVENT_COUNT_WORD), 32'h0);
     compare_staging("Register map (a reg reset inside a commit keeps RULE_STAGING)", "after a commit across a reg reset",
                     staged);
