@@ -8,8 +8,9 @@ resources and pins. Each row below is a fault that a case showed, with the fix
 taken into the specification and the test or run that covers it. A second
 review of the plan added the rows R2-1 to R2-5, the derivations of the
 specification added the rows SD-1 to SD-6, and the closure of the design on
-the device and its last checks added the rows CL-1 to CL-16. A row whose test
-does not exist yet says so.
+the device and its last checks added the rows CL-1 to CL-16. The review of
+the rule windows added the rows WU-1 to WU-3, and their design the rows WU-4
+to WU-6. A row whose test does not exist yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -360,3 +361,65 @@ does not exist yet says so.
        only on a write that armed an injection.
      - Both fields are stored on every write that is not ignored.
      - Testbench scenario ``registers``, written from the interface document
+   * - WU-1
+     - high
+     - Rule 1 ``GET`` at offset 100. Packet A of a flow holds flow bytes 0 to
+       99 and packet B, starting with ``GET``, bytes 100 to 299, queued behind
+       A on the same engine, so B's context is carried over and not loaded. An
+       event taken only at a context load sets the gated state too late for
+       byte 100, and the match is lost, while the same bytes after an
+       eviction and refill match.
+     - The event at position ``p`` is taken with the step of byte ``p - 1``,
+       the last byte of the flow's previous packet when ``p`` starts a packet,
+       so it is in the stored context and in the carried-over state alike. A
+       start token takes no event.
+     - pytest window reference check (hand case and random splits); engine
+       testbench follower and loaded pairs; testbench scenario
+       ``windows_carry``
+   * - WU-2
+     - medium
+     - With the event table in spare rows of the byte-class block RAMs, whose
+       one read port serves the next byte's class every cycle, ``[0-9]`` at
+       offset 10 with depth 1 (events at 10 and 11) needs a second read in the
+       next cycle, so a byte stalls or a rule closes a byte late.
+     - The table is in LUT RAM with the entry after a take read from a
+       register index in the same cycle, and an entry names its one gated
+       state by number.
+     - Engine testbench (32 events on consecutive bytes); testbench scenario
+       ``windows_consecutive``
+   * - WU-3
+     - low
+     - Staging keeps its words across commits. After an image with an event
+       at 100 that sets free state 1, a host stages a 644-word image in which
+       state 1 is a follow state of ``(ab|xy)cdefgh``. The old count and entry
+       are committed with it, state 1 is set before byte 100, and ``cdefgh``
+       at bytes 100 to 105 reports a match that the model does not.
+     - The register port writes 0 to the staged event count as every commit
+       ends, while ``commit_busy`` is still set.
+     - Testbench scenarios ``windows_release10`` and ``registers`` (word 644
+       reads 0 after every commit)
+   * - WU-4
+     - high
+     - The routed design's bitstream with the initial contents of its 137
+       block RAMs is 2,245,291 bytes uncompressed, more than the 2 MiB flash
+       slot, and ``ecpmulti`` writes images uncompressed, so the field image
+       of the real design could not be built. The flash flow had been run on
+       small designs only.
+     - Both images are packed compressed (release 1.0 takes 1,393,207 bytes)
+       and placed by the flow with the jump table that ``ecpmulti`` writes.
+     - ``make field-image``
+   * - WU-5
+     - medium
+     - The timing report took each clock's target from nextpnr's own
+       constraint, so a PLL set to 85 MHz instead of 90, or a clock missing
+       from the report, passed.
+     - Every clock is checked by name and target against the clock table of
+       the clock and reset plan.
+     - pytest flow checks on report excerpts with 85 MHz and a missing clock
+   * - WU-6
+     - low
+     - A count word above 32, which no compiler writes, would index past the
+       32-entry table.
+     - An engine never takes an event at an index of 32 or more, and the
+       model refuses such an image.
+     - Not tested, because no test sends a count above 32

@@ -315,7 +315,9 @@ entry is read from the table in the same cycle. Events on consecutive bytes
 are therefore taken at one a cycle, and the cycles a packet takes do not
 change. The closed mask is applied in the tally stage. The staged event count
 is cleared when a commit completes (see the interface chapter), so an image
-that does not write the event section commits without events.
+that does not write the event section commits without events. A count above
+32 acts as 32 in the engines. The compiler never writes one, and the model
+refuses such an image.
 
 Context
 =======
@@ -819,12 +821,15 @@ neither widens a tree.
    * - Table builders, match tracking, context, verdict, control
      -
      - about 1,300
+   * - Event unit
+     - 32 entries of 22 bits and 32 masks of 16 bits, two banks of 16 each
+     - about 80 and 20 LUT RAMs
    * - Engine
      -
-     - about 1,700 and 256 LUT RAMs
+     - about 1,780 and 276 LUT RAMs
 
 A LUT RAM takes the four LUTs of two slices and a third slice for its write
-port, so 256 of them occupy about 1,500 LUT sites. An engine therefore takes
+port, so the 256 of the step occupy about 1,500 LUT sites. An engine therefore takes
 about 3,300 LUT sites, and eight engines about 26,500 against the estimate of
 30,400. The loop is a table read and two LUT levels on each side of the
 position register. With C = 128 the position half of the tables and the
@@ -832,3 +837,9 @@ trigger reads would double, and with S = 64 the enable tables would double and
 every state OR would widen, so C = 64, S = 32 and R = 16 remain the sizes of
 the plan. The configuration takes 128 flip-flops (``first``, ``sticky`` and
 ``init``) and 2,048 LUT-RAM entries of four bits an engine.
+
+The event unit may grow an engine by at most a tenth of release 1.0 in LUT
+sites and flip-flops, as ``flow/unit_size.py`` counts them in the full
+synthesis (2,826 LUT sites and 2,131 flip-flops an engine), and by no block
+RAM. The table is in LUT RAM because 32 comparators of 17 bits would alone
+exceed that, and the byte-class RAMs' one read port is busy on every byte.
