@@ -752,6 +752,11 @@ Where requests meet
      - Never in one cycle, because the clear is made while ``commit_busy``
        is set and writes are dropped then. A write accepted after the commit
        is kept.
+   * - A packet whose first byte is a window boundary, and the flow's
+       previous packet
+     - The event was taken with the previous packet's last byte, so the
+       verdict is the same whether the packet follows on the same engine or
+       loads the context, from the cache or after a refill.
    * - Frames in flight during a rule commit
      - Frames dispatched before the commit are scanned with the old image, and
        later frames with the new one. Which frames fall on which side is free.
