@@ -366,6 +366,7 @@ case $mode in
     ! grep -qE "^\s*(TRELLIS_IO|DP16KD) " "$netlist/kk_top_simulation.v" || abort "a pad or block RAM kept its cell type"
 
     write_vectors "$netlist/vectors" --frames 24 --contexts $contexts traffic_64
+    write_vectors "$netlist/vectors" --contexts $contexts netlist_windows
     object=$netlist/kk_tb
     if ! "${verilate[@]}" --top-module kk_tb -Mdir "$object" -DNETLIST -GCLEAR_CONTEXTS=$contexts \
         -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT +incdir+"$cells" +incdir+"$root/tb" \
@@ -374,7 +375,9 @@ case $mode in
       grep -m 20 "%Error" "$object.build.log"
       abort "the netlist testbench does not build, see $object.build.log"
     fi
-    lines="netlist_smoke traffic_64 full 7200 +timeout_us=6000 +progress_us=3000"
+    lines=$(printf '%s\n' \
+      "netlist_smoke traffic_64 full 7200 +timeout_us=6000 +progress_us=3000" \
+      "netlist_windows netlist_windows full 7200 +timeout_us=12000 +progress_us=3000")
     run_scenarios "$object/kk_tb" "$netlist/vectors" "$lines"
     ;;
 

@@ -130,6 +130,8 @@ SCENARIOS = {
                             expect=["match", "context_error", "ecc_corrected"]),
     "xcheck_evict": Scenario(frames=0, flows=WAYS + 1, layout="collide", flow_start=0.0, scripted="evict",
                              expect=["one_set", "cross_packet", "restarted", "bad_crc"], in_ci=False),
+    "netlist_windows": Scenario(rules="windows_edges.rules", windows=True, frames=40, sizes=[64, 150], flows=2,
+                                burst=3, flow_start=0.0, expect=["match"], in_ci=False),
 }
 
 
