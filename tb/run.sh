@@ -293,15 +293,19 @@ case $mode in
 
   rates)
     build_testbench "$build/kk_tb"
-    write_vectors "$build/rates" rate64 rate512 rate_nine_flows rate_flow_limit
+    cases="rate64 rate512 rate_nine_flows rate_flow_limit rate64_windows rate512_windows"
+    # shellcheck disable=SC2086
+    write_vectors "$build/rates" $cases
     lines=$(printf '%s\n' \
       "rate64 rate64 full 7200 +rates +timeout_us=60000 +progress_us=5000" \
       "rate512 rate512 full 7200 +rates +timeout_us=60000 +progress_us=5000" \
       "rate_nine_flows rate_nine_flows full 7200 +rates +expect_kept_back +timeout_us=60000 +progress_us=5000" \
-      "rate_flow_limit rate_flow_limit full 7200 +rates +timeout_us=60000 +progress_us=5000")
+      "rate_flow_limit rate_flow_limit full 7200 +rates +timeout_us=60000 +progress_us=5000" \
+      "rate64_windows rate64_windows full 7200 +rates +timeout_us=60000 +progress_us=5000 +expect_window_paths=event_carried,event_cached,inside_carried,inside_cached" \
+      "rate512_windows rate512_windows full 7200 +rates +timeout_us=60000 +progress_us=5000 +expect_window_paths=event_refilled,inside_refilled")
     run_scenarios "$build/kk_tb/kk_tb" "$build/rates" "$lines"
-    for name in rate64 rate512 rate_nine_flows rate_flow_limit; do
-      grep -h "rates:" "$logs/$name.log" | sed "s/^kk_tb: rates:/$name:/"
+    for name in $cases; do
+      grep -h "rates:\|frames on a window event" "$logs/$name.log" | sed "s/^kk_tb: rates:/$name:/; s/^kk_tb: frames on/$name: frames on/"
     done
     ;;
 

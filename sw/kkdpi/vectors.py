@@ -104,6 +104,16 @@ SCENARIOS = {
     "rate_flow_limit": Scenario(frames=5000, sizes="random", flows=200, heavy_flows=6, heavy_rate=0.1,
                                 flow_limit=True, cold_fraction=0.125, commit_at=0.5,
                                 expect=["match", "restarted", "cross_packet"], in_ci=False),
+    "rate64_windows": Scenario(rules="windows_rates.rules", second_rules="windows_rates.rules", windows=True,
+                               cut_plans=("whole",), frames=20000, sizes=64, flows=256, layout="even",
+                               cold_fraction=0.125, flow_start=0.0, commit_at=0.25,
+                               expect=["match", "restarted", "cross_packet", "window_first", "window_middle",
+                                       "window_last", "carried_at_event"], in_ci=False),
+    "rate512_windows": Scenario(rules="windows_rates.rules", second_rules="windows_rates.rules", windows=True,
+                                cut_plans=("whole",), frames=8192, sizes=512, flows=0, cold_fraction=1.0,
+                                flow_start=0.0, commit_at=0.25,
+                                expect=["match", "restarted", "cross_packet", "window_first", "window_middle",
+                                        "window_last", "window_evicted"], in_ci=False),
     "windows_edges": Scenario(rules="windows_edges.rules", windows=True, frames=240, sizes=[8, 24, 64, 150], flows=6,
                               burst=3, flow_start=0.1, expect=["match", "window_relations"]),
     "windows_carry": Scenario(rules="windows_edges.rules", windows=True, cut_plans=("first",), frames=80, sizes=[16, 64],
@@ -852,6 +862,8 @@ def generate(name, scenario, seed, rules_dir=CASES, frame_count=None, limit=4096
     images = {f"{name}.image": image}
     if scenario.heavy_flows:
         return _generate_loaded(name, scenario, rng, writer, images, rule_list, Path(rules_dir), limit)
+    if scenario.commit_at:
+        return _generate_windowed_rates(name, scenario, rng, writer, images, rule_list, Path(rules_dir), limit)
 
     flows = _contexts(rng, scenario, scenario.flows, limit)
     cold = _cold_pool(flows, limit) if scenario.cold_fraction else []
@@ -1116,6 +1128,101 @@ def _generate_loaded(name, scenario, rng, writer, images, rule_list, rules_dir, 
     if scenario.flow_limit:
         check_flow_limit(writer.records)
     _check(writer, scenario, contexts)
+    return images, writer
+
+
+# rate cases with windowed rules
+
+def _reach(writer, flows=16):
+    """The flow byte that at least this many contexts reach in the traffic."""
+    furthest = {}
+    for context, _, _, bad_crc, verdict in writer.records:
+        if not bad_crc:
+            furthest[context] = max(furthest.get(context, 0), verdict.flow_offset)
+    ends = sorted(furthest.values(), reverse=True)
+    return ends[min(flows, len(ends)) - 1] if ends else 0
+
+
+def _check_window_rules(writer, rule_lists):
+    """Fail unless every windowed rule that the traffic reaches is reported in some frame,
+    and unless each unanchored one is also kept out of some frame by its window."""
+    plain = {name: rules.compile_rules([replace(rule, offset=0, depth=None) for rule in rule_list]).words
+             for name, rule_list in rule_lists.items()}
+    unwindowed = _replay(parse_frames(writer.lines, writer.name), plain[f"{writer.name}.image"], plain.__getitem__,
+                         writer.name)
+    reported = kept_out = 0
+    for words, other in zip(writer.verdicts, unwindowed):
+        bitmap = frames.decode_verdict(words).rule_bitmap
+        reported |= bitmap
+        kept_out |= frames.decode_verdict(other).rule_bitmap & ~bitmap
+
+    # a window that opens or closes within 16 bytes of the reach has too few flows past it to demand a match
+    reach = _reach(writer)
+    for rule_list in rule_lists.values():
+        for rule in rule_list:
+            if rule.window() is None or (rule.offset or rule.depth) + 16 >= reach:
+                continue
+            anchored = rules.parse_pattern(rule.pattern)[0]
+            if not reported >> rule.index & 1:
+                raise ScenarioError(f"{writer.name}: {rule.label()} is never reported, though flows reach byte {reach}")
+            if not anchored and not kept_out >> rule.index & 1:
+                raise ScenarioError(f"{writer.name}: the window of {rule.label()} keeps it out of no frame, "
+                                    f"though flows reach byte {reach}")
+
+
+# Cold contexts are cycled through the pool, so with more frames than the pool
+# holds each one comes back after its line has left the cache and refills with
+# its window state.
+def _generate_windowed_rates(name, scenario, rng, writer, images, rule_list, rules_dir, limit):
+    flows = _contexts(rng, scenario, scenario.flows, limit)
+    cold = _cold_pool(flows, limit)
+    base = _window_stream(rng, rule_list, writer.image, scenario.cut_plans)
+    streams = {context: base.fresh() for context in flows}
+    second_list = rules.read_rules(rules_dir / scenario.second_rules)
+    second = rules.compile_rules(second_list).words
+    engines = [writer.model.engine, Model(second).engine]
+
+    commit_at = int(scenario.frames * scenario.commit_at)
+    window = range(commit_at - COMMIT_WINDOW, commit_at + COMMIT_WINDOW)
+    if window.start < 0 or window.stop > scenario.frames:
+        raise ScenarioError(f"{name}: a commit at frame {commit_at} of {scenario.frames} leaves no room for its window")
+    images[f"{name}_b.image"] = second
+    writer.phase("commit_in_traffic", f"{name}_b.image@{commit_at}")
+
+    start_model = None
+    restart_next = set()
+    for number in range(scenario.frames):
+        if flows and rng.random() >= scenario.cold_fraction:
+            context = rng.choice(flows)
+        else:
+            context = cold.pop(0)
+            cold.append(context)
+        if number == window.start:
+            start_model = _twin(writer.model)
+        if number == commit_at:
+            writer.model.commit(second)
+            for stream in streams.values():
+                stream.started = False
+
+        stream = streams.setdefault(context, base.fresh())
+        if number in window:
+            flow_start = True
+            payload = _neutral_payload(rng, _size(rng, scenario.sizes), engines)
+            restart_next.add(context)
+        else:
+            flow_start = context in restart_next or stream.spent
+            restart_next.discard(context)
+            if flow_start or not stream.started:
+                stream.restart()
+            payload = stream.take(_size(rng, scenario.sizes))
+        writer.frame(context, payload, flow_start)
+
+    if any(record[0] >= limit for record in writer.records):
+        raise ScenarioError(f"{name}: a context lies beyond the first {limit}")
+    _check_commit_sides(writer, start_model, window.start, second, commit_at, COMMIT_WINDOW)
+    _find_windows(writer, scenario)
+    _check_window_rules(writer, {f"{name}.image": rule_list, f"{name}_b.image": second_list})
+    _check(writer, scenario, flows)
     return images, writer
 
 

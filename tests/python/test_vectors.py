@@ -1,6 +1,7 @@
 import os
 import subprocess
 import sys
+from collections import Counter
 from dataclasses import replace
 from pathlib import Path
 
@@ -229,3 +230,59 @@ def test_release10_check_fails_when_the_stale_state_is_unused(tmp_path):
     (tmp_path / "dr01.rules").write_text("0 only_token zzz\n")
     with pytest.raises(vectors.ScenarioError, match="previous image's events left in"):
         vectors.generate("windows_release10", vectors.SCENARIOS["windows_release10"], seed=1, rules_dir=tmp_path)
+
+
+# windowed rate cases
+
+def test_window_rate_rules():
+    rule_list = rules.read_rules(vectors.CASES / "windows_rates.rules")
+    windowed = [rule for rule in rule_list if rule.window()]
+    assert len(rule_list) == 16 and len(windowed) >= 12
+    assert any(rule.depth is None for rule in windowed) and any(not rule.offset for rule in windowed)
+    assert max(rule.offset for rule in windowed) > 2000
+    assert min(rule.depth for rule in windowed if rule.depth) < 10 and max(rule.depth or 0 for rule in windowed) > 2000
+    compiled = rules.compile_rules(rule_list)
+    assert len(compiled.events) <= rules.EVENTS
+    assert sum(1 for state in compiled.states if state.kind != "accept") <= 16
+
+
+@pytest.mark.parametrize("name, frame_count, limit", [("rate64_windows", 4000, 4096), ("rate512_windows", 4000, 2560)])
+def test_window_rate_cases(name, frame_count, limit, tmp_path):
+    scenario = vectors.SCENARIOS[name]
+    images, writer = vectors.generate(name, scenario, seed=1, frame_count=frame_count, limit=limit)
+    vectors.write(name, images, writer, tmp_path)
+    lines = (tmp_path / f"{name}.frames").read_text().splitlines()
+    commit_at = int(frame_count * scenario.commit_at)
+    assert lines[0] == f"phase commit_in_traffic {name}_b.image@{commit_at}"
+    assert not any(line.startswith("phase") for line in lines[1:])
+    assert vectors.read_verdicts(tmp_path / f"{name}.verdicts") == \
+        vectors.replay(tmp_path / f"{name}.frames", tmp_path / f"{name}.image")
+    assert len(rules.read_image(tmp_path / f"{name}_b.image")) == rules.IMAGE_WORDS
+    assert {len(record[1]) for record in writer.records} == {scenario.sizes}
+    matched = sum(1 for words in writer.verdicts if frames.decode_verdict(words).rule_bitmap)
+    assert matched > frame_count // 4
+
+    # with no warm flows a context comes back only after the whole pool, so every frame misses
+    contexts = [record[0] for record in writer.records]
+    if scenario.flows:
+        once = sum(1 for count in Counter(contexts).values() if count == 1)
+        assert abs(once / frame_count - scenario.cold_fraction) < 0.02
+    else:
+        assert len(set(contexts[:limit])) == limit
+        assert all(contexts[number] == contexts[number - limit] for number in range(limit, frame_count))
+
+
+def test_window_rule_check_fails():
+    rule_list = {"late_pair.image": rules.parse_rules("0 late_pair@offset=8 ab\n")}
+    image = rules.compile_rules(rule_list["late_pair.image"]).words
+    before = vectors.Writer(vectors.Model(image), "late_pair", image)
+    before.frame(1, b"ab" + b"." * 30, flow_start=True)
+    with pytest.raises(vectors.ScenarioError, match=r"rule 0 \(late_pair\) is never reported"):
+        vectors._check_window_rules(before, rule_list)
+
+    inside = vectors.Writer(vectors.Model(image), "late_pair", image)
+    inside.frame(1, b"." * 10 + b"ab" + b"." * 20, flow_start=True)
+    with pytest.raises(vectors.ScenarioError, match="keeps it out of no frame"):
+        vectors._check_window_rules(inside, rule_list)
+    inside.frame(1, b"ab" + b"." * 30, flow_start=True)
+    vectors._check_window_rules(inside, rule_list)
