@@ -1,6 +1,6 @@
 # Rate and latency runs at the flow limit
 
-`make rates` (`tb/run.sh rates`) runs four full-length cases in Verilator on the RTL as of commit ed2c6ab, the last change under `rtl/`. Every verdict is compared with the model. The payload rate is the payload sent divided by the time from the start of the first frame to the end of the last one at the pins. The latency of a frame runs from its last word at the pins to its verdict record at the host. The two new cases each request a rule commit in mid-traffic through the phase action `commit_in_traffic`, so the figures include one commit.
+`make rates` (`tb/run.sh rates`) runs six full-length cases in Verilator. Every verdict is compared with the model. The payload rate is the payload sent divided by the time from the start of the first frame to the end of the last one at the pins. The latency of a frame runs from its last word at the pins to its verdict record at the host. All cases but `rate64` and `rate512` request a rule commit in mid-traffic through the phase action `commit_in_traffic`, so their figures include one commit.
 
 | Case | Frames | Sizes (bytes) | Flows | Misses | Commit |
 |---|---|---|---|---|---|
@@ -8,10 +8,75 @@
 | `rate512` | 4,000 | 512 | none | every frame | at bring-up only |
 | `rate_nine_flows` | 20,000 | 64 | 9 at 9.7% of the frames each, 8 light | 1 in 8 on contexts used once | after 5,000 frames |
 | `rate_flow_limit` | 5,000 | 1 to 2,048 | 6 at the flow limit, 200 light | 1 in 8 on contexts used once | after 2,500 frames |
+| `rate64_windows` | 20,000 | 64 | 256 | 1 in 8 on a cold pool | after 5,000 frames |
+| `rate512_windows` | 8,192 | 512 | none, the pool of 4,096 contexts is used twice | every frame | after 2,048 frames |
 
-## Results
+## Windowed rules
 
-Seed 1, `TB_JOBS=4`, all four cases in parallel, 4 min 23 s for the whole target including the build. Wall times varied by up to a half between runs on the shared machine. The figures of `rate64` and `rate512` are the same as before the two cases were added.
+The two window cases scan with `tests/cases/windows_rates.rules`. Thirteen of its 16 rules carry windows, with offsets from 16 to 2,900 bytes and depths from 6 to 3,000. Two of them have an offset only and three a depth only. The set takes all 64 positions, 11 of the 16 free states and 21 of the 32 events, which lie between flow bytes 6 and 3,096. The events at 511 and 512 fall on the last byte of a flow's first 512-byte packet and on the first byte of its second. The traffic is that of the window scenarios without packet cuts, so rule examples are placed on and next to every window boundary. Each case commits the same image again after a quarter of its frames, which advances the generation, restarts every flow and puts the 709-word broadcast in full traffic.
+
+`rate64_windows` has 256 warm flows instead of the 1,024 of `rate64`, so that they reach the late windows, and 16 flows scan up to flow byte 3,135 or further. `rate512_windows` goes through its pool of contexts twice. A context comes back after the other 4,095, seven of them in its own cache set, so every frame still misses and the second pass refills the window state from SDRAM. The generator requires every windowed rule whose window opens, or closes if it has a depth only, at least 16 bytes before that point to be reported in some frame and to be kept out of another by its window, compared with the same rules without windows. In `rate64_windows` 7,382 of the 20,000 verdicts report a match, covering all 16 rules. In `rate512_windows` 7,291 of the 8,192 do, covering all rules but 5, 9, 10 and 11, whose windows open at byte 1,024 or later. Adding the two cases left the frames and verdicts of every other scenario unchanged, compared byte for byte at seed 1.
+
+### Results
+
+Seed 1, `TB_JOBS=4`, commit ce9836c with the RTL as of af082e0. The target took 6 min 31 s including the build. The release 1.0 figures are those of the last table in this record.
+
+| Case | Payload rate (Gb/s) | Release 1.0 (Gb/s) | Link capacity at this mix (Gb/s) | Worst latency (µs) | Release 1.0 (µs) | Commit hold in traffic (µs) | Fills | Wall time (s) |
+|---|---|---|---|---|---|---|---|---|
+| `rate64` | 4.114 | 4.114 | 4.267 | 23.24 | 22.67 | | 1 in 5.7 | 62 |
+| `rate512` | 4.726 | 4.726 | 4.726 | 7.85 | 7.85 | | 1 in 1.0 | 78 |
+| `rate_nine_flows` | 4.258 | 4.260 | 4.267 | 11.53 | 10.80 | 9.32 | 1 in 7.9 | 81 |
+| `rate_flow_limit` | 4.746 | 4.747 | 4.755 | 58.77 | 58.05 | 38.87 | 1 in 6.0 | 185 |
+| `rate64_windows` | 4.229 | | 4.267 | 15.91 | | 9.30 | 1 in 7.2 | 86 |
+| `rate512_windows` | 4.726 | | 4.726 | 23.13 | | 13.89 | 1 in 1.0 | 169 |
+
+Every case meets 4 Gb/s and 100 µs. The worst latencies of `rate64`, `rate_nine_flows` and `rate_flow_limit` are 0.57 to 0.73 µs longer than in release 1.0, and the cause was not studied.
+
+```
+rate64_windows: commit held dispatch for 9.30 us at 2968.5 us, after 5012 frames and during 61 more
+rate64_windows: frames on a window event carried 87, refilled 0, cached 2334; between events carried 459, refilled 0, cached 16187
+rate64_windows: 20000 frames, 1280000 payload bytes in 2421.4 us, 2781 fills (one in 7.2 frames)
+rate64_windows: worst verdict latency 15.91 us (frame 109) against 100 us
+rate512_windows: commit held dispatch for 13.89 us at 4124.4 us, after 2049 frames and during 16 more
+rate512_windows: frames on a window event carried 0, refilled 1952, cached 0; between events carried 0, refilled 1952, cached 0
+rate512_windows: 8192 frames, 4194304 payload bytes in 7099.7 us, 8192 fills (one in 1.0 frames)
+rate512_windows: worst verdict latency 23.13 us (frame 2058) against 100 us
+```
+
+### Commit hold
+
+With the engines idle, at bring-up, a commit holds dispatch for 8.20 µs in every case, which is 738 core cycles. The latency budget of the specification counts 725 cycles, 709 words and 16 cycles of hand-over. The other 13 cycles belong to the commit unit, which waits 8 cycles and then for `engines_idle` before the broadcast and empties its read pipeline after it. With them the budget totals 94.8 µs instead of 94.7 µs, still under 100 µs. In traffic the hold also covers the jobs that the engines finish first, so it was 9.30 µs at 64 bytes and 13.89 µs at 512 bytes. In `rate_nine_flows` it is 0.75 µs longer than in the run on ed2c6ab below, close to the 0.72 µs of the 65 words that the broadcast gained.
+
+### What limits the rate
+
+The two 512-byte cases run at the capacity of the link. `rate64_windows` runs at 99.1% of it and `rate64` at 96.4%. Every fill in these two is either a cold frame or the first frame of a warm flow (2,495 and 1,024 make the 3,519 of `rate64`, 2,525 and 256 the 2,781 of `rate64_windows`), and the first frames come at the start of the traffic, where 115 and 104 of the first 120 frames miss. Against `rate_nine_flows` and its 2,517 fills, `rate64` takes 84.2 µs longer with 1,002 more fills and `rate64_windows` 16.7 µs longer with 264 more, 63 to 84 ns a fill. The worst latencies of the two also fall in that start, at frames 101 and 109. This suggests that the burst of misses at the start holds the link back in the 64-byte cases, but where the link idles was not measured. In `rate512_windows` the worst latency is that of frame 2,058, which arrived during the commit hold.
+
+### Window paths
+
+The testbench sorts the frames that continue their flow by where their first byte lies, on an event or between the first and the last event, and by how their context was found: carried over from the flow's previous job on the engine, refilled from SDRAM after an eviction, or in the cache. `make rates` fails unless these counts are non-zero:
+
+- `rate64_windows`: `event_carried`, `event_cached`, `inside_carried`, `inside_cached`
+- `rate512_windows`: `event_refilled`, `inside_refilled`
+
+Every second-pass frame of `rate512_windows` that continues its flow, 1,952 of them, starts on the event at 512 after a refill. The path check and the new generator checks were each seen to fail on a bad input:
+
+```
+kk_tb: 9466000.000 ns: FAIL: no frame took the window path event_carried
+error: rate512_windows: traffic does not contain cross_packet, window_first, window_evicted
+```
+
+The first is `rate512_windows` run by hand with `+expect_window_paths=event_refilled,event_carried`, the second the same case cut to 1,000 frames, one pass of the pool. The rule check fails on hand-made traffic in `tests/python/test_vectors.py`, once for a rule that is never reported and once for a window that keeps nothing out.
+
+### Not covered
+
+- Seed 1 only.
+- The commit brings the same image back, so the rules do not change at the commit and the engines rewrite their event tables with the same entries. The check of the frames near the commit therefore covers only their status. A table that changes in traffic is covered by the short scenarios `windows_commit` and `windows_release10` only.
+- No flow of `rate512_windows` passes byte 1,023, so the windows of rules 5, 9, 10 and 11 never open there. In `rate64_windows` no frame that continues its flow finds its context by a refill, so window state goes through SDRAM at full rate only in `rate512_windows`.
+- No per-frame latency spread was taken for the window cases.
+
+## Four cases on commit ed2c6ab
+
+Seed 1, `TB_JOBS=4`, on the RTL as of commit ed2c6ab, the last change under `rtl/` at the time, all four cases in parallel, 4 min 23 s for the whole target including the build. Wall times varied by up to a half between runs on the shared machine. The figures of `rate64` and `rate512` are the same as before the two cases were added.
 
 | Case | Payload rate (Gb/s) | Link capacity at this mix (Gb/s) | Worst latency (µs) | Commit hold (µs) | Fills | Wall time (s) |
 |---|---|---|---|---|---|---|
@@ -89,10 +154,11 @@ The frames within 96 of the commit request start their flows with payloads that 
 - The heavy flows keep to the bound but are not timed against the commit. A search for the worst alignment of their bursts with the commit was not made.
 - The count of entries kept back reads internal dispatcher signals and is left out of the netlist run.
 
-## Release run
+## Release 1.0
 
-In the release run of commit 9c8455f (runs/release-1.0.md), after the deskew,
-the error injection and the arbiter change, the four cases gave:
+In the run of release 1.0 at commit 9c8455f (Release 1.0 run, the table of
+results), after the deskew, the error injection and the arbiter change, the
+four cases gave:
 
 | Case | Rate (Gb/s) | Worst latency |
 |---|---|---|
