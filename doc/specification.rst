@@ -717,8 +717,8 @@ and for its own processing.
      - copy 256 + load 20 + scan 2,048 + store and verdict 40 cycles at 90 MHz, plus 0.4 µs of crossings and link
      - 26.6
    * - One rule commit
-     - broadcast of 709 words and 16 cycles of hand-over, 725 cycles at 90 MHz; the engine drain is work already counted as ahead
-     - 8.1
+     - 738 cycles at 90 MHz with idle engines, as the rate runs measure it: the settle wait, the broadcast of 709 words, the read pipeline and the hand-over; the engine drain is work already counted as ahead
+     - 8.2
    * - Packets ahead, slot cap
      - ``SLOT_CAP`` / 1.72 Mpps, the slowest packet rate (64-byte packets that all miss)
      - 37.2
@@ -727,10 +727,10 @@ and for its own processing.
      - 22.8
    * - Total
      -
-     - 94.7
+     - 94.8
 
 The caps are therefore ``SLOT_CAP`` = 64 reorder slots and ``BLOCK_CAP`` = 256
-ingress blocks (16 KB), which leaves 5.3 µs of margin. Both remain above what
+ingress blocks (16 KB), which leaves 5.2 µs of margin. Both remain above what
 line rate needs. At 64-byte frames 64 slots cover 8.2 µs of traffic, against a
 round trip of about 4 µs through a miss. At 512-byte frames 256 blocks cover
 32 packets, or 33 µs. The reorder buffer keeps the 1,024 slots and the ingress
@@ -743,7 +743,7 @@ verdict wait for them. The bound is a token bucket: in any interval of length
 ``T`` a flow sends at most 50 MB/s x ``T`` + 2,048 bytes of payload. At 50 MB/s
 against an engine's 90 MB/s, a flow's backlog never exceeds its burst and the
 packet in hand, 4,096 bytes, which drains in 45.5 µs. That is inside the
-65.3 µs that remain after the packet's own processing and one commit, and the
+65.2 µs that remain after the packet's own processing and one commit, and the
 other engines drain the rest in parallel.
 
 Block RAMs
