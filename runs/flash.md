@@ -119,6 +119,36 @@ The check was run on three damaged copies and failed on each.
 
 The check also fails when `ecpunpack` is missing from the path or an input file is absent.
 
+## Release 1.1 field image
+
+`make field-image` builds the flash image of release 1.1 with release 1.0 as
+its golden image. The golden image is rebuilt by flow/golden_image.sh from the
+release 1.0 commit (tag `release-1.0`) with that tree's own synthesis and its
+committed seed, and met every clock and hold with the Fmax of run 5, seed 1
+(core_clk 98.42 MHz). The field image is seed 1 of the release 1.1 run of
+`make pnr`. The first run of the real design found that its bitstream, with
+the initial contents of 137 block RAMs, is 2,245,291 bytes uncompressed, more
+than the 2 MiB slot, and that `ecpmulti` writes every image uncompressed. The
+small designs above had hidden this. Both images are now packed compressed and
+placed by flow/field_image.sh itself, with the jump table that `ecpmulti`
+writes (matched byte for byte on a small design). The `.bit` remarks above
+hold only for those small designs.
+
+```
+ok    field image: 1437320 bytes used, 659832 bytes spare
+ok    field image: decodes to the configuration of field.bit
+ok    field image: next boot address 0x200000
+ok    golden image: 1393459 bytes used, 703693 bytes spare
+ok    golden image: decodes to the configuration of golden.bit
+ok    golden image: next boot address 0x000000
+ok    jump table points at 0x200000
+field_image: image structure checked
+```
+
+The jump table is now written by the same script that checks it, so the
+check no longer tests it independently of the build. That compressed images
+load from flash is taken from the configuration description and needs a card.
+
 ## Not checked
 
 The fallback to the golden image, the boot time and the flash timing on the board cannot be shown without the card. The check shows the layout, the decoded contents and boot addresses of both images and the jump table, not that the configuration engine acts on them. The reconfiguration order through PROGRAMN is taken from the multi-boot description and is untested. The run is out of context, so the USRMCLK path, IO buffers and global clocks are not at their final placement, and the assumed figures of the serial read budget await the integrated run. No hold figure is reported by this nextpnr run.

@@ -19,6 +19,7 @@ every clock and hold.
 | 3 | c4018ae | seeds 2 and 4 met every clock; seed 1 missed core_clk at 84.3 MHz; seed 3 placed with the core clock estimated at 53.7 MHz and was stopped with 103,000 arcs left after 37 minutes of routing | the four-state rewrite merged (aa4756d), the dispatcher's lookup fields formed without the grants (8f0b908), the restart counter's event changed (ed2c6ab) |
 | 4 | ed2c6ab | seeds 1, 2 and 3 met every clock and hold; seed 4 missed core_clk (88.53 MHz) and tx_sclk (148.41 MHz) | the floorplan runs F1 to F6b below, the cache arbiter's mask taken from the grant register (7d296a7), block RAM anchors and link regions (2a0ac06) |
 | 5 | 9c8455f, with the deskew, ECC injection, crossing handshake and DELAYG lanes | all four seeds meet every clock and hold | none needed |
+| 6 | af082e0, release 1.1 with the window event unit, on the floorplan, pins and clocks of release 1.0 | all four seeds meet every clock and hold | none needed; see Release 1.1 below |
 
 ## Timing
 
@@ -48,6 +49,10 @@ Fmax in MHz after routing, hold from nextpnr's routed analysis. Targets are
 | 5 | 2 | 94.33 | 124.66 | 159.11 | 189.18 | 95.76 | 147.84 | 0 | 877 |
 | 5 | 3 | 100.54 | 121.26 | 162.52 | 165.81 | 92.31 | 168.80 | 0 | 962 |
 | 5 | 4 | 102.74 | 118.58 | 163.51 | 166.75 | 95.39 | 186.64 | 0 | 906 |
+| 6 | 1 | 92.11 | 116.85 | 165.26 | 168.69 | 83.89 | 174.92 | 0 | 1,423 |
+| 6 | 2 | 98.11 | 120.98 | 165.78 | 166.83 | 89.57 | 182.38 | 0 | 1,472 |
+| 6 | 3 | 94.70 | 127.37 | 167.90 | 170.79 | 84.77 | 181.69 | 0 | 1,468 |
+| 6 | 4 | 93.48 | 130.23 | 169.92 | 168.46 | 95.68 | 180.83 | 0 | 1,318 |
 
 Misses are in bold. Router times vary with the load of the machine, which ran
 other place-and-route and Verilator jobs beside most of these runs.
@@ -178,10 +183,12 @@ estimates.
 
 ## Placement
 
-runs/placement.png shows the placement of run 5, seed 1, one colour a
-unit, with the link regions outlined: engines red, dispatcher light blue,
-cache yellow, reorder buffer purple, payload copier cyan, context store green,
-ingress buffer pink, link dark blue, register port grey.
+runs/placement.png shows the placement of the release 1.1 run, seed 1, one
+colour a unit, with the link regions outlined: each engine in its own shade,
+reds for engines 0 to 3 on the left flank and browns and oranges for engines
+4 to 7 on the right, dispatcher light blue, cache yellow, reorder buffer
+purple, payload copier cyan, context store green, ingress buffer pink, link
+dark blue, register port grey.
 
 ## Floorplan attempt
 
@@ -244,6 +251,75 @@ held by its name, and the arbiter was still pulled apart by the engines'
 registers in their bands. Run 5 has no engine or dispatcher regions. On rx_sclk, F6b seed 1 missed by 1.6 MHz on
 the descriptor queue's read enable after the deskew work, with the receive
 region 63 % full; the region was widened from 17 to 25 columns.
+
+## Release 1.1
+
+Run 6 places and routes the design with the window event unit in every engine
+(RTL of af082e0, run from 1d6edfa) on the pins, I/O standards, clock
+frequencies, PLL settings and floorplan of release 1.0. Nothing of these
+changed:
+
+```
+$ git diff --stat release-1.0 -- constr/ flow/floorplan.py rtl/top/clock_gen.sv
+$
+```
+
+flow/timing_report.py now checks every clock by name and target against the
+clock table of the clock and reset plan, so the figures below are also a
+check that no clock moved. All four seeds meet every clock and hold:
+
+```
+committed seed met, 3 of 3 others met
+```
+
+| Item | Release 1.0 (run 5) | Release 1.1 (run 6) |
+|---|---|---|
+| core_clk, MHz (90) | 94.33 to 102.74 | 92.11 to 98.11 |
+| sdram_clock, MHz (100) | 118.58 to 124.66 | 116.85 to 130.23 |
+| rx_sclk, MHz (150) | 159.11 to 163.51 | 165.26 to 169.92 |
+| tx_sclk, MHz (150) | 165.81 to 189.18 | 166.83 to 170.79 |
+| reg_clk, MHz (50) | 92.31 to 96.31 | 83.89 to 95.68 |
+| Hold violations | 0 | 0 |
+| Tightest crossing, core_clk to tx_sclk | 2.95 to 3.10 ns of 6.67 | 3.97 to 4.35 ns of 6.67 |
+| TRELLIS_COMB after packing | 43,175 | 45,617 |
+| TRELLIS_FF | 30,051 | 31,543 |
+| DP16KD | 137 | 137 |
+| Router time, s | 877 to 1,020 | 1,318 to 1,472 |
+
+Every crossing met its bound on every seed. The router times are not
+comparable, because run 6 shared the machine with a CI run and two testbench
+runs.
+
+The core clock's margin fell from 4.8 % to 2.3 % on the worst seed. The worst
+core_clk paths are not in the event unit on three seeds of four: seed 1 ends
+in the dispatcher's victim compare (``core.dispatcher.tags.d_victim``, 2.38 ns
+logic and 8.48 ns routing) and seed 4 in its forwarding logic, as in release
+1.0. Seed 3's worst path ends in an event unit, at the valid flag of engine
+5's next event (``engines[5].engine.events.event_valid``, 2.19 ns logic and
+8.36 ns routing, 94.70 MHz). The cache's port A arbiter, which limited the
+engine regions of runs F7 and F8, is not among the worst paths, so it was
+left as it is.
+
+By unit, from the synthesized netlist (flow/unit_size.py):
+
+| Unit | LUT sites, 1.0 | LUT sites, 1.1 | Flip-flops, 1.0 | Flip-flops, 1.1 | Block RAMs |
+|---|---|---|---|---|---|
+| Scan engines | 22,611 | 24,544 | 17,051 | 18,415 | 32 |
+| Dispatcher and flow scoreboard | 5,815 | 5,809 | 4,784 | 4,784 | 3 |
+| Context cache | 2,039 | 2,122 | 1,941 | 2,007 | 64 |
+| Ingress buffer and payload copier | 354 | 356 | 375 | 376 | 26 |
+| Reorder buffer | 478 | 474 | 1,285 | 1,285 | 8 |
+| Host link | 1,940 | 1,941 | 1,591 | 1,591 | 2 |
+| SDRAM controller and context mover | 3,200 | 3,188 | 1,851 | 1,851 | 0 |
+| Register port, rule loader, counters | 1,492 | 1,586 | 936 | 970 | 2 |
+| Glue and clocking | 82 | 81 | 356 | 383 | 0 |
+| Total | 38,011 | 40,101 | 30,170 | 31,662 | 137 |
+
+Each engine grew by 241.6 LUT sites and 170.5 flip-flops, within the tenth
+of release 1.0 (282.6 and 213.1); the arithmetic is in runs/engine-ooc.md.
+The context cache's 83 LUT sites and 66 flip-flops more were not traced. They
+are cells that yosys names after cache nets, and the cache's RTL did not
+change. The register port grew with the clear of the staged event count.
 
 ## Not covered
 
