@@ -431,6 +431,26 @@ range a cache set holds 8 contexts, twice its ways.
      - 20,000 frames of 64 bytes, 9.7% of them on each of nine flows and 1 in 8 on a context used once, with a commit in traffic after 5,000
    * - ``rate_flow_limit``
      - 5,000 frames of 1 to 2,048 bytes on six flows held at the flow limit, 200 light flows and 1 in 8 on a context used once, with a commit in traffic after 2,500
+   * - ``windows_edges``
+     - window boundaries on the first, the last and a middle byte of packets, five of them on consecutive bytes
+   * - ``windows_carry``
+     - a packet that starts on a boundary queued behind its own flow on one engine, and the same bytes after an eviction
+   * - ``windows_consecutive``
+     - events on eight consecutive bytes, in packets of 1 to 30 bytes
+   * - ``windows_release10``
+     - a 644-word image committed after a windowed one, where the old event table would set a follow state
+   * - ``windows_evict``
+     - windowed flows evicted and refilled between their two boundaries
+   * - ``windows_commit``
+     - a commit in the middle of windowed flows
+   * - ``windows_poison``
+     - a flow start and a context error inside a window
+   * - ``windows_ecc``
+     - a double-bit error in the window fields of context word 2, and single-bit errors corrected there
+   * - ``netlist_windows``
+     - 40 frames on two windowed flows, for the netlist smoke test
+   * - ``rate64_windows``, ``rate512_windows``
+     - the rate cases on a rule set with windows on 13 of 16 rules, each with a commit in traffic
 
 A flow at the flow limit sends at most 50 MB/s x ``T`` + 2,048 bytes of
 payload in any interval ``T``, the tenth of line rate defined in the

@@ -7,13 +7,14 @@ engines scan the payloads one byte a cycle, carrying the automaton state of
 every flow across its packets, and one CRC-protected verdict record per packet
 returns in arrival order. Flow contexts are cached on chip under SECDED ECC and
 held in a 128 Mbit SDR SDRAM. A QSPI register port loads rule images and
-exposes status, counters and the configuration flash.
+exposes status, counters and the configuration flash. Release 1.1 adds an
+optional offset and depth window to each rule.
 
 ## Documents
 
 | Document | Contents |
 |---|---|
-| doc/specification.rst | data path, clocks, link frames and records, automaton, rule image, context, dispatch rules, cache, resets, budgets |
+| doc/specification.rst | data path, clocks, link frames and records, automaton, rule windows, rule image, context, dispatch rules, cache, resets, budgets |
 | doc/interface.rst | ports and pins, host link and lane deskew, register port and map, error injection, outcomes where requests meet |
 | doc/context_protocol.rst | cache and mover protocol, dispatcher pipeline, what the Murphi models check |
 | doc/clock_reset_plan.rst | clocks, resets, every clock crossing and its delay bound |
@@ -21,8 +22,8 @@ exposes status, counters and the configuration flash.
 | doc/floorplan.rst | block RAM anchors and regions, room for the engines to grow |
 | doc/link_timing.rst | host link pin budgets, receive, transmit and lane skew |
 | doc/sdram_timing.rst | SDRAM interface timing budget |
-| doc/field_image.rst | flash layout, golden fallback, flash master |
-| doc/rule_language.rst | rule file syntax, capacity and test scenarios |
+| doc/field_image.rst | flash layout, golden fallback, flash master, moving a card from release 1.0 to 1.1 |
+| doc/rule_language.rst | rule file syntax with windows, capacity and test scenarios |
 | doc/design_review.rst | review findings with their fixes and covering tests |
 | runs/ | records of runs that decided something |
 
@@ -50,10 +51,11 @@ The test command is `make test`, which `.ci/run` calls.
 | `make model` | both Murphi models (needs Debian's rumur) |
 | `make pnr` | place and route with the floorplan on seeds 1 to 4 without allow-fail, each reported with its hold, crossing check, placement picture and bitstream; passes when seed 1 (the committed seed) and at least one other meet every clock and hold |
 | `make coverage` | every testbench scenario with line coverage |
-| `make netlist-smoke` | the smoke test on the synthesized netlist |
-| `make rates` | the four full-length rate and latency cases |
-| `make icarus` | the four-state run in Icarus, with traffic |
-| `make full` | model, pnr, coverage, netlist-smoke, rates and icarus, from committed files alone |
+| `make netlist-smoke` | the smoke test on the synthesized netlist, with a plain and a windowed rule image |
+| `make rates` | the six full-length rate and latency cases, two of them with windowed rules |
+| `make icarus` | the four-state run in Icarus, with traffic, after a self-test of its assertion check |
+| `make field-image` | the flash image of this release over the release 1.0 golden image, which it rebuilds from the release 1.0 commit, with the structure check |
+| `make full` | model, pnr, coverage, netlist-smoke, rates, icarus and field-image, from committed files alone |
 
 ## Status
 
