@@ -121,6 +121,16 @@ The first event unit was 59 sites an engine over the limit. Three changes brough
 
 The event table itself takes 20 LUT RAM cells (80 sites) an engine: 32 entries of 22 bits (position, gated state, set flag) and 32 masks of 16 bits, each in two banks of 16.
 
+The release 1.1 engine (RTL of af082e0) was also placed and routed at the
+120 MHz target of the release 1.0 runs, with the same commands otherwise. It
+gave 112.89 MHz on seed 1 and 115.61 MHz on seed 2, the figures of the 90 MHz
+target, against 120.8 to 126.2 MHz for release 1.0 at that target. The engine
+alone is therefore 25 to 28 % faster than its 90 MHz clock, short of the third
+that a unit is given to leave for the full device. The loop's logic is
+unchanged and its routing grew, so the cause is the larger spread of the
+engine, not a path of the event unit. In the full device the core clock met
+90 MHz on all four seeds (runs/pnr-full.md, run 6).
+
 ### Not run
 
 The timing of the eight engines together, and of the full device with the floorplan, was not run for release 1.1. Only the loop was seen on the critical path, so the event unit's own paths were not reported separately.
