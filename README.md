@@ -59,38 +59,46 @@ The test command is `make test`, which `.ci/run` calls.
 
 ## Status
 
-Release 1.0 is commit 9c8455f. Every figure below comes from its RTL, from
-the release run of `make full` in a clean checkout with an empty build/
-(runs/release-1.0.md) unless its source says otherwise. The out-of-context
-figures of single units come from the earlier RTL named in their records.
-Later commits change only run records and documents.
+Release 1.1, with rule windows, is commit 500b174 (tag `release-1.1`). Its
+RTL last changed in af082e0. Every figure below comes from the release run of
+`make full` in a clean checkout with an empty build/ on 500b174
+(runs/release-1.1.md) unless its source says otherwise. Release 1.0 is commit
+9c8455f (tag `release-1.0`), and its figures are kept for comparison in the
+last column. Later commits change only run records and documents.
 
 ### Met
 
-| Item | Figure | Source |
-|---|---|---|
-| Full-device place and route | all four seeds meet every clock and hold: core_clk 94.33 to 102.74 MHz against 90, sdram_clock 118.58 to 124.66 against 100, rx_sclk 159.11 to 163.51 and tx_sclk 165.81 to 189.18 against 150, reg_clk 92.31 to 96.31 against 50, 0 hold violations; four bitstreams packed | `make pnr`, runs/pnr-full.md (run 5) |
-| Floorplan | engine and dispatcher block RAMs fixed, transmit and receive regions beside their pins; every engine keeps room to grow by a tenth | flow/floorplan.py, doc/floorplan.rst |
-| Clock crossings | every pair of clocks within its bound on every seed, Gray-coded pairs against the shorter period; tightest ref_clk to tx_sclk 3.33 ns and core_clk to tx_sclk 3.10 ns against 6.67 ns | `make pnr` (flow/crossing_check.py) |
-| Link lane deskew | lanes within 4 bit times of the frame lane aligned to one word, with drift; a lane at 5 or 6 bits fails training and is reported in LINK_STATUS | testbench scenarios `deskew_drift`, `deskew_bound`, `deskew_outside`, `deskew_outside_early` |
-| Pin budgets | receive margin 0.21 ns each side of the sampling point, transmit window for the host, lane skew for training, every assumed figure marked | doc/link_timing.rst, doc/sdram_timing.rst |
-| Line rate, 64-byte frames, one in eight missing | 4.114 Gb/s of payload at the pins, every verdict checked | `make rates` (rate64, 20,000 frames) |
-| Line rate, 512-byte frames, every one missing | 4.726 Gb/s | `make rates` (rate512, 4,000 frames) |
-| Nine heavy flows after a commit | 4.260 Gb/s, worst latency 10.80 µs | `make rates` (rate_nine_flows) |
-| Verdict latency at full load | worst 58.05 µs against 100 µs, flows at a tenth of line rate, sizes 1 to 2,048 bytes, a commit in the traffic (4.747 Gb/s); 22.67 µs and 7.85 µs in rate64 and rate512 | `make rates` (rate_flow_limit) |
-| Top-level testbench | CI set 58 passed, 0 failed (23 model self-checks and 35 scenarios); all 41 scenarios passed in the release coverage run | `.ci/run` on 9c8455f, `make coverage` |
-| Engine testbench | 8 of 8 seeds, each 1,500 jobs against the model with stalls, loads, stores and every table entry checked | `make engine` |
-| Resets and first-cycle access | each domain reset alone in traffic, with an access at its port in exactly the first cycle of its clock after the reset, checked in that cycle | testbench scenarios `reset_*` and `resets` |
-| ECC | single-bit errors corrected and counted, double-bit errors poisoning the context, on an engine store, a write-back and a fill, injected through the register map | testbench scenarios `ecc_store`, `ecc_writeback`, `ecc_fill` |
-| Register map | every register checked from the interface document alone | testbench scenario `registers` |
-| Line coverage of rtl/ | 98.4 % (2,272 of 2,308 lines) against 90 % | `make coverage` |
-| Smoke test on the synthesized netlist | 24 of 24 verdicts match, 31 checks passed, 0 failed | `make netlist-smoke` |
-| Four-state run | 9 of 9 verdicts equal to the model with fills, write-backs and SDRAM traffic; no unknown control output in 337,548 samples from each domain's reset release | `make icarus`, runs/four-state.md |
-| Rule compiler, model and flow checks | 244 tests, the model against Python's `re` with random packet splits | `make pytest` |
-| Murphi models | both pass in under 5 minutes (48.2 s and 155.6 s); 15 planted faults caught | `make model`, runs/model.md |
-| Planted faults in CI | 5 of 5 caught (3 RTL, 1 engine, 1 constraint) | `make mutants`, tests/mutants.tsv |
-| Pin plan | 88 ports in banks 0, 1, 2, 3, 6 and 8, every rule holds; bank table checked against the LPF | `make pins`, doc/pin_bank_plan.rst |
-| Size | 27,271 LUT4, 2,233 LUT RAMs, 30,170 flip-flops, 137 of 208 block RAMs; 38,011 LUT sites against the estimate of 47,500, 43,175 COMB sites after packing | `make synth`, flow/unit_size.py, runs/pnr-full.md |
+| Item | Release 1.1 | Release 1.0 | Source |
+|---|---|---|---|
+| Rule windows | offset and depth windows from rule file to verdict, in the compiler, the model and all eight engines; every release 1.0 rule file compiles to the same words 0 to 643 with no events | | doc/specification.rst (Windows), `make pytest` |
+| Window reference | the model against a direct definition of the window on Python's `re`, 2,000 random rule sets with random windows and packet splits, and hand cases | | tests/python/test_window_reference.py |
+| Window scenarios | 8 top-level scenarios (boundaries on first, last and middle bytes, carried-over contexts, consecutive events, a 644-word image after a windowed one, eviction between boundaries, commit, errors in a window, double-bit error in word 2) and the engine testbench's window cases, all passing | | `.ci/run`, `make engine` |
+| Engine growth | 241.6 LUT sites and 170.5 flip-flops an engine, against a limit of a tenth (282.6 and 213.1); no block RAM more | | flow/unit_size.py, runs/engine-ooc.md |
+| Pins, clocks, floorplan | unchanged from release 1.0: `git diff release-1.0 -- constr/ flow/floorplan.py rtl/top/clock_gen.sv` is empty | | runs/pnr-full.md (Release 1.1) |
+| Full-device place and route | all four seeds meet every clock and hold: core_clk 92.11 to 98.11 MHz against 90, sdram_clock 116.85 to 130.23 against 100, rx_sclk 165.26 to 169.92 and tx_sclk 166.83 to 170.79 against 150, reg_clk 83.89 to 95.68 against 50, 0 hold violations; every clock checked against the clock plan's table | core_clk 94.33 to 102.74, all seeds met | `make pnr`, runs/pnr-full.md (run 6) |
+| Clock crossings | every pair within its bound on every seed; tightest core_clk to tx_sclk 3.97 to 4.35 ns against 6.67 ns | 2.95 to 3.10 ns | `make pnr` (flow/crossing_check.py) |
+| Line rate, 64-byte frames, one in eight missing | 4.114 Gb/s of payload at the pins, worst latency 23.24 µs | 4.114 Gb/s, 22.67 µs | `make rates` (rate64) |
+| Line rate, 512-byte frames, every one missing | 4.726 Gb/s, 7.85 µs | 4.726 Gb/s, 7.85 µs | `make rates` (rate512) |
+| Windowed rules at line rate | 64-byte frames 4.229 Gb/s, 15.91 µs; 512-byte frames 4.726 Gb/s, 23.13 µs; 13 of 16 rules windowed, a commit in traffic | | `make rates` (rate64_windows, rate512_windows) |
+| Nine heavy flows after a commit | 4.258 Gb/s, 11.53 µs | 4.260 Gb/s, 10.80 µs | `make rates` (rate_nine_flows) |
+| Verdict latency at full load | worst 58.77 µs against 100 µs at the flow limit with a commit in traffic (4.746 Gb/s); a commit holds dispatch for 8.20 µs with idle engines | 58.05 µs | `make rates` (rate_flow_limit) |
+| Field image | release 1.1 over the release 1.0 golden image rebuilt from its commit; structure check passes, 1,437,320 of 2,097,152 bytes of the slot used, compressed | | `make field-image`, runs/flash.md |
+| Top-level testbench | CI set 66 passed, 0 failed (23 model self-checks and 43 scenarios); all 49 scenarios passed in the coverage run | 58 and 41 | `.ci/run`, `make coverage` |
+| Engine testbench | 8 of 8 seeds, with window cases and the stored word 2 checked | 8 of 8 | `make engine` |
+| Line coverage of rtl/ | 98.5 % (2,339 of 2,375 lines) against 90 %, the event unit included | 98.4 % | `make coverage` |
+| Smoke test on the synthesized netlist | 24 of 24 verdicts with the plain image and 40 of 40 with a windowed one, 80 checks passed, 0 failed | 24 of 24 verdicts | `make netlist-smoke` |
+| Four-state run | 9 of 9 verdicts equal to the model with fills, write-backs and SDRAM traffic; no unknown control output in 368,748 samples from each domain's reset release; the assertion check caught its planted failure | 337,548 samples | `make icarus`, runs/four-state.md |
+| Murphi models | both pass (52.0 s and 226.8 s) | 48.2 s and 155.6 s | `make model`, runs/model.md |
+| Rule compiler, model and flow checks | 402 tests | 244 | `make pytest` |
+| Planted faults in CI | 6 of 6 caught (3 RTL, 1 engine, 1 window event unit, 1 constraint) | 5 of 5 | `make mutants`, tests/mutants.tsv |
+| Floorplan | engine and dispatcher block RAMs fixed, transmit and receive regions beside their pins | same | flow/floorplan.py, doc/floorplan.rst |
+| Link lane deskew | lanes within 4 bit times of the frame lane aligned to one word, with drift; a lane at 5 or 6 bits fails training and is reported in LINK_STATUS | same | testbench scenarios `deskew_*` |
+| Pin budgets | receive margin 0.21 ns each side of the sampling point, transmit window for the host, lane skew for training, every assumed figure marked | same | doc/link_timing.rst, doc/sdram_timing.rst |
+| Resets and first-cycle access | each domain reset alone in traffic, with an access at its port in exactly the first cycle of its clock after the reset | same | testbench scenarios `reset_*` and `resets` |
+| ECC | single-bit errors corrected and counted, double-bit errors poisoning the context, on a store, a write-back and a fill, injected through the register map | same | testbench scenarios `ecc_*`, `windows_ecc` |
+| Register map | every register checked from the interface document alone, with the longer staging range, VERSION 1.1 and the clear of the event count | same | testbench scenario `registers` |
+| Pin plan | 88 ports in banks 0, 1, 2, 3, 6 and 8, every rule holds | same | `make pins`, doc/pin_bank_plan.rst |
+| Size | 28,575 LUT4, 2,393 LUT RAMs, 31,662 flip-flops, 137 of 208 block RAMs; 40,101 LUT sites against the estimate of 47,500, 45,617 COMB sites after packing | 38,011 LUT sites, 43,175 COMB | `make synth`, flow/unit_size.py, runs/pnr-full.md |
 
 ### Open
 
@@ -98,26 +106,31 @@ These are the known issues. Work may land with them, and each has its reason.
 
 | Issue | Best figure and what limits it |
 |---|---|
-| Regions for the engines and the dispatcher | they are placed by their fixed block RAMs, not held in regions. nextpnr's static placer applies regions only when it legalises and did not finish with regions sized to the units; HeAP made no iteration in 35 minutes; regions drawn around the anchored placement split the cache arbiter, whose LUTs yosys names after engine ports, and core_clk fell to 69.5 to 84.6 MHz, against 94.3 to 102.7 MHz with the anchors alone; with only flip-flops, LUT RAMs and carries in the regions one seed of two still missed at 85.1 MHz on the same arbiter (doc/floorplan.rst, runs/pnr-full.md, runs F1 to F8). |
-| Receive link out of context | 166.7 to 197.0 MHz against 200 MHz, after the deskew; the inferred block RAM's unregistered output is the limit (runs/link-ooc.md). In the full design rx_sclk routes at 159.11 to 163.51 MHz. |
-| Estimates of units | dispatcher 5,815 LUT sites against 4,500; context cache 2,039 against 1,500 and SDRAM controller 3,200 against 2,500, both grown by about 1,900 LUT4 for the error injection on three paths. The engines, at 22,611 against 30,400, are below. |
+| Engine alone against a third of margin | the release 1.1 engine out of context reaches 112.89 and 115.61 MHz, 25 to 28 % above its 90 MHz clock, short of the third that a unit leaves for the full device (release 1.0: 120.8 to 126.2 MHz). The critical path is the unchanged state loop, whose routing grew from 7.01 to 7.38 ns with the larger engine; no path of the event unit is near it. One measurement at two targets was made and no fix was tried. The full device meets 90 MHz on every seed, with 2.3 % margin on the worst (runs/engine-ooc.md). |
+| Regions for the engines and the dispatcher | they are placed by their fixed block RAMs, not held in regions. nextpnr's static placer applies regions only when it legalises and did not finish with regions sized to the units; HeAP made no iteration in 35 minutes; regions drawn around the anchored placement split the cache arbiter, whose LUTs yosys names after engine ports, and core_clk fell to 69.5 to 84.6 MHz; with only flip-flops, LUT RAMs and carries in the regions one seed of two still missed at 85.1 MHz on the same arbiter (doc/floorplan.rst, runs/pnr-full.md, runs F1 to F8). The arbiter is not among the worst paths of release 1.1, so its request inputs were not registered. |
+| Receive link out of context | 166.7 to 197.0 MHz against 200 MHz, after the deskew; the inferred block RAM's unregistered output is the limit (runs/link-ooc.md). In the full design rx_sclk routes at 165.26 to 169.92 MHz. |
+| Estimates of units | dispatcher 5,809 LUT sites against 4,500; context cache 2,122 against 1,500 and SDRAM controller 3,188 against 2,500, both grown by about 1,900 LUT4 for the error injection on three paths. The context cache's 83 LUT sites more than in release 1.0 were not traced; its RTL did not change. The engines, at 24,544 against 30,400, are below. |
 | Pin timing | nextpnr does not analyse the link or SDRAM pins; the budgets are arithmetic. The data sheet figures were read as the high-speed I/O technical note quotes them for a 400 MHz edge clock and must be checked against the speed grade 8 column; every host and board figure is assumed; the delay nextpnr writes for the DELAYG lanes was not compared with the vendor tools'. |
 | Deskew against the part | the window test assumes the slip direction and the modulo-4 wrap of the project's IDDRX2F simulation model, not checked on a device. The host model does not deskew the card's lanes, and the transmit lanes are never skewed in the testbench. |
+| Window corner cases | a malformed image with an event at position 0, which the compiler never writes, is taken at flow byte 131,071 by the engines and at 2^32 - 1 by the model; an event count above 32 is not tested; a ``reg`` reset exactly as ``commit_busy`` falls is not tested (one early in the commit is); the event table is checked through verdicts and stored contexts, not read back. |
+| Window reference check | random patterns avoid ambiguous loops and keep offsets within about 400 bytes; one hand case reaches the event at 131,070. Eviction, commits and ECC errors with windows are covered by the testbench scenarios, not by this check. |
+| Window rate cases | seed 1 only; each commits the same image again, so the rules do not change at the commit; in rate512_windows no flow passes byte 1,023, so four windows never open; rate64_windows reloads no window state from the SDRAM. The latencies of rate64, rate_nine_flows and rate_flow_limit rose by 0.57 to 0.73 µs over release 1.0, 0.72 µs of it the longer broadcast where a commit is in the traffic; the rest was not studied. |
 | Counter checks | FILLS and EVICTIONS are exact where no set holds more than four contexts and bounds elsewhere; SDRAM_REFRESHES is a bound whose interval after a reinitialization is read from the RTL. |
-| Four-state run | nine short frames in one cache set, one in flight at a time, no resets or ECC errors under Icarus; the run takes about 25 minutes, set by the QSPI image load. host_link_model and qspi_host's word writes do not run under Icarus, so the run has its own host. |
+| Four-state run | nine short frames in one cache set, one in flight at a time, no resets or ECC errors and no windowed image under Icarus; the run takes about 25 minutes, set by the QSPI image load. host_link_model and qspi_host's word writes do not run under Icarus, so the run has its own host. |
 | Rate cases | seed 1 only; in the nine-flow case each heavy flow runs 3.5 % above a tenth of line rate, so the latency limit does not strictly apply to it (it was met). |
 | Engine testbench | one engine, fixed read latency, contiguous broadcasts; a rebuild that never runs shows only as a hang. |
 | Injection details | the five-cycle arming rule, a cancel while a line is written and a reset while armed rest on the RTL alone; a write-back whose acknowledge is lost to a reset is not counted. |
 | FIFO flush proof | the proof uses ideal synchronizers at depth 4, and the testbench cannot model bit skew. An entry pushed before a flush reaches the write side is lost without notice, as specified. |
-| Golden fallback | the flash layout and its jump table are checked (runs/flash.md); the fallback itself needs hardware. |
-| Coverage of link_crc_step.sv | 0 of 8 lines counted although every frame's CRC passes through it; the cause was not looked into. |
+| Golden fallback | the flash layout and its jump table are checked (runs/flash.md), now with compressed images that the flow places itself, so the jump table is written and checked by the same script; loading compressed images and the fallback itself need hardware. |
+| Coverage of link_crc_step.sv | 0 of 8 lines. They are the body of a function that Verilator evaluates only while it elaborates the design, so no simulation can reach them (runs/coverage.md). They stay in the figure as misses. Six rtl/ files have no line points at all (package functions and continuous assignments) and are outside the figure. |
+| Crossing check periods | flow/crossing_check.py still takes each clock's period from nextpnr's constraint; a wrong period would be caught by the clock check of flow/timing_report.py in the same step. |
+| Release tags | `make field-image` rebuilds the golden image from the tag `release-1.0` and, in a checkout without tags, from its recorded commit; a shallow checkout without that commit fails the target, and the compiler's comparison with release 1.0 in `make pytest` as well. |
 
 CI (`.ci/run`) runs lint, the Python tests, the pin check, the testbench CI
 set, the engine testbench, synthesis, packing for the device with
-`nextpnr-ecp5 --pack-only`, and the planted faults. On commit 9c8455f it
-passed in 618 s on a clean checkout with an empty HOME. Place and route,
-`make icarus`, coverage, the netlist smoke test and the rate runs are outside
-CI.
+`nextpnr-ecp5 --pack-only`, and the planted faults. On commit 8e1b402, whose code is that of release 1.1, it passed in 876 s on a clean checkout with an empty HOME. Place and route,
+`make icarus`, coverage, the netlist smoke test, the rate runs and the field
+image are outside CI.
 
 Where a package named in the requirements was not served, nothing was needed:
 every tool used is installed on the machine, and CI installs only pytest.

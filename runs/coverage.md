@@ -38,6 +38,7 @@ passed every scenario and dropped the file from the count.
 | Run | link_crc_step.sv | rtl/ |
 |---|---|---|
 | release 1.0 | 0 of 8 | 2,272 of 2,308 lines, 98.4 % |
+| release 1.1 | 0 of 8 | 2,339 of 2,375 lines, 98.5 % |
 | present RTL | 0 of 8 | 2,272 of 2,308 lines, 98.4 % |
 | present RTL, pragmas added in a copy | no line points | 2,272 of 2,300 lines, 98.8 % |
 
