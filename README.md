@@ -63,8 +63,8 @@ Release 1.1, with rule windows, is commit 500b174 (tag `release-1.1`). Its
 RTL last changed in af082e0. Every figure below comes from the release run of
 `make full` in a clean checkout with an empty build/ on 500b174
 (runs/release-1.1.md) unless its source says otherwise. Release 1.0 is commit
-9c8455f (tag `release-1.0`), and its figures are kept for comparison in the
-last column. Later commits change only run records and documents.
+9c8455f (tag `release-1.0`), and its figures are kept for comparison in a
+column of their own. Later commits change only run records and documents.
 
 ### Met
 
