@@ -488,7 +488,7 @@ Register map
    * - ``16'h0001``
      - VERSION
      - RO
-     - ``32'h0001_0001``, release 1.1 with rule windows
+     - ``32'h0001_0002``, release 1.2
    * - ``16'h0002``
      - STATUS
      - RO
@@ -530,6 +530,10 @@ Register map
      - INJECT_SECOND
      - RW
      - as INJECT_FIRST
+   * - ``16'h000B``
+     - RULE_STATUS
+     - RO
+     - outcome of the last commit request, see Rule staging
    * - ``16'h0010``
      - LINK_SKEW
      - RO
@@ -552,8 +556,8 @@ Write-only registers and the bits that a register does not define also read 0,
 and undefined bits ignore writes. No read has a side effect.
 
 A ``reg`` reset clears SCRATCH, ``staging_write_dropped`` and the injection
-registers. RULE_STAGING, GENERATION, the counters, LINK_STATUS and LINK_SKEW
-keep their values.
+registers. RULE_STAGING, GENERATION, RULE_STATUS, the counters, LINK_STATUS
+and LINK_SKEW keep their values.
 
 Rule staging
 ------------
@@ -567,6 +571,42 @@ contents across commits, with one exception: when a commit completes, word
 commits without events, and never with the event table of the image before
 it. The clear happens also when a ``reg`` reset falls in the middle of the
 commit. The host reads word 644 as 0 once ``commit_busy`` is clear.
+
+A commit request first has the event section of the staged image checked, as
+the specification describes under Windows. An image that fails the check is
+refused. Nothing is broadcast, dispatch is not stopped, GENERATION does not
+advance, and the staged image keeps every word, word 644 included, so the host
+can read it back and correct it. ``commit_busy`` is set from the CONTROL write
+until the outcome is known, for a commit and a refusal alike, and RULE_STATUS
+holds the outcome from the first read after ``commit_busy`` clears until the
+next commit request completes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Contents
+   * - [5:0]
+     - ``event_count``
+     - event count of the image that the engines hold, 0 after configuration
+   * - [8]
+     - ``refused``
+     - the last commit request was refused
+   * - [9]
+     - ``count_above_32``
+     - the refused image had an event count above 32
+   * - [10]
+     - ``position_out_of_range``
+     - an entry below the count had a position of 0 or above 131,070
+   * - [11]
+     - ``positions_not_ascending``
+     - the positions of the entries below the count did not strictly ascend
+
+Bits 9 to 11 are set only together with ``refused``, and all that apply are
+set. A commit that is taken clears bits 8 to 11 and sets ``event_count``. A
+host stages the image, writes CONTROL bit 0, waits until ``commit_busy`` is
+clear, and then reads RULE_STATUS and GENERATION.
 
 A card of release 1.0 reads VERSION as ``32'h0001_0000`` and ignores writes
 to words 644 to 708 as unmapped. With a windowed image it never reports a
@@ -748,6 +788,14 @@ Where requests meet
      - A write to RULE_STAGING is dropped and sets ``staging_write_dropped``.
        A second commit request is ignored. Every other register behaves as
        usual.
+   * - A commit request for an image that fails the event check
+     - Refused with the cause in RULE_STATUS. The engines keep the image they
+       hold, and traffic is scanned with it without a pause. A later request
+       for a corrected image is taken as usual.
+   * - A ``reg`` reset and the end of a commit
+     - The commit completes in the core domain whatever the cycle of the
+       reset, word 644 is cleared, and a register access in the first
+       ``reg`` cycle after the reset is served as usual.
    * - A write to RULE_STAGING word 644 and the clear at the end of a commit
      - Never in one cycle, because the clear is made while ``commit_busy``
        is set and writes are dropped then. A write accepted after the commit

@@ -315,9 +315,23 @@ entry is read from the table in the same cycle. Events on consecutive bytes
 are therefore taken at one a cycle, and the cycles a packet takes do not
 change. The closed mask is applied in the tally stage. The staged event count
 is cleared when a commit completes (see the interface chapter), so an image
-that does not write the event section commits without events. A count above
-32 acts as 32 in the engines. The compiler never writes one, and the model
-refuses such an image.
+that does not write the event section commits without events.
+
+An image whose event section breaks the layout is refused at the commit, so
+no engine ever holds one. Before it stops dispatch, the commit reads words 644
+to 676 from the staging RAM and refuses the image if the count is above 32, if
+an entry below the count has a position of 0 or above 131,070, or if the
+positions of those entries do not strictly ascend. A refused commit stops no
+dispatch, broadcasts nothing, leaves the generation and the staged image as
+they are and reports the cause in RULE_STATUS. The compiler never writes such
+an image, and the model refuses exactly the same images.
+
+The event table is not readable from the engines. Each engine's table has one
+read port, which the event unit uses on every byte, and a second port for the
+host would take 20 more LUT RAM cells an engine, beyond the growth that the
+windows are allowed. The staged image reads back at RULE_STAGING before the
+commit, and RULE_STATUS gives the event count of the image that the engines
+hold. The table itself is checked through verdicts and stored contexts.
 
 Context
 =======
@@ -545,8 +559,10 @@ Rule commit and generation
 
 The rule generation is a 32-bit counter in the core domain that is not cleared
 by any reset after configuration, starts at 1 and skips 0 when it wraps. A
-commit stops dispatch, waits until every engine is idle and every store has
-been acknowledged, broadcasts the staged image to all engines, and advances the
+commit first checks the event section of the staged image (see `Windows`_),
+which takes 36 core cycles. An image that passes is committed: the commit stops
+dispatch, waits until every engine is idle and every store has been
+acknowledged, broadcasts the staged image to all engines, and advances the
 generation. Each link restart and each ``core`` reset advances it as well.
 
 SDRAM
