@@ -450,7 +450,7 @@ range a cache set holds 8 contexts, twice its ways.
    * - ``netlist_windows``
      - 40 frames on two windowed flows, for the netlist smoke test
    * - ``rate64_windows``, ``rate512_windows``
-     - the rate cases on a rule set with windows on 13 of 16 rules, each with a commit in traffic
+     - the rate cases with windows on 13 of 16 rules and, after a commit in traffic at half the frames, on 15 of 16 rules with other events; cold contexts come back after an eviction with their flows between events, and every event of both images must be taken
 
 A flow at the flow limit sends at most 50 MB/s x ``T`` + 2,048 bytes of
 payload in any interval ``T``, the tenth of line rate defined in the

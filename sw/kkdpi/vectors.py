@@ -42,6 +42,7 @@ class Scenario:
     commit_at: float = 0.0
     windows: bool = False
     cut_plans: tuple = ("rotate",)
+    cold_sets: int = 0
 
 
 RESET_PHASES = ["reset rx", "reset tx", "reset core", "reset sdram", "reset reg", "link_restart", "commit", "poison"]
@@ -104,14 +105,14 @@ SCENARIOS = {
     "rate_flow_limit": Scenario(frames=5000, sizes="random", flows=200, heavy_flows=6, heavy_rate=0.1,
                                 flow_limit=True, cold_fraction=0.125, commit_at=0.5,
                                 expect=["match", "restarted", "cross_packet"], in_ci=False),
-    "rate64_windows": Scenario(rules="windows_rates.rules", second_rules="windows_rates.rules", windows=True,
-                               cut_plans=("whole",), frames=20000, sizes=64, flows=256, layout="even",
-                               cold_fraction=0.125, flow_start=0.0, commit_at=0.25,
+    "rate64_windows": Scenario(rules="windows_rates.rules", second_rules="windows_rates_second.rules", windows=True,
+                               cut_plans=("whole",), frames=20000, sizes=64, flows=128, layout="even",
+                               cold_fraction=0.125, cold_sets=32, flow_start=0.0, commit_at=0.5,
                                expect=["match", "restarted", "cross_packet", "window_first", "window_middle",
-                                       "window_last", "carried_at_event"], in_ci=False),
-    "rate512_windows": Scenario(rules="windows_rates.rules", second_rules="windows_rates.rules", windows=True,
+                                       "window_last", "carried_at_event", "window_evicted"], in_ci=False),
+    "rate512_windows": Scenario(rules="windows_rates.rules", second_rules="windows_rates_second.rules", windows=True,
                                 cut_plans=("whole",), frames=8192, sizes=512, flows=0, cold_fraction=1.0,
-                                flow_start=0.0, commit_at=0.25,
+                                cold_sets=96, flow_start=0.0, commit_at=0.5,
                                 expect=["match", "restarted", "cross_packet", "window_first", "window_middle",
                                         "window_last", "window_evicted"], in_ci=False),
     "windows_edges": Scenario(rules="windows_edges.rules", windows=True, frames=240, sizes=[8, 24, 64, 150], flows=6,
@@ -1135,53 +1136,108 @@ def _generate_loaded(name, scenario, rng, writer, images, rule_list, rules_dir, 
 
 # rate cases with windowed rules
 
-def _reach(writer, flows=16):
-    """The flow byte that at least this many contexts reach in the traffic."""
+def _reach(writer, numbers, flows=16):
+    """The flow byte that at least this many contexts reach in the given frames."""
     furthest = {}
-    for context, _, _, bad_crc, verdict in writer.records:
+    for number in numbers:
+        context, _, _, bad_crc, verdict = writer.records[number]
         if not bad_crc:
             furthest[context] = max(furthest.get(context, 0), verdict.flow_offset)
     ends = sorted(furthest.values(), reverse=True)
     return ends[min(flows, len(ends)) - 1] if ends else 0
 
 
-def _check_window_rules(writer, rule_lists):
+def _check_window_rules(writer, segments):
     """Fail unless every windowed rule that the traffic reaches is reported in some frame,
-    and unless each unanchored one is also kept out of some frame by its window."""
+    and unless each unanchored one is also kept out of some frame by its window.
+
+    segments maps each image name to its rule list and the frames that it scans."""
     plain = {name: rules.compile_rules([replace(rule, offset=0, depth=None) for rule in rule_list]).words
-             for name, rule_list in rule_lists.items()}
+             for name, (rule_list, _) in segments.items()}
     unwindowed = _replay(parse_frames(writer.lines, writer.name), plain[f"{writer.name}.image"], plain.__getitem__,
                          writer.name)
-    reported = kept_out = 0
-    for words, other in zip(writer.verdicts, unwindowed):
-        bitmap = frames.decode_verdict(words).rule_bitmap
-        reported |= bitmap
-        kept_out |= frames.decode_verdict(other).rule_bitmap & ~bitmap
+    for name, (rule_list, numbers) in segments.items():
+        reported = kept_out = 0
+        for number in numbers:
+            bitmap = frames.decode_verdict(writer.verdicts[number]).rule_bitmap
+            reported |= bitmap
+            kept_out |= frames.decode_verdict(unwindowed[number]).rule_bitmap & ~bitmap
 
-    # a window that opens or closes within 16 bytes of the reach has too few flows past it to demand a match
-    reach = _reach(writer)
-    for rule_list in rule_lists.values():
+        # a window that opens or closes within 16 bytes of the reach has too few flows past it to demand a match
+        reach = _reach(writer, numbers)
         for rule in rule_list:
             if rule.window() is None or (rule.offset or rule.depth) + 16 >= reach:
                 continue
             anchored = rules.parse_pattern(rule.pattern)[0]
             if not reported >> rule.index & 1:
-                raise ScenarioError(f"{writer.name}: {rule.label()} is never reported, though flows reach byte {reach}")
-            if not anchored and not kept_out >> rule.index & 1:
-                raise ScenarioError(f"{writer.name}: the window of {rule.label()} keeps it out of no frame, "
+                raise ScenarioError(f"{writer.name}: {rule.label()} of {name} is never reported, "
                                     f"though flows reach byte {reach}")
+            if not anchored and not kept_out >> rule.index & 1:
+                raise ScenarioError(f"{writer.name}: the window of {rule.label()} of {name} keeps it out of no "
+                                    f"frame, though flows reach byte {reach}")
 
 
-# Cold contexts are cycled through the pool, so with more frames than the pool
-# holds each one comes back after its line has left the cache and refills with
-# its window state.
+def events_taken(writer, numbers, words):
+    """How many of the given frames take each event of the image, by table index. A frame
+    of flow bytes f to f + L - 1 takes the events at f + 1 to f + L."""
+    positions = image_events(words)
+    counts = [0] * len(positions)
+    for number in numbers:
+        _, payload, _, bad_crc, verdict = writer.records[number]
+        if bad_crc:
+            continue
+        first = _start_position(writer.records[number])
+        for index, position in enumerate(positions):
+            if first < position <= first + len(payload):
+                counts[index] += 1
+    return counts
+
+
+def _check_events_taken(writer, segments, images):
+    for name, (_, numbers) in segments.items():
+        counts = events_taken(writer, numbers, images[name])
+        missed = [position for position, count in zip(image_events(images[name]), counts) if count == 0]
+        if missed:
+            raise ScenarioError(f"{writer.name}: no frame takes the event at {', '.join(map(str, missed))} "
+                                f"of {name}")
+
+
+def _check_rules_change(writer, images, first, second, commit_at):
+    """The traffic replayed with one image throughout must differ from the real verdicts
+    on the side of the commit where the other image scans."""
+    events = parse_frames(writer.lines, writer.name)
+    for kept, numbers, side in ((first, range(commit_at, len(writer.records)), "after"),
+                                (second, range(commit_at), "before")):
+        verdicts = _replay(events, images[kept], lambda other: images[kept], writer.name)
+        if all(verdicts[number] == writer.verdicts[number] for number in numbers):
+            raise ScenarioError(f"{writer.name}: {kept} in place of the other image changes no verdict "
+                                f"{side} the commit")
+
+
+def _set_pool(rng, sets, flows, limit):
+    """One context more than a set has ways, in sets that hold no warm flow, in the order
+    in which they are sent. Each context misses and comes back to its flow after an eviction."""
+    taken = {cache_set(context) for context in flows}
+    free = [index for index in range(SETS) if index not in taken]
+    if limit // SETS <= WAYS or len(free) < sets:
+        raise ScenarioError(f"{sets} sets of {WAYS + 1} contexts do not fit beside {len(flows)} flows "
+                            f"in {limit} contexts")
+    chosen = rng.sample(free, sets)
+    return [(tag << 9) | (index ^ tag) for tag in range(WAYS + 1) for index in chosen]
+
+
+# The commit in traffic switches to a second windowed image, and every flow then
+# starts again with examples planted on that image's windows.
 def _generate_windowed_rates(name, scenario, rng, writer, images, rule_list, rules_dir, limit):
     flows = _contexts(rng, scenario, scenario.flows, limit)
-    cold = _cold_pool(flows, limit)
-    base = _window_stream(rng, rule_list, writer.image, scenario.cut_plans)
-    streams = {context: base.fresh() for context in flows}
+    cold = _set_pool(rng, scenario.cold_sets, flows, limit)
     second_list = rules.read_rules(rules_dir / scenario.second_rules)
     second = rules.compile_rules(second_list).words
+    if second == writer.image:
+        raise ScenarioError(f"{name}: {scenario.second_rules} compiles to the image of {scenario.rules}")
+    bases = [_window_stream(rng, rule_list, writer.image, scenario.cut_plans),
+             _window_stream(rng, second_list, second, scenario.cut_plans)]
+    streams = {context: bases[0].fresh() for context in flows}
     engines = [writer.model.engine, Model(second).engine]
 
     commit_at = int(scenario.frames * scenario.commit_at)
@@ -1203,10 +1259,10 @@ def _generate_windowed_rates(name, scenario, rng, writer, images, rule_list, rul
             start_model = _twin(writer.model)
         if number == commit_at:
             writer.model.commit(second)
-            for stream in streams.values():
-                stream.started = False
+            writer.image = second
+            streams = {context: bases[1].fresh() for context in streams}
 
-        stream = streams.setdefault(context, base.fresh())
+        stream = streams.setdefault(context, bases[number >= commit_at].fresh())
         if number in window:
             flow_start = True
             payload = _neutral_payload(rng, _size(rng, scenario.sizes), engines)
@@ -1223,7 +1279,11 @@ def _generate_windowed_rates(name, scenario, rng, writer, images, rule_list, rul
         raise ScenarioError(f"{name}: a context lies beyond the first {limit}")
     _check_commit_sides(writer, start_model, window.start, second, commit_at, COMMIT_WINDOW)
     _find_windows(writer, scenario)
-    _check_window_rules(writer, {f"{name}.image": rule_list, f"{name}_b.image": second_list})
+    segments = {f"{name}.image": (rule_list, range(commit_at)),
+                f"{name}_b.image": (second_list, range(commit_at, scenario.frames))}
+    _check_window_rules(writer, segments)
+    _check_events_taken(writer, segments, images)
+    _check_rules_change(writer, images, f"{name}.image", f"{name}_b.image", commit_at)
     _check(writer, scenario, flows)
     return images, writer
 

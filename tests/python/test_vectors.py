@@ -234,8 +234,18 @@ def test_release10_check_fails_when_the_stale_state_is_unused(tmp_path):
 
 # windowed rate cases
 
-def test_window_rate_rules():
-    rule_list = rules.read_rules(vectors.CASES / "windows_rates.rules")
+RATE_RULES = ["windows_rates.rules", "windows_rates_second.rules"]
+
+# smaller than the full cases, with fewer flows and sets so that flows still pass every event
+SMALL_RATE_CASES = {
+    "rate64_windows": {"frames": 6000, "flows": 24, "cold_sets": 8},
+    "rate512_windows": {"frames": 3000, "cold_sets": 24},
+}
+
+
+@pytest.mark.parametrize("name", RATE_RULES)
+def test_window_rate_rules(name):
+    rule_list = rules.read_rules(vectors.CASES / name)
     windowed = [rule for rule in rule_list if rule.window()]
     assert len(rule_list) == 16 and len(windowed) >= 12
     assert any(rule.depth is None for rule in windowed) and any(not rule.offset for rule in windowed)
@@ -246,10 +256,19 @@ def test_window_rate_rules():
     assert sum(1 for state in compiled.states if state.kind != "accept") <= 16
 
 
-@pytest.mark.parametrize("name, frame_count, limit", [("rate64_windows", 4000, 4096), ("rate512_windows", 4000, 2560)])
-def test_window_rate_cases(name, frame_count, limit, tmp_path):
-    scenario = vectors.SCENARIOS[name]
-    images, writer = vectors.generate(name, scenario, seed=1, frame_count=frame_count, limit=limit)
+def test_window_rate_images_differ():
+    first, second = (rules.compile_rules(rules.read_rules(vectors.CASES / name)).words for name in RATE_RULES)
+    events = [vectors.image_events(first), vectors.image_events(second)]
+    assert len(events[0]) != len(events[1])
+    assert len(set(events[1]) - set(events[0])) >= len(events[1]) // 2
+    assert first[:rules.EVENT_COUNT_WORD] != second[:rules.EVENT_COUNT_WORD]
+
+
+@pytest.mark.parametrize("name", sorted(SMALL_RATE_CASES))
+def test_window_rate_cases(name, tmp_path):
+    scenario = replace(vectors.SCENARIOS[name], **SMALL_RATE_CASES[name])
+    frame_count = scenario.frames
+    images, writer = vectors.generate(name, scenario, seed=1)
     vectors.write(name, images, writer, tmp_path)
     lines = (tmp_path / f"{name}.frames").read_text().splitlines()
     commit_at = int(frame_count * scenario.commit_at)
@@ -257,32 +276,75 @@ def test_window_rate_cases(name, frame_count, limit, tmp_path):
     assert not any(line.startswith("phase") for line in lines[1:])
     assert vectors.read_verdicts(tmp_path / f"{name}.verdicts") == \
         vectors.replay(tmp_path / f"{name}.frames", tmp_path / f"{name}.image")
-    assert len(rules.read_image(tmp_path / f"{name}_b.image")) == rules.IMAGE_WORDS
+    second = rules.compile_rules(rules.read_rules(vectors.CASES / scenario.second_rules)).words
+    assert rules.read_image(tmp_path / f"{name}_b.image") == second != images[f"{name}.image"]
     assert {len(record[1]) for record in writer.records} == {scenario.sizes}
     matched = sum(1 for words in writer.verdicts if frames.decode_verdict(words).rule_bitmap)
     assert matched > frame_count // 4
 
-    # with no warm flows a context comes back only after the whole pool, so every frame misses
-    contexts = [record[0] for record in writer.records]
-    if scenario.flows:
-        once = sum(1 for count in Counter(contexts).values() if count == 1)
-        assert abs(once / frame_count - scenario.cold_fraction) < 0.02
+    # every event of either image is taken on its own side of the commit
+    for image, numbers in ((f"{name}.image", range(commit_at)), (f"{name}_b.image", range(commit_at, frame_count))):
+        assert min(vectors.events_taken(writer, numbers, images[image])) > 0
+
+    # the cold pool has one context more than a set's ways in each of its sets, and none of a warm flow
+    counts = Counter(record[0] for record in writer.records)
+    warm = set(sorted(counts, key=counts.get)[-scenario.flows:]) if scenario.flows else set()
+    pool = set(counts) - warm
+    per_set = Counter(vectors.cache_set(context) for context in pool)
+    assert len(per_set) == scenario.cold_sets and set(per_set.values()) == {vectors.WAYS + 1}
+    assert not per_set.keys() & {vectors.cache_set(context) for context in warm}
+    cold = [record[0] for record in writer.records if record[0] in pool]
+    assert all(cold[number] == cold[number - len(pool)] for number in range(len(pool), len(cold)))
+    if not scenario.flows:
+        assert len(cold) == frame_count
     else:
-        assert len(set(contexts[:limit])) == limit
-        assert all(contexts[number] == contexts[number - limit] for number in range(limit, frame_count))
+        assert abs(len(cold) / frame_count - scenario.cold_fraction) < 0.02
+
+
+@pytest.mark.parametrize("name, change, reason", [
+    ("rate512_windows", {"cold_sets": 100}, "no frame takes the event at"),
+    ("rate512_windows", {"second_rules": "windows_rates.rules"}, "compiles to the image of"),
+    ("rate64_windows", {"flows": 508}, "do not fit beside 508 flows"),
+])
+def test_window_rate_checks_fail(name, change, reason):
+    scenario = replace(vectors.SCENARIOS[name], **{**SMALL_RATE_CASES[name], **change})
+    with pytest.raises(vectors.ScenarioError, match=reason):
+        vectors.generate(name, scenario, seed=1)
+
+
+def test_rules_change_check_fails_with_one_image():
+    name = "rate512_windows"
+    scenario = replace(vectors.SCENARIOS[name], **SMALL_RATE_CASES[name])
+    images, writer = vectors.generate(name, scenario, seed=1)
+    commit_at = int(scenario.frames * scenario.commit_at)
+    vectors._check_rules_change(writer, images, f"{name}.image", f"{name}_b.image", commit_at)
+    same = {**images, f"{name}_b.image": images[f"{name}.image"]}
+    with pytest.raises(vectors.ScenarioError, match="changes no verdict before the commit"):
+        vectors._check_rules_change(writer, same, f"{name}.image", f"{name}_b.image", commit_at)
+
+
+def test_events_taken_by_the_byte_before():
+    image = rules.compile_rules(rules.parse_rules("0 late_pair@offset=8 ab\n")).words
+    assert vectors.image_events(image) == [8]
+    writer = vectors.Writer(vectors.Model(image), "late_pair", image)
+    writer.frame(1, b"." * 7, flow_start=True)
+    writer.frame(1, b"." * 1)
+    writer.frame(2, b"." * 8, flow_start=True)
+    writer.frame(2, b"." * 8)
+    assert [vectors.events_taken(writer, [number], image) for number in range(4)] == [[0], [1], [1], [0]]
 
 
 def test_window_rule_check_fails():
-    rule_list = {"late_pair.image": rules.parse_rules("0 late_pair@offset=8 ab\n")}
-    image = rules.compile_rules(rule_list["late_pair.image"]).words
+    rule_list = rules.parse_rules("0 late_pair@offset=8 ab\n")
+    image = rules.compile_rules(rule_list).words
     before = vectors.Writer(vectors.Model(image), "late_pair", image)
     before.frame(1, b"ab" + b"." * 30, flow_start=True)
-    with pytest.raises(vectors.ScenarioError, match=r"rule 0 \(late_pair\) is never reported"):
-        vectors._check_window_rules(before, rule_list)
+    with pytest.raises(vectors.ScenarioError, match=r"rule 0 \(late_pair\) of late_pair.image is never reported"):
+        vectors._check_window_rules(before, {"late_pair.image": (rule_list, range(1))})
 
     inside = vectors.Writer(vectors.Model(image), "late_pair", image)
     inside.frame(1, b"." * 10 + b"ab" + b"." * 20, flow_start=True)
     with pytest.raises(vectors.ScenarioError, match="keeps it out of no frame"):
-        vectors._check_window_rules(inside, rule_list)
+        vectors._check_window_rules(inside, {"late_pair.image": (rule_list, range(1))})
     inside.frame(1, b"ab" + b"." * 30, flow_start=True)
-    vectors._check_window_rules(inside, rule_list)
+    vectors._check_window_rules(inside, {"late_pair.image": (rule_list, range(2))})
