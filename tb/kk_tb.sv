@@ -108,8 +108,6 @@ module kk_tb
   string phase_action [$];
   string phase_argument [$];
 
-  int phase_events [int][$];
-
   // results
   int passed = 0, failed = 0;
   int matched = 0, mismatched = 0, dropped = 0, unexpected_drops = 0;
@@ -174,14 +172,23 @@ module kk_tb
     ok = 1;
   endtask
 
-  // window events of the image, which the dispatch paths below are sorted by
-  int image_events [$];
+  // window events of the image whose commit was last requested
+  int staged_events [$];
+  string staged_name = "";
+  bit commit_staged = 0;
 
-  function automatic void read_events();
-    image_events = {};
-    if (image_length <= EVENT_COUNT_WORD) return;
-    for (int entry = 0; entry < int'(image[EVENT_COUNT_WORD][5:0]) && entry < 32; entry++)
-      image_events.push_back(int'(image[EVENT_COUNT_WORD + 1 + entry][16:0]));
+  function automatic void stage_events(input string name);
+    staged_events = {};
+    if (image_length > EVENT_COUNT_WORD)
+      for (int entry = 0; entry < int'(image[EVENT_COUNT_WORD][5:0]) && entry < 32; entry++)
+        staged_events.push_back(int'(image[EVENT_COUNT_WORD + 1 + entry][16:0]));
+    staged_name = name;
+    for (int c = name.len() - 1; c >= 0; c--)
+      if (name.getc(c) == "/") begin
+        staged_name = name.substr(c + 1, name.len() - 1);
+        break;
+      end
+    commit_staged = 1;
   endfunction
 
   // a commit leaves the staged event count at 0, so that an image without it commits no events
@@ -467,15 +474,15 @@ module kk_tb
         fail($sformatf("staging word %0d reads %h, written %h", i, qspi.read_buffer[i], image[i]));
         break;
       end
+    stage_events(name);
     qspi.write_register(REGISTER_CONTROL, 32'h1);
     wait_status(32'h4, 32'h0, "the commit to finish");
     read_register(REGISTER_GENERATION, generation_after);
     if (generation_after == generation_before || generation_after == 32'h0)
       fail($sformatf("GENERATION %h after a commit from %h", generation_after, generation_before));
     check_count_cleared(name);
-    read_events();
     $display("kk_tb: %0.3f ns: image %s of %0d words committed, generation %0d, %0d window events", $realtime,
-             name, image_length, generation_after, image_events.size());
+             name, image_length, generation_after, staged_events.size());
   endtask
 
   // The image is staged before the phase's frames are queued, and CONTROL is
@@ -517,6 +524,7 @@ module kk_tb
       begin
         logic [31:0] generation_after;
         while (host.frames_sent - base < after) #50;
+        stage_events(name);
         qspi.write_register(REGISTER_CONTROL, 32'h1);
         $display("kk_tb: %0.3f ns: commit of %s requested, %0d frames of the phase started", $realtime, name,
                  host.frames_sent - base);
@@ -1336,7 +1344,6 @@ module kk_tb
     for (int phase = 0; phase < phase_count; phase++) begin
       bit early;
       if (phase > 0 && !action_done[phase]) do_action(phase);
-      phase_events[phase] = image_events;
       for (int i = frames_in_phase(phase); i > 0; i--) send_frame(sent++);
 
       // with +in_traffic a reset or restart goes ahead once this phase is on the link
@@ -1380,6 +1387,7 @@ module kk_tb
     check_outcomes(sent);
 `ifndef NETLIST
     check_window_paths(sent);
+    check_event_takes(sent);
 `endif
     check_mover_counters();
     check_link_errors();
@@ -1447,10 +1455,40 @@ module kk_tb
 `endif
 
 `ifndef NETLIST
+  // The engines' event tables change only inside a commit hold, so a job or an
+  // event take belongs to the image of the last hold that ended. A commit that
+  // the testbench did not stage, such as those of the register checks, keeps
+  // the previous image's events.
+  int image_epoch = 0;
+  int epoch_events [int][$];
+  string epoch_image [int];
+
+  always @(negedge dut.core.commit_hold) begin
+    image_epoch++;
+    if (commit_staged) begin
+      epoch_events[image_epoch] = staged_events;
+      epoch_image[image_epoch] = staged_name;
+    end else if (image_epoch > 1) begin
+      epoch_events[image_epoch] = epoch_events[image_epoch - 1];
+      epoch_image[image_epoch] = epoch_image[image_epoch - 1];
+    end
+    commit_staged = 0;
+  end
+
+  // event takes of every engine, by epoch and table index
+  int event_takes [int][int];
+
+  for (genvar index = 0; index < ENGINES; index++) begin : takes
+    always @(posedge dut.core_clk)
+      if (dut.core.engines[index].engine.events.advance && dut.core.engines[index].engine.events.take)
+        event_takes[image_epoch][int'(dut.core.engines[index].engine.events.next_event)]++;
+  end
+
   // How each job reached its engine: 1 carried over from the flow's previous packet
   // (skip_load), 2 refilled from SDRAM since the flow's last job, 3 loaded from the cache.
   // A fill always completes before the job of the packet that missed is dispatched.
   byte job_path [int];
+  int job_epoch [int];
   bit context_refilled [int];
 
   always @(posedge dut.core_clk) begin
@@ -1464,6 +1502,7 @@ module kk_tb
         job_path[int'(dut.core.job.sequence_number)] = 2;
       else job_path[int'(dut.core.job.sequence_number)] = 3;
       context_refilled[context_number] = 0;
+      job_epoch[int'(dut.core.job.sequence_number)] = image_epoch;
     end
   end
 
@@ -1489,20 +1528,21 @@ module kk_tb
 
     events_seen = 0;
     foreach (job_path[sequence_number]) begin
-      int i, first, low, high;
+      int i, first, low, high, epoch;
       bit on_event;
       logic [7:0] status;
       if (!sequence_frame.exists(sequence_number) || sequence_frame[sequence_number] < 0) continue;
       i = sequence_frame[sequence_number];
       status = expected[6 * i][23:16];
-      if (status & 8'h0F || !phase_events.exists(frame_phase[i]) || phase_events[frame_phase[i]].size() == 0) continue;
+      epoch = job_epoch[sequence_number];
+      if (status & 8'h0F || !epoch_events.exists(epoch) || epoch_events[epoch].size() == 0) continue;
       first = int'(expected[6 * i + 4]) - frame_length[i];
       on_event = 0;
-      low = phase_events[frame_phase[i]][0];
+      low = epoch_events[epoch][0];
       high = low;
-      foreach (phase_events[frame_phase[i]][e]) begin
+      foreach (epoch_events[epoch][e]) begin
         int position;
-        position = phase_events[frame_phase[i]][e];
+        position = epoch_events[epoch][e];
         on_event |= position == first;
         if (position < low) low = position;
         if (position > high) high = position;
@@ -1525,6 +1565,71 @@ module kk_tb
         else passed++;
         name = "";
       end else name = $sformatf("%s%c", name, wanted.getc(c));
+  endtask
+
+  // With +expect_events every event of every windowed image must be taken, and
+  // as often as the frames' flow positions in the expected verdicts give. A
+  // frame of flow bytes f to f + L - 1 takes the events at f + 1 to f + L.
+  task automatic check_event_takes(input int sent);
+    int due [int][int];
+    int owner [int];
+    int windowed;
+    if (!$test$plusargs("expect_events")) return;
+
+    for (int i = 0; i < sent; i++) begin
+      int sequence_number;
+      sequence_number = int'(expected[6 * i][15:0]);
+      owner[sequence_number] = owner.exists(sequence_number) ? -1 : i;
+    end
+    foreach (job_epoch[sequence_number]) begin
+      int i, epoch;
+      longint first, last;
+      if (!owner.exists(sequence_number) || owner[sequence_number] < 0) begin
+        fail($sformatf("job of sequence number %0d has no frame of its own", sequence_number));
+        continue;
+      end
+      i = owner[sequence_number];
+      epoch = job_epoch[sequence_number];
+      if (!epoch_events.exists(epoch)) continue;
+      last = longint'(expected[6 * i + 4]);
+      first = last - longint'(frame_length[i]);
+      foreach (epoch_events[epoch][e])
+        if (epoch_events[epoch][e] > first && epoch_events[epoch][e] <= last) due[epoch][e]++;
+    end
+
+    windowed = 0;
+    foreach (epoch_events[epoch]) begin
+      string line;
+      int missed, differed;
+      if (epoch_events[epoch].size() == 0) continue;
+      windowed++;
+      line = "";
+      missed = 0;
+      differed = 0;
+      foreach (epoch_events[epoch][e]) begin
+        int taken, expected_takes;
+        taken = event_takes.exists(epoch) && event_takes[epoch].exists(e) ? event_takes[epoch][e] : 0;
+        expected_takes = due.exists(epoch) && due[epoch].exists(e) ? due[epoch][e] : 0;
+        line = $sformatf("%s %0d:%0d", line, epoch_events[epoch][e], taken);
+        if (taken == 0) begin
+          fail($sformatf("event %0d at %0d of %s never taken", e, epoch_events[epoch][e], epoch_image[epoch]));
+          missed++;
+        end else if (taken != expected_takes) begin
+          fail($sformatf("event %0d at %0d of %s taken %0d times, %0d from the verdicts", e, epoch_events[epoch][e],
+                         epoch_image[epoch], taken, expected_takes));
+          differed++;
+        end
+      end
+      if (event_takes.exists(epoch))
+        foreach (event_takes[epoch][e])
+          if (e >= epoch_events[epoch].size()) begin
+            fail($sformatf("event %0d of %s taken beyond the count", e, epoch_image[epoch]));
+            missed++;
+          end
+      $display("kk_tb: events taken under %s, position:takes%s", epoch_image[epoch], line);
+      if (missed == 0 && differed == 0) passed++;
+    end
+    if (windowed == 0) fail("+expect_events and no windowed image was committed");
   endtask
 
   bit rates_run;

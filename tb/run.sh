@@ -158,7 +158,7 @@ run_scenario() {
   local settings=() plusargs=()
   start=$(date +%s)
 
-  # settings such as frames=2000 give the scenario its own vectors
+  # settings such as frames=2000 or seed=2 give the scenario its own vectors
   for argument in "$@"; do
     case $argument in
       +*) plusargs+=("$argument") ;;
@@ -296,16 +296,21 @@ case $mode in
     cases="rate64 rate512 rate_nine_flows rate_flow_limit rate64_windows rate512_windows"
     # shellcheck disable=SC2086
     write_vectors "$build/rates" $cases
+    windows64="+expect_events +expect_window_paths=event_carried,event_cached,event_refilled,inside_carried,inside_cached,inside_refilled"
+    windows512="+expect_events +expect_window_paths=event_refilled,inside_refilled"
     lines=$(printf '%s\n' \
       "rate64 rate64 full 7200 +rates +timeout_us=60000 +progress_us=5000" \
       "rate512 rate512 full 7200 +rates +timeout_us=60000 +progress_us=5000" \
       "rate_nine_flows rate_nine_flows full 7200 +rates +expect_kept_back +timeout_us=60000 +progress_us=5000" \
       "rate_flow_limit rate_flow_limit full 7200 +rates +timeout_us=60000 +progress_us=5000" \
-      "rate64_windows rate64_windows full 7200 +rates +timeout_us=60000 +progress_us=5000 +expect_window_paths=event_carried,event_cached,inside_carried,inside_cached" \
-      "rate512_windows rate512_windows full 7200 +rates +timeout_us=60000 +progress_us=5000 +expect_window_paths=event_refilled,inside_refilled")
+      "rate64_windows rate64_windows full 7200 +rates +timeout_us=60000 +progress_us=5000 $windows64" \
+      "rate512_windows rate512_windows full 7200 +rates +timeout_us=60000 +progress_us=5000 $windows512" \
+      "rate64_windows_seed2 rate64_windows full 7200 seed=2 +rates +timeout_us=60000 +progress_us=5000 $windows64" \
+      "rate512_windows_seed2 rate512_windows full 7200 seed=2 +rates +timeout_us=60000 +progress_us=5000 $windows512")
     run_scenarios "$build/kk_tb/kk_tb" "$build/rates" "$lines"
-    for name in $cases; do
-      grep -h "rates:\|frames on a window event" "$logs/$name.log" | sed "s/^kk_tb: rates:/$name:/; s/^kk_tb: frames on/$name: frames on/"
+    for name in $(awk '{ print $1 }' <<<"$lines"); do
+      grep -h "rates:\|frames on a window event\|events taken under" "$logs/$name.log" |
+        sed "s/^kk_tb: rates:/$name:/; s/^kk_tb: /$name: /"
     done
     ;;
 

@@ -12,20 +12,24 @@ def main(argv=None):
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("scenario")
-    parser.add_argument("settings", nargs="+", help="frames=N, flows=N or sizes=N[,N...]")
+    parser.add_argument("settings", nargs="+", help="frames=N, flows=N, sizes=N[,N...] or seed=N")
     arguments = parser.parse_args(argv)
 
     if arguments.scenario not in vectors.SCENARIOS:
         print(f"error: unknown scenario {arguments.scenario}", file=sys.stderr)
         return 1
     changes = {}
+    seed = arguments.seed
     for setting in arguments.settings:
         key, _, value = setting.partition("=")
-        if key not in SETTINGS or not value:
-            print(f"error: setting {setting!r} is not one of {', '.join(SETTINGS)}", file=sys.stderr)
+        if key not in SETTINGS and key != "seed" or not value:
+            print(f"error: setting {setting!r} is not one of {', '.join(SETTINGS)} or seed", file=sys.stderr)
             return 1
         try:
-            changes[key] = SETTINGS[key](value)
+            if key == "seed":
+                seed = int(value)
+            else:
+                changes[key] = SETTINGS[key](value)
         except ValueError:
             print(f"error: setting {setting!r} has no number", file=sys.stderr)
             return 1
@@ -33,7 +37,7 @@ def main(argv=None):
     scenario = replace(vectors.SCENARIOS[arguments.scenario], **changes)
 
     try:
-        images, writer = vectors.generate(arguments.scenario, scenario, arguments.seed)
+        images, writer = vectors.generate(arguments.scenario, scenario, seed)
     except (rules.RuleError, vectors.ScenarioError) as error:
         print(f"error: {error}", file=sys.stderr)
         return 1
