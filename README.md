@@ -52,7 +52,7 @@ The test command is `make test`, which `.ci/run` calls.
 | `make pnr` | place and route with the floorplan on seeds 1 to 4 without allow-fail, each reported with its hold, crossing check, placement picture and bitstream; passes when seed 1 (the committed seed) and at least one other meet every clock and hold |
 | `make coverage` | every testbench scenario with line coverage |
 | `make netlist-smoke` | the smoke test on the synthesized netlist, with a plain and a windowed rule image |
-| `make rates` | the six full-length rate and latency cases, two of them with windowed rules |
+| `make rates` | the eight full-length rate and latency cases, four of them with windowed rules (two cases on seeds 1 and 2) |
 | `make icarus` | the four-state run in Icarus, with traffic, after a self-test of its assertion check |
 | `make field-image` | the flash image of this release over the release 1.0 golden image, which it rebuilds from the release 1.0 commit, with the structure check |
 | `make full` | model, pnr, coverage, netlist-smoke, rates, icarus and field-image, from committed files alone |
@@ -64,7 +64,8 @@ RTL last changed in af082e0. Every figure below comes from the release run of
 `make full` in a clean checkout with an empty build/ on 500b174
 (runs/release-1.1.md) unless its source says otherwise. Release 1.0 is commit
 9c8455f (tag `release-1.0`), and its figures are kept for comparison in a
-column of their own. Later commits change only run records and documents.
+column of their own. Later commits change run records, documents, the
+testbench and the test vectors, but not the RTL.
 
 ### Met
 
@@ -79,7 +80,7 @@ column of their own. Later commits change only run records and documents.
 | Clock crossings | every pair within its bound on every seed; tightest core_clk to tx_sclk 3.97 to 4.35 ns against 6.67 ns | 2.95 to 3.10 ns | `make pnr` (flow/crossing_check.py) |
 | Line rate, 64-byte frames, one in eight missing | 4.114 Gb/s of payload at the pins, worst latency 23.24 µs | 4.114 Gb/s, 22.67 µs | `make rates` (rate64) |
 | Line rate, 512-byte frames, every one missing | 4.726 Gb/s, 7.85 µs | 4.726 Gb/s, 7.85 µs | `make rates` (rate512) |
-| Windowed rules at line rate | 64-byte frames 4.229 Gb/s, 15.91 µs; 512-byte frames 4.726 Gb/s, 23.13 µs; 13 of 16 rules windowed, a commit in traffic | | `make rates` (rate64_windows, rate512_windows) |
+| Windowed rules at line rate | 64-byte frames 4.245 and 4.243 Gb/s, 12.57 and 13.45 µs; 512-byte frames 4.726 Gb/s, 23.57 µs; seeds 1 and 2, with a commit in traffic from a rule set with windows on 13 of 16 rules to one with windows on 15; every event of both images taken, as often as the verdicts give; window state refilled from SDRAM between events in both cases (runs after the release) | | `make rates` (rate64_windows, rate512_windows and their seed 2 cases), runs/rates.md |
 | Nine heavy flows after a commit | 4.258 Gb/s, 11.53 µs | 4.260 Gb/s, 10.80 µs | `make rates` (rate_nine_flows) |
 | Verdict latency at full load | worst 58.77 µs against 100 µs at the flow limit with a commit in traffic (4.746 Gb/s); a commit holds dispatch for 8.20 µs with idle engines | 58.05 µs | `make rates` (rate_flow_limit) |
 | Field image | release 1.1 over the release 1.0 golden image rebuilt from its commit; structure check passes, 1,437,320 of 2,097,152 bytes of the slot used, compressed | | `make field-image`, runs/flash.md |
@@ -114,10 +115,10 @@ These are the known issues. Work may land with them, and each has its reason.
 | Deskew against the part | the window test assumes the slip direction and the modulo-4 wrap of the project's IDDRX2F simulation model, not checked on a device. The host model does not deskew the card's lanes, and the transmit lanes are never skewed in the testbench. |
 | Window corner cases | a malformed image with an event at position 0, which the compiler never writes, is taken at flow byte 131,071 by the engines and at 2^32 - 1 by the model; an event count above 32 is not tested; a ``reg`` reset exactly as ``commit_busy`` falls is not tested (one early in the commit is); the event table is checked through verdicts and stored contexts, not read back. |
 | Window reference check | random patterns avoid ambiguous loops and keep offsets within about 400 bytes; one hand case reaches the event at 131,070. Eviction, commits and ECC errors with windows are covered by the testbench scenarios, not by this check. |
-| Window rate cases | seed 1 only; each commits the same image again, so the rules do not change at the commit; in rate512_windows no flow passes byte 1,023, so four windows never open; rate64_windows reloads no window state from the SDRAM. The latencies of rate64, rate_nine_flows and rate_flow_limit rose by 0.57 to 0.73 µs over release 1.0, 0.72 µs of it the longer broadcast where a commit is in the traffic; the rest was not studied. |
+| Window rate cases | seeds 1 and 2 only, and rate512_windows has the same timing on both; no flow carries window state across the commit, because the frames near it start their flows; in rate64_windows window state is refilled only from flow bytes 64 to 448. The latencies of rate64, rate_nine_flows and rate_flow_limit rose by 0.57 to 0.73 µs over release 1.0, 0.72 µs of it the longer broadcast where a commit is in the traffic; the rest was not studied. |
 | Counter checks | FILLS and EVICTIONS are exact where no set holds more than four contexts and bounds elsewhere; SDRAM_REFRESHES is a bound whose interval after a reinitialization is read from the RTL. |
 | Four-state run | nine short frames in one cache set, one in flight at a time, no resets or ECC errors and no windowed image under Icarus; the run takes about 25 minutes, set by the QSPI image load. host_link_model and qspi_host's word writes do not run under Icarus, so the run has its own host. |
-| Rate cases | seed 1 only; in the nine-flow case each heavy flow runs 3.5 % above a tenth of line rate, so the latency limit does not strictly apply to it (it was met). |
+| Rate cases | seed 1 only for the four cases without windows; in the nine-flow case each heavy flow runs 3.5 % above a tenth of line rate, so the latency limit does not strictly apply to it (it was met). |
 | Engine testbench | one engine, fixed read latency, contiguous broadcasts; a rebuild that never runs shows only as a hang. |
 | Injection details | the five-cycle arming rule, a cancel while a line is written and a reset while armed rest on the RTL alone; a write-back whose acknowledge is lost to a reset is not counted. |
 | FIFO flush proof | the proof uses ideal synchronizers at depth 4, and the testbench cannot model bit skew. An entry pushed before a flush reaches the write side is lost without notice, as specified. |

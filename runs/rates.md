@@ -1,6 +1,6 @@
 # Rate and latency runs at the flow limit
 
-`make rates` (`tb/run.sh rates`) runs six full-length cases in Verilator. Every verdict is compared with the model. The payload rate is the payload sent divided by the time from the start of the first frame to the end of the last one at the pins. The latency of a frame runs from its last word at the pins to its verdict record at the host. All cases but `rate64` and `rate512` request a rule commit in mid-traffic through the phase action `commit_in_traffic`, so their figures include one commit.
+`make rates` (`tb/run.sh rates`) runs eight full-length cases in Verilator. Every verdict is compared with the model. The payload rate is the payload sent divided by the time from the start of the first frame to the end of the last one at the pins. The latency of a frame runs from its last word at the pins to its verdict record at the host. All cases but `rate64` and `rate512` request a rule commit in mid-traffic through the phase action `commit_in_traffic`, so their figures include one commit.
 
 | Case | Frames | Sizes (bytes) | Flows | Misses | Commit |
 |---|---|---|---|---|---|
@@ -8,18 +8,86 @@
 | `rate512` | 4,000 | 512 | none | every frame | at bring-up only |
 | `rate_nine_flows` | 20,000 | 64 | 9 at 9.7% of the frames each, 8 light | 1 in 8 on contexts used once | after 5,000 frames |
 | `rate_flow_limit` | 5,000 | 1 to 2,048 | 6 at the flow limit, 200 light | 1 in 8 on contexts used once | after 2,500 frames |
-| `rate64_windows` | 20,000 | 64 | 256 | 1 in 8 on a cold pool | after 5,000 frames |
-| `rate512_windows` | 8,192 | 512 | none, the pool of 4,096 contexts is used twice | every frame | after 2,048 frames |
+| `rate64_windows` | 20,000 | 64 | 128 | 1 in 8 on a pool of 160 contexts in 32 sets | to the second windowed image after 10,000 frames |
+| `rate512_windows` | 8,192 | 512 | none, a pool of 480 contexts in 96 sets | every frame | to the second windowed image after 4,096 frames |
+
+`rate64_windows_seed2` and `rate512_windows_seed2` are the two window cases with traffic of seed 2, written by the run through the scenario setting `seed=2`.
 
 ## Windowed rules
 
-The two window cases scan with `tests/cases/windows_rates.rules`. Thirteen of its 16 rules carry windows, with offsets from 16 to 2,900 bytes and depths from 6 to 3,000. Two of them have an offset only and three a depth only. The set takes all 64 positions, 11 of the 16 free states and 21 of the 32 events, which lie between flow bytes 6 and 3,096. The events at 511 and 512 fall on the last byte of a flow's first 512-byte packet and on the first byte of its second. The traffic is that of the window scenarios without packet cuts, so rule examples are placed on and next to every window boundary. Each case commits the same image again after a quarter of its frames, which advances the generation, restarts every flow and puts the 709-word broadcast in full traffic.
+The window cases scan with `tests/cases/windows_rates.rules` until the commit in traffic and with `tests/cases/windows_rates_second.rules` after it. The two sets have the same 16 patterns. The first has windows on 13 rules and 21 events between flow bytes 6 and 3,096, the second has windows on 15 rules and 23 events between bytes 3 and 3,000, and only the event at 64 lies at the same position in both. The second set takes 13 of the 16 free states. After the commit every flow starts again with rule examples planted on and next to the windows of the second image, and frames within 96 of the commit start their flows with payloads that both images scan alike, as in the other cases with a commit in traffic.
 
-`rate64_windows` has 256 warm flows instead of the 1,024 of `rate64`, so that they reach the late windows, and 16 flows scan up to flow byte 3,135 or further. `rate512_windows` goes through its pool of contexts twice. A context comes back after the other 4,095, seven of them in its own cache set, so every frame still misses and the second pass refills the window state from SDRAM. The generator requires every windowed rule whose window opens, or closes if it has a depth only, at least 16 bytes before that point to be reported in some frame and to be kept out of another by its window, compared with the same rules without windows. In `rate64_windows` 7,382 of the 20,000 verdicts report a match, covering all 16 rules. In `rate512_windows` 7,291 of the 8,192 do, covering all rules but 5, 9, 10 and 11, whose windows open at byte 1,024 or later. Adding the two cases left the frames and verdicts of every other scenario unchanged, compared byte for byte at seed 1.
+The commit now comes after half the frames, so that flows pass the last event on both sides of it. `rate64_windows` has 128 warm flows instead of 256, and at least 16 of them reach flow byte 3,072 on each side. Its cold frames cycle through 5 contexts in each of 32 cache sets that hold no warm flow. Every cold frame therefore misses, and the cold context comes back after the other 4 of its set have pushed it out, with its window state part-way through the table. In `rate512_windows` the pool has 5 contexts in each of 96 sets. Each context comes back every 480 frames after an eviction, so every frame still misses, and its flow runs for 7 packets (3,584 bytes) under the first image and 6 under the second before it starts again.
+
+The generator fails a window case unless:
+
+- every event of each image is taken by some frame on that image's side of the commit, a frame of flow bytes `f` to `f + L - 1` taking the events at `f + 1` to `f + L`,
+- every windowed rule is reported in some frame and kept out of another by its window, on its own image's side,
+- the traffic replayed with the first image kept after the commit changes some verdict after it, and the traffic replayed with the second image from the start changes some verdict before it.
+
+The last check changes 3,860 of the 10,000 verdicts after the commit and 3,863 of the 10,000 before it in `rate64_windows`, and 3,897 and 3,786 of 4,096 in `rate512_windows`. The verdicts that the testbench compares therefore show which image scanned each frame.
+
+The testbench counts the event takes of all eight engines' event units by table index. A take is counted under the image of the last commit hold that ended, because the engines' tables change only inside a hold. With `+expect_events` a run fails if an event of a committed windowed image is never taken, or if its count differs from the count that the flow positions of the expected verdicts give for the jobs dispatched under that image. The window paths of each job are also sorted by the events of the image it was dispatched under. They were sorted by the image of the frame's phase before, which an image committed in traffic does not change. The counts of the eight windows scenarios of the CI set, of `registers` and of `commit` were the same before and after this change.
 
 ### Results
 
-Seed 1, `TB_JOBS=4`, commit ce9836c with the RTL as of af082e0. The target took 6 min 31 s including the build. The release 1.0 figures are those of the last table in this record.
+Seeds 1 and 2, `TB_JOBS=4`, on the RTL of af082e0 and the testbench and generator of this change. The target took 11 min 11 s including the build, against 6 min 31 s for the six cases before. The machine carried a load of about 37 on its 15 cores during the run, so the wall times are long. The four cases without windows gave the same figures as in release 1.1, and their frames and verdicts are the same byte for byte, as are those of every CI scenario. With the changed testbench the CI set of `tb/run.sh ci` gave 66 passed and 0 failed, and `make pytest` passed its 413 tests.
+
+| Case | Payload rate (Gb/s) | Before (Gb/s) | Worst latency (µs) | Before (µs) | Commit hold in traffic (µs) | Fills | Wall time (s) |
+|---|---|---|---|---|---|---|---|
+| `rate64` | 4.114 | 4.114 | 23.24 | 23.24 | | 1 in 5.7 | 120 |
+| `rate512` | 4.726 | 4.726 | 7.85 | 7.85 | | 1 in 1.0 | 153 |
+| `rate_nine_flows` | 4.258 | 4.258 | 11.53 | 11.53 | 9.32 | 1 in 7.9 | 158 |
+| `rate_flow_limit` | 4.746 | 4.746 | 58.77 | 58.77 | 38.87 | 1 in 6.0 | 434 |
+| `rate64_windows` | 4.245 | 4.229 | 12.57 | 15.91 | 9.14 | 1 in 7.6 | 211 |
+| `rate512_windows` | 4.726 | 4.726 | 23.57 | 23.13 | 14.33 | 1 in 1.0 | 346 |
+| `rate64_windows_seed2` | 4.243 | | 13.45 | | 9.29 | 1 in 7.7 | 244 |
+| `rate512_windows_seed2` | 4.726 | | 23.57 | | 14.33 | 1 in 1.0 | 247 |
+
+Every case meets 4 Gb/s and 100 µs. The link capacity at these mixes is 4.267 Gb/s for 64-byte frames and 4.726 Gb/s for 512-byte frames. The worst latency of `rate64_windows` is again that of an early frame (97), where the first frames of the warm flows miss. There are half as many of those first misses as before, and the case runs at 99.5% of the link against 99.1%. This agrees with the earlier reading that the misses at the start hold the link back, but where the link idles was again not measured. The worst latency of `rate512_windows` is that of frame 4,106, which arrived during the commit hold, and the hold is 0.44 µs longer than before. Seed 2 of `rate512_windows` gives the same times as seed 1 to the last digit. Its frames are all 512 bytes and all miss, so the payload bytes and the choice of sets do not change the timing.
+
+### Events taken and window paths
+
+```
+rate64_windows: events taken under rate64_windows.image, position:takes 6:518 16:518 40:518 64:518 96:415 200:413 256:413 300:413 364:413 511:368 512:368 940:210 1024:204 1144:193 1500:164 2100:133 2400:129 2560:128 2900:128 2943:128 3096:128
+rate64_windows: events taken under rate64_windows_b.image, position:takes 3:504 10:504 48:504 64:504 128:414 314:409 400:407 640:239 700:238 960:221 1100:200 1137:200 1423:174 1535:172 1536:172 1800:147 2010:141 2048:141 2135:138 2200:136 2600:130 2700:130 3000:127
+rate64_windows: frames on a window event carried 154, refilled 640, cached 2194; between events carried 912, refilled 2162, cached 15777
+rate512_windows: events taken under rate512_windows.image, position:takes 6:1055 16:1055 40:1055 64:1055 96:1055 200:1055 256:1055 300:1055 364:1055 511:1055 512:1055 940:640 1024:640 1144:480 1500:480 2100:480 2400:480 2560:480 2900:480 2943:480 3096:480
+rate512_windows: events taken under rate512_windows_b.image, position:takes 3:1057 10:1057 48:1057 64:1057 128:1057 314:1057 400:1057 640:960 700:960 960:960 1100:640 1137:640 1423:640 1535:640 1536:640 1800:480 2010:480 2048:480 2135:480 2200:480 2600:480 2700:480 3000:480
+rate512_windows: frames on a window event carried 0, refilled 2560, cached 0; between events carried 0, refilled 6080, cached 0
+```
+
+Every event of both images was taken at least 127 times in each window case and seed, and every count equals the one from the verdicts. In seed 1 of `rate64_windows` the commit took effect 7 frames after the point that the generator assumes, within the window of neutral frames, so the first image's early events were taken 518 times by the engines where the generator counts 511. A frame counted between events starts at or after the position of the first event and before that of the last, so its context holds `0 < x < n`. In `rate64_windows`, 2,162 such frames (2,135 with seed 2) were refilled from SDRAM, against none before, and 640 frames started on an event after a refill. `make rates` fails unless these counts are non-zero:
+
+- `rate64_windows`: `event_carried`, `event_cached`, `event_refilled`, `inside_carried`, `inside_cached`, `inside_refilled`, and every event taken
+- `rate512_windows`: `event_refilled`, `inside_refilled`, and every event taken
+
+### Checks seen to fail
+
+Each new check was run once on a bad input and failed:
+
+| Check | Bad input | Result |
+|---|---|---|
+| Refilled window paths | the vectors of `rate64_windows` before this change, with the new `+expect_window_paths` | `no frame took the window path event_refilled` and the same for `inside_refilled`, with the counts of the earlier run below |
+| Events taken | the vectors of `rate512_windows` before this change, with `+expect_events` | 18 events never taken, from `event 11 at 940 of rate512_windows.image never taken` on, 10 before the commit and 8 after it |
+| Take counts against the verdicts | an engine 3 that skips every take of event index 2, in a scratch copy of the RTL, on `windows_edges` with `+expect_events` | 12 counts short, for example `event 2 at 134 of windows_edges.image taken 19 times, 22 from the verdicts`, and 9 verdicts differed |
+| Events taken in the generator | `rate512_windows` of 3,000 frames with the pool spread over 100 sets, so flows come back only 3 times before the commit | `no frame takes the event at 2100, 2400, 2560, 2900, 2943, 3096 of rate512_windows.image` |
+| Rules change at the commit | the second image replaced by the first in the replay | `... changes no verdict before the commit` |
+| Second image differs | `windows_rates.rules` as the second rule set | `windows_rates.rules compiles to the image of windows_rates.rules` |
+
+The generator cases are in `tests/python/test_vectors.py`. The same build of the testbench passes `windows_edges` with `+expect_events`, which has bad frames, flow starts and packets cut on every side of each event, and its 14 counts equal those from the verdicts.
+
+### Not covered
+
+- Two seeds only, and seed 2 of `rate512_windows` has the timing of seed 1.
+- No flow carries its state across the commit, because every frame within 96 of it starts its flow. The flows that restart after it with `RESTARTED` do so at flow byte 0 under the second image.
+- A cold context of `rate64_windows` reaches flow byte 512 on each side of the commit, so its refills start at flow bytes 64 to 448, after at most the first 9 events of the first image and the first 7 of the second. The warm flows are never refilled.
+- No per-frame latency spread was taken for the window cases.
+- `make netlist-smoke` and `make coverage` were not run with the changed testbench. Its changes outside the part that the netlist build leaves out only note the events of each staged image.
+
+## Six cases on commit ce9836c
+
+Seed 1, `TB_JOBS=4`, commit ce9836c with the RTL as of af082e0. The target took 6 min 31 s including the build. The release 1.0 figures are those of the last table in this record. The two window cases then committed `windows_rates.rules` again after a quarter of their frames, so the rules did not change at the commit. `rate64_windows` had 256 warm flows and a cold pool of 3,840 contexts used at most once, so no frame that continued its flow found its context by a refill. `rate512_windows` went through its pool of 4,096 contexts twice, so no flow passed byte 1,023 and the windows of rules 5, 9, 10 and 11 never opened.
 
 | Case | Payload rate (Gb/s) | Release 1.0 (Gb/s) | Link capacity at this mix (Gb/s) | Worst latency (µs) | Release 1.0 (µs) | Commit hold in traffic (µs) | Fills | Wall time (s) |
 |---|---|---|---|---|---|---|---|---|
@@ -30,17 +98,11 @@ Seed 1, `TB_JOBS=4`, commit ce9836c with the RTL as of af082e0. The target took 
 | `rate64_windows` | 4.229 | | 4.267 | 15.91 | | 9.30 | 1 in 7.2 | 86 |
 | `rate512_windows` | 4.726 | | 4.726 | 23.13 | | 13.89 | 1 in 1.0 | 169 |
 
-Every case meets 4 Gb/s and 100 µs. The worst latencies of `rate64`, `rate_nine_flows` and `rate_flow_limit` are 0.57 to 0.73 µs longer than in release 1.0, and the cause was not studied.
+The worst latencies of `rate64`, `rate_nine_flows` and `rate_flow_limit` are 0.57 to 0.73 µs longer than in release 1.0, and the cause was not studied.
 
 ```
-rate64_windows: commit held dispatch for 9.30 us at 2968.5 us, after 5012 frames and during 61 more
 rate64_windows: frames on a window event carried 87, refilled 0, cached 2334; between events carried 459, refilled 0, cached 16187
-rate64_windows: 20000 frames, 1280000 payload bytes in 2421.4 us, 2781 fills (one in 7.2 frames)
-rate64_windows: worst verdict latency 15.91 us (frame 109) against 100 us
-rate512_windows: commit held dispatch for 13.89 us at 4124.4 us, after 2049 frames and during 16 more
 rate512_windows: frames on a window event carried 0, refilled 1952, cached 0; between events carried 0, refilled 1952, cached 0
-rate512_windows: 8192 frames, 4194304 payload bytes in 7099.7 us, 8192 fills (one in 1.0 frames)
-rate512_windows: worst verdict latency 23.13 us (frame 2058) against 100 us
 ```
 
 ### Commit hold
@@ -50,29 +112,6 @@ With the engines idle, at bring-up, a commit holds dispatch for 8.20 µs in ever
 ### What limits the rate
 
 The two 512-byte cases run at the capacity of the link. `rate64_windows` runs at 99.1% of it and `rate64` at 96.4%. Every fill in these two is either a cold frame or the first frame of a warm flow (2,495 and 1,024 make the 3,519 of `rate64`, 2,525 and 256 the 2,781 of `rate64_windows`), and the first frames come at the start of the traffic, where 115 and 104 of the first 120 frames miss. Against `rate_nine_flows` and its 2,517 fills, `rate64` takes 84.2 µs longer with 1,002 more fills and `rate64_windows` 16.7 µs longer with 264 more, 63 to 84 ns a fill. The worst latencies of the two also fall in that start, at frames 101 and 109. This suggests that the burst of misses at the start holds the link back in the 64-byte cases, but where the link idles was not measured. In `rate512_windows` the worst latency is that of frame 2,058, which arrived during the commit hold.
-
-### Window paths
-
-The testbench sorts the frames that continue their flow by where their first byte lies, on an event or between the first and the last event, and by how their context was found: carried over from the flow's previous job on the engine, refilled from SDRAM after an eviction, or in the cache. `make rates` fails unless these counts are non-zero:
-
-- `rate64_windows`: `event_carried`, `event_cached`, `inside_carried`, `inside_cached`
-- `rate512_windows`: `event_refilled`, `inside_refilled`
-
-Every second-pass frame of `rate512_windows` that continues its flow, 1,952 of them, starts on the event at 512 after a refill. The path check and the new generator checks were each seen to fail on a bad input:
-
-```
-kk_tb: 9466000.000 ns: FAIL: no frame took the window path event_carried
-error: rate512_windows: traffic does not contain cross_packet, window_first, window_evicted
-```
-
-The first is `rate512_windows` run by hand with `+expect_window_paths=event_refilled,event_carried`, the second the same case cut to 1,000 frames, one pass of the pool. The rule check fails on hand-made traffic in `tests/python/test_vectors.py`, once for a rule that is never reported and once for a window that keeps nothing out.
-
-### Not covered
-
-- Seed 1 only.
-- The commit brings the same image back, so the rules do not change at the commit and the engines rewrite their event tables with the same entries. The check of the frames near the commit therefore covers only their status. A table that changes in traffic is covered by the short scenarios `windows_commit` and `windows_release10` only.
-- No flow of `rate512_windows` passes byte 1,023, so the windows of rules 5, 9, 10 and 11 never open there. In `rate64_windows` no frame that continues its flow finds its context by a refill, so window state goes through SDRAM at full rate only in `rate512_windows`.
-- No per-frame latency spread was taken for the window cases.
 
 ## Four cases on commit ed2c6ab
 
