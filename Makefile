@@ -47,7 +47,7 @@ model:
 pnr: synth
 	printf '%s\n' $(SEEDS) | xargs -P 4 -I{} $(CACHED) pnr-seed{} \
 	  --inputs build/synth/current/kk_top.json constr/kk_top.lpf flow/pnr.sh flow/timing_report.py \
-	    flow/crossing_check.py flow/placement_picture.py flow/floorplan.py --tools nextpnr-ecp5 ecppack \
+	    flow/crossing_check.py flow/worst_paths.py flow/placement_picture.py flow/floorplan.py --tools nextpnr-ecp5 ecppack \
 	  -- flow/pnr.sh build/synth/current/kk_top.json {} full; \
 	$(PYTHON) flow/timing_report.py --mode release $(foreach seed,$(SEEDS),build/pnr-seed$(seed)/current) && \
 	$(PYTHON) flow/crossing_check.py $(foreach seed,$(SEEDS),build/pnr-seed$(seed)/current/report.json) && \
