@@ -17,14 +17,15 @@ from pathlib import Path
 TOLERANCE_NS = 0.05
 TOLERANCE_SHARE = 0.01
 
-# SDF against the report's own steps, which are rounded to the picosecond
-STEP_TOLERANCE_NS = 0.0015
+# SDF against the report's own steps and arrivals, rounded to the picosecond
+EXACT_NS = 0.0015
 
 # causes, in order of precedence after the name rules
 CARRY_ARCS = 4
-HOP_SHARE = 0.3
+HOP_SHARE = 0.25
 HOP_FANOUT = 16
 HOP_SPAN = 40
+DEEP_LEVELS = 7
 
 CELL_KINDS = {
     "TRELLIS_FF": "FF",
@@ -64,10 +65,11 @@ def split_pin(pin):
 
 
 def worst_of(triple):
-    values = [value for value in triple.split(":") if value]
-    if not values:
-        raise Failure(f"SDF delay ({triple}) is empty")
-    return max(float(value) for value in values) / 1000.0
+    # nextpnr times setup on the max field, which can be below min on some routes
+    values = triple.split(":")
+    if not values[-1]:
+        raise Failure(f"SDF delay ({triple}) has no max value")
+    return float(values[-1]) / 1000.0
 
 
 # sdf
@@ -416,8 +418,10 @@ def describe(timing, steps, end_pin, setup, period, name_rules):
     span = abs(row["hop_from"][0] - row["hop_to"][0]) + abs(row["hop_from"][1] - row["hop_to"][1])
     if row["hop"] >= HOP_SHARE * total and (row["fanout"] >= HOP_FANOUT or span >= HOP_SPAN):
         causes.append("fan-out across the die")
+    if levels >= DEEP_LEVELS:
+        causes.append("logic levels")
     if not causes:
-        causes.append("logic levels" if logic >= routing else "routing")
+        causes.append("routing")
     row["causes"] = causes
     return row
 
@@ -452,7 +456,7 @@ def check_steps(timing, report):
                 raise Failure(f"critical path step of type {kind} is not understood")
             if ours is None:
                 raise Failure(f"{kind} step {source} -> {target} of nextpnr's critical path has no delay in the SDF")
-            if abs(ours - delay) > STEP_TOLERANCE_NS:
+            if abs(ours - delay) > EXACT_NS:
                 raise Failure(f"{kind} step {source} -> {target} is {delay:.3f} ns in the report "
                               f"and {ours:.3f} ns in the SDF")
 
@@ -470,15 +474,19 @@ def analyse(netlist, report_path, sdf, clock, count, name_rules):
             raise Failure(f"report gives no constraint for clock {net}")
         periods[net] = 1000.0 / float(figures["constraint"])
 
-    # arrivals that nextpnr gives for every endpoint
-    reported = defaultdict(dict)
+    # nextpnr lists an endpoint once for each launch clock, but labels every
+    # entry with one launch clock of the driver, so an arrival is matched
+    # against all the entries of its pin
+    reported = defaultdict(list)
+    labelled = defaultdict(set)
     for net in report["detailed_net_timings"]:
         for end in net["endpoints"]:
+            pin = (end["cell"], end["port"])
+            reported[pin].append(float(end["delay"][1]))
             if net.get("event") and net["event"] == end.get("event"):
-                reported[net["event"]][(end["cell"], end["port"])] = float(end["delay"][1])
+                labelled[net["event"]].add(pin)
 
     results = {}
-    checks_done = []
     for path in report["critical_paths"]:
         if path["from"] != path["to"] or path["from"] == "<async>":
             continue
@@ -496,25 +504,33 @@ def analyse(netlist, report_path, sdf, clock, count, name_rules):
         if not ends:
             raise Failure(f"no endpoint of {event} was reached")
         ends.sort(key=lambda end: -end[0])
-        ours = ends[0][0]
-        if not close(ours, theirs):
-            raise Failure(f"worst path of {event} is {ours:.3f} ns here and {theirs:.3f} ns in nextpnr's report")
+        if not close(ends[0][0], theirs):
+            raise Failure(f"worst path of {event} is {ends[0][0]:.3f} ns here and {theirs:.3f} ns in nextpnr's report")
+        results[event] = (ends, arrival, previous, periods[net], theirs)
 
+    checks_done = []
+    for event, (ends, arrival, _, _, theirs) in results.items():
+        compared = 0
         worst_gap = 0.0
-        for pin, value in reported.get(event, {}).items():
-            if pin not in arrival:
+        for pin in labelled.get(event, ()):
+            ours = [other[1][pin] for other in results.values() if pin in other[1]]
+            if pin in arrival:
+                ours = [arrival[pin]]
+            if not ours:
                 raise Failure(f"nextpnr times {pin} from {event}, this analysis does not reach it")
-            if not close(arrival[pin], value):
-                raise Failure(f"arrival at {pin} from {event} is {arrival[pin]:.3f} ns here and {value:.3f} ns in the report")
-            worst_gap = max(worst_gap, abs(arrival[pin] - value))
-        checks_done.append((event, ours, theirs, len(reported.get(event, {})), worst_gap))
-        results[event] = (ends, previous, periods[net])
+            gap = min(abs(value - mine) for value in reported[pin] for mine in ours)
+            if gap > EXACT_NS:
+                raise Failure(f"arrival at {pin} from {event} is {ours[0]:.3f} ns here and "
+                              f"{', '.join(f'{value:.3f}' for value in reported[pin])} ns in the report")
+            compared += 1
+            worst_gap = max(worst_gap, gap)
+        checks_done.append((event, ends[0][0], theirs, compared, worst_gap))
 
     chosen = [event for event in results if clock in event.split(" ", 1)[1]]
     if len(chosen) != 1:
         raise Failure(f"clock {clock} matches {len(chosen)} clocks with a critical path: {', '.join(chosen) or 'none'}")
     event = chosen[0]
-    ends, previous, period = results[event]
+    ends, _, previous, period, _ = results[event]
     rows = []
     for delay, pin, setup in ends[:count]:
         rows.append(describe(timing, timing.trace(pin, previous), pin, setup, period, name_rules))

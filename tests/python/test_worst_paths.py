@@ -87,6 +87,22 @@ def test_both_clocks_are_checked(routed):
     assert "No arc was taken by a fallback." in result.stdout
 
 
+def test_setup_uses_the_max_field(routed, tmp_path):
+    report = json.loads((routed / "report.json").read_text())
+    critical = next(path for path in report["critical_paths"] if path["from"] == path["to"] == CLOCK_A)
+    hop = next(step for step in critical["path"] if step["type"] == "routing" and step["delay"] > 0.1)
+    sink = f"{hop['to']['cell']}/{hop['to']['port']}"
+
+    # nextpnr writes some routes with min above max
+    def raise_min(text):
+        line = next(line for line in text.splitlines()
+                    if "INTERCONNECT" in line and re.sub(r"\\(.)", r"\1", line.split()[2]) == sink)
+        return text.replace(line, re.sub(r"\((\d+):(\d+):(\d+)\)", r"(3000:3000:\3)", line))
+
+    result = run(*copy_with(routed, tmp_path, "routed.sdf", raise_min), "--clock", "clk_a")
+    assert result.returncode == 0, result.stderr
+
+
 def test_report_without_net_timings_fails(routed, tmp_path):
     def drop(text):
         report = json.loads(text)
