@@ -74,12 +74,13 @@ module register_block
   localparam logic [15:0] ADDRESS_INJECT_CONTROL = 16'h0008;
   localparam logic [15:0] ADDRESS_INJECT_FIRST = 16'h0009;
   localparam logic [15:0] ADDRESS_INJECT_SECOND = 16'h000A;
+  localparam logic [15:0] ADDRESS_RULE_STATUS = 16'h000B;
   localparam logic [15:0] COUNTER_BASE = 16'h0100;
   localparam logic [15:0] FLASH_BASE = 16'h0200;
   localparam logic [15:0] STAGING_BASE = 16'h1000;
 
   localparam logic [31:0] ID_VALUE = 32'h4B4B_4450;
-  localparam logic [31:0] VERSION_VALUE = 32'h0001_0001;
+  localparam logic [31:0] VERSION_VALUE = 32'h0001_0002;
 
   // 640 ns is 16 cycles of the 25 MHz reference, the slowest clock that a
   // request is applied in
@@ -124,13 +125,16 @@ module register_block
 
   // commit handshake, reg side
   // the request is held until the core reports done, and a core reset in the
-  // middle of a commit makes the core start it again. the synchronized core
-  // flags have no reset to keep the staging RAM locked across a reg reset
-  // while the core is still broadcasting.
-  logic commit_request, commit_busy, commit_running;
+  // middle of a commit makes the core start it again. the request and the
+  // synchronized core flags have no reset, so a reg reset during a commit
+  // keeps the staging RAM locked and still sees the done that ends it.
+  logic commit_busy, commit_running;
   logic commit_request_sync, commit_active, commit_done, commit_active_sync, commit_done_sync;
+  logic [11:0] commit_status;
   /* verilator lint_off PROCASSINIT */
+  logic commit_request = 1'b0;
   logic count_clear_armed = 1'b0;
+  logic [11:0] rule_status = '0;
   /* verilator lint_on PROCASSINIT */
 
   sync_bit #(.WIDTH(2)) commit_flag_sync (
@@ -140,21 +144,26 @@ module register_block
   assign commit_running = commit_request || commit_active_sync || commit_done_sync;
   assign commit_busy = commit_running || count_clear_armed;
 
+  always_ff @(posedge reg_clk)
+    if (commit_done_sync) commit_request <= 1'b0;
+    else if (control_write && write_data[0] && !commit_busy) commit_request <= 1'b1;
+
+  // commit outcome
+  // commit_status is quasi-static. the core changes it only before it raises
+  // done, so it has settled by the first cycle that sees commit_done_sync.
+  always_ff @(posedge reg_clk)
+    if (commit_request && commit_done_sync) rule_status <= commit_status;
+
   // event count clear
   // a commit that the core reported done holds commit_busy for one more cycle,
-  // in which the staging port writes 0 to the event count. the flag has no
-  // reset, to keep a reg reset during the commit from losing the clear.
+  // in which the staging port writes 0 to the event count. a refused image
+  // keeps its count.
   logic count_clear;
 
   assign count_clear = count_clear_armed && !commit_running;
 
   always_ff @(posedge reg_clk)
-    count_clear_armed <= commit_running && (count_clear_armed || commit_done_sync);
-
-  always_ff @(posedge reg_clk)
-    if (reg_reset) commit_request <= 1'b0;
-    else if (commit_done_sync) commit_request <= 1'b0;
-    else if (control_write && write_data[0] && !commit_busy) commit_request <= 1'b1;
+    count_clear_armed <= commit_running && (count_clear_armed || commit_done_sync && !commit_status[8]);
 
   // registers
   logic [31:0] scratch;
@@ -326,6 +335,7 @@ module register_block
         ADDRESS_INJECT_CONTROL: read_data = {28'd0, inject_second_enable, inject_kind, inject_armed};
         ADDRESS_INJECT_FIRST: read_data = {22'd0, inject_first};
         ADDRESS_INJECT_SECOND: read_data = {22'd0, inject_second};
+        ADDRESS_RULE_STATUS: read_data = {20'd0, rule_status};
         default: read_data = '0;
       endcase
 
@@ -359,7 +369,7 @@ module register_block
 
   rule_commit #(.GENERATION_INITIAL(GENERATION_INITIAL)) commit (
     .clk(core_clk), .reset(core_reset),
-    .request(commit_request_sync), .active(commit_active), .done(commit_done),
+    .request(commit_request_sync), .active(commit_active), .done(commit_done), .status(commit_status),
     .commit_stop, .engines_idle,
     .staging_address(staging_core_address), .staging_data(staging_core_data),
     .config_write, .config_address, .config_data,

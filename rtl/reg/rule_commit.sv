@@ -9,6 +9,7 @@ module rule_commit
   input  logic request,
   output logic active,
   output logic done,
+  output logic [11:0] status,
 
   output logic commit_stop,
   input  logic engines_idle,
@@ -30,8 +31,15 @@ module rule_commit
   // words 512 to 708 are sent first, then words 0 to 511
   localparam int TABLE_FIRST = 512;
 
+  // the event section is read from the count word to the last entry, and
+  // the outcome is known two cycles after the last word arrives
+  localparam int CHECK_WORDS = EVENT_MASK_BASE - EVENT_COUNT_WORD;
+  localparam int CHECK_CYCLES = CHECK_WORDS + 3;
+  localparam logic [EVENT_POSITION_BITS-1:0] POSITION_LIMIT = 17'd131_070;
+
   typedef enum logic [2:0] {
     IDLE,
+    CHECK,
     DRAIN,
     BROADCAST,
     FLUSH,
@@ -43,6 +51,44 @@ module rule_commit
   logic [3:0] settle;
   logic read_valid;
   logic [9:0] read_address;
+
+  // event check
+  logic [5:0] check_step;
+  logic [5:0] event_count;
+  logic entry_valid, entry_first;
+  logic [EVENT_POSITION_BITS-1:0] entry_position, previous_position;
+  logic count_above_32, position_out_of_range, positions_not_ascending;
+  logic refuse;
+
+  assign refuse = count_above_32 || position_out_of_range || positions_not_ascending;
+
+  always_ff @(posedge clk) begin
+    entry_valid <= 1'b0;
+
+    if (state == IDLE) begin
+      count_above_32 <= 1'b0;
+      position_out_of_range <= 1'b0;
+      positions_not_ascending <= 1'b0;
+    end else if (state == CHECK) begin
+      if (check_step == 6'd1) begin
+        event_count <= staging_data[5:0];
+        count_above_32 <= staging_data[5:0] > 6'(EVENTS);
+      end
+
+      // entries below the count, one a cycle
+      if (check_step >= 6'd2 && check_step < 6'(CHECK_WORDS + 1)) begin
+        entry_valid <= check_step - 6'd2 < event_count;
+        entry_first <= check_step == 6'd2;
+        entry_position <= staging_data[EVENT_POSITION_BITS-1:0];
+      end
+
+      if (entry_valid) begin
+        if (entry_position == '0 || entry_position > POSITION_LIMIT) position_out_of_range <= 1'b1;
+        if (!entry_first && entry_position <= previous_position) positions_not_ascending <= 1'b1;
+        previous_position <= entry_position;
+      end
+    end
+  end
 
   // commit sequence
   always_ff @(posedge clk)
@@ -63,10 +109,25 @@ module rule_commit
       unique case (state)
         IDLE:
           if (request) begin
-            state <= DRAIN;
-            settle <= 4'(SETTLE_CYCLES);
+            state <= CHECK;
+            check_step <= '0;
+            staging_address <= 10'(EVENT_COUNT_WORD);
             active <= 1'b1;
+          end
+
+        // dispatch runs on while the event section is checked, and a refused
+        // image never stops it
+        CHECK:
+          if (check_step != 6'(CHECK_CYCLES - 1)) begin
+            check_step <= check_step + 6'd1;
+            staging_address <= staging_address + 10'd1;
+          end else if (refuse) begin
+            done <= 1'b1;
+            state <= DONE;
+          end else begin
+            settle <= 4'(SETTLE_CYCLES);
             commit_stop <= 1'b1;
+            state <= DRAIN;
           end
 
         DRAIN:
@@ -107,6 +168,21 @@ module rule_commit
         default: state <= IDLE;
       endcase
     end
+
+  // outcome
+  // kept across every reset after configuration. it changes only before done
+  // rises, so the reg side can sample it once done has crossed.
+  /* verilator lint_off PROCASSINIT */
+  logic [11:0] status_value = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk)
+    if (state == CHECK && check_step == 6'(CHECK_CYCLES - 1) && refuse)
+      status_value <= {positions_not_ascending, position_out_of_range, count_above_32, 1'b1, 2'b00, status_value[5:0]};
+    else if (state == ADVANCE)
+      status_value <= {6'd0, event_count};
+
+  assign status = status_value;
 
   // rule generation
   // the counter has no reset and starts from its configuration value. two

@@ -2,8 +2,8 @@ from dataclasses import dataclass
 
 from . import ecc, frames
 from .frames import Verdict
-from .rules import (ACCEPT_BASE, AUTOMATON_WORDS, EVENT_COUNT_WORD, EVENT_MASK_BASE, EVENT_POSITION_BASE, EVENTS,
-                    IMAGE_WORDS, POSITIONS)
+from .rules import (ACCEPT_BASE, AUTOMATON_WORDS, EVENT_COUNT_FIELD, EVENT_COUNT_WORD, EVENT_MASK_BASE,
+                    EVENT_POSITION_BASE, IMAGE_WORDS, POSITIONS, REFUSED, describe_faults, event_faults)
 
 MASK64 = (1 << POSITIONS) - 1
 MASK32 = 0xFFFFFFFF
@@ -29,10 +29,11 @@ class Engine:
         self.sticky = words[642]
         self.init = words[643]
 
-        # event table, empty in the layout without events
-        self.event_count = words[EVENT_COUNT_WORD] & 0x3F if len(words) == IMAGE_WORDS else 0
-        if self.event_count > EVENTS:
-            raise ValueError(f"rule image gives {self.event_count} events, the table holds {EVENTS}")
+        # event table, empty in the layout without events. an image that the
+        # commit refuses never reaches an engine.
+        if event_faults(words):
+            raise ValueError(f"rule image that a commit refuses: {describe_faults(words)}")
+        self.event_count = words[EVENT_COUNT_WORD] & EVENT_COUNT_FIELD if len(words) == IMAGE_WORDS else 0
         self.event_positions = []
         self.event_sets = []
         self.event_closes = []
@@ -121,7 +122,11 @@ class Context:
 
 class Model:
     def __init__(self, image_words):
-        self.engine = Engine(image_words)
+        self.staging = [0] * IMAGE_WORDS
+        self.stage(image_words)
+        self.engine = Engine(self.staging)
+        self.staging[EVENT_COUNT_WORD] = 0
+        self.rule_status = self.engine.event_count
         self.contexts = {}
         self.generation = 1
         self.sequence = 0
@@ -135,9 +140,27 @@ class Model:
 
     # events
 
-    def commit(self, image_words):
-        self.engine = Engine(image_words)
+    # RULE_STAGING and the commit
+
+    def stage(self, image_words):
+        if len(image_words) not in (AUTOMATON_WORDS, IMAGE_WORDS):
+            raise ValueError(f"rule image of {len(image_words)} words, expected {IMAGE_WORDS} or {AUTOMATON_WORDS}")
+        self.staging[:len(image_words)] = image_words
+
+    def commit(self, image_words=None):
+        """Commit the staged words, after staging image_words if given, and return RULE_STATUS."""
+        if image_words is not None:
+            self.stage(image_words)
+        faults = event_faults(self.staging)
+        if faults:
+            self.rule_status = self.rule_status & EVENT_COUNT_FIELD | REFUSED | faults
+            return self.rule_status
+
+        self.engine = Engine(self.staging)
+        self.staging[EVENT_COUNT_WORD] = 0
+        self.rule_status = self.engine.event_count
         self.advance_generation()
+        return self.rule_status
 
     def link_restart(self):
         self.sequence = 0

@@ -17,6 +17,14 @@ IMAGE_WORDS = 709
 MAX_REPEAT = 64
 MAX_OFFSET = 65535
 MAX_DEPTH = 65535
+MAX_EVENT_POSITION = 131070
+
+# RULE_STATUS fields
+EVENT_COUNT_FIELD = 0x3F
+REFUSED = 1 << 8
+COUNT_ABOVE_32 = 1 << 9
+POSITION_OUT_OF_RANGE = 1 << 10
+POSITIONS_NOT_ASCENDING = 1 << 11
 
 ALL_BYTES = (1 << 256) - 1
 START = -1
@@ -630,6 +638,35 @@ def event_table(rules, states):
     return [events[position] for position in sorted(events)]
 
 
+def event_faults(words):
+    """The cause bits of RULE_STATUS that a commit of these staged words sets, 0 if it takes them."""
+    if len(words) <= EVENT_COUNT_WORD:
+        return 0
+    count = words[EVENT_COUNT_WORD] & EVENT_COUNT_FIELD
+    faults = COUNT_ABOVE_32 if count > EVENTS else 0
+    previous = None
+    for entry in range(min(count, EVENTS)):
+        position = words[EVENT_POSITION_BASE + entry] & 0x1FFFF
+        if position == 0 or position > MAX_EVENT_POSITION:
+            faults |= POSITION_OUT_OF_RANGE
+        if previous is not None and position <= previous:
+            faults |= POSITIONS_NOT_ASCENDING
+        previous = position
+    return faults
+
+
+def describe_faults(words):
+    faults = event_faults(words)
+    reasons = []
+    if faults & COUNT_ABOVE_32:
+        reasons.append(f"{words[EVENT_COUNT_WORD] & EVENT_COUNT_FIELD} events, the table holds {EVENTS}")
+    if faults & POSITION_OUT_OF_RANGE:
+        reasons.append(f"an event position outside 1 to {MAX_EVENT_POSITION:,}")
+    if faults & POSITIONS_NOT_ASCENDING:
+        reasons.append("event positions that do not ascend")
+    return ", ".join(reasons)
+
+
 def _image(positions, global_index, states, automata, events):
     classes = [0] * 256
     first = 0
@@ -673,6 +710,8 @@ def _image(positions, global_index, states, automata, events):
     words += [event.closes if event else 0 for event in entries]
     if len(words) != IMAGE_WORDS:
         raise AssertionError(f"image has {len(words)} words")
+    if event_faults(words):
+        raise AssertionError(f"image that a commit would refuse: {describe_faults(words)}")
     return words
 
 
