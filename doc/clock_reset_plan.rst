@@ -207,6 +207,10 @@ Crossing list
      - commit request and done, generation
      - request and acknowledge levels, two-flop synchronizers; the generation
        is copied while the handshake holds it still
+   * - ``core_clk``
+     - ``reg_clk``
+     - commit outcome, 12 bits of RULE_STATUS
+     - quasi-static bus without synchronizer, sampled on the done handshake
    * - ``reg_clk``
      - ``core_clk``
      - rule staging words
@@ -238,6 +242,24 @@ Crossing list
      - ``reg_clk``
      - event counters
      - Gray-coded counts, two-flop synchronizers
+
+Commit handshake
+----------------
+
+The commit request is a level in the ``reg`` domain that is set by the CONTROL
+write and cleared only when the synchronized done is seen. It has no reset.
+A ``reg`` reset during a commit would otherwise drop the request, and the core
+would then hold done for a single core cycle (11.1 ns), which a 50 MHz
+synchronizer misses in about 45 % of phases. The count clear of word 644 and
+the update of RULE_STATUS both hang on that done.
+
+The core changes the outcome bus in the cycle in which it raises done and
+holds it until the next outcome. The ``reg`` side copies the bus into
+RULE_STATUS in the first cycle in which the synchronized done is high, at
+least two ``reg`` cycles (40 ns) after the bus last changed, and the same
+sample decides whether word 644 is cleared. The bus falls in the
+``core_clk`` to ``reg_clk`` pair, whose bound of 11.11 ns is far inside that
+margin.
 
 Asynchronous FIFO flush
 -----------------------

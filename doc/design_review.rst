@@ -10,7 +10,8 @@ review of the plan added the rows R2-1 to R2-5, the derivations of the
 specification added the rows SD-1 to SD-6, and the closure of the design on
 the device and its last checks added the rows CL-1 to CL-16. The review of
 the rule windows added the rows WU-1 to WU-3, and their design the rows WU-4
-to WU-6. A row whose test does not exist yet says so.
+to WU-6. The event check at commit added the rows WU-7 and WU-8. A row whose
+test does not exist yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -420,6 +421,31 @@ to WU-6. A row whose test does not exist yet says so.
      - low
      - A count word above 32, which no compiler writes, would index past the
        32-entry table.
-     - An engine never takes an event at an index of 32 or more, and the
-       model refuses such an image.
-     - Not tested, because no test sends a count above 32
+     - The commit refuses such an image (WU-7), so no engine holds one. An
+       engine also never takes an event at an index of 32 or more.
+     - Testbench scenario ``windows_refuse_count``
+   * - WU-7
+     - medium
+     - A host stages an image that no compiler writes, with a count of 33,
+       an entry at position 0, or entries at 200 and then 100, and the commit
+       takes it. The engines act on 32 of the 33 entries where the model
+       stops, and take the event at 0 at flow byte 131,071 where the model
+       takes it at 2^32 - 1, so the verdicts differ. Entries out of order
+       stop the table at the first one that the flow has passed, and nothing
+       tells the host that its windows are lost.
+     - The commit reads words 644 to 676 for 36 core cycles before it stops
+       dispatch and refuses the image with the cause in RULE_STATUS. Nothing
+       is broadcast, and the generation and word 644 are kept. The model
+       makes the same check on its own copy of the staging words.
+     - Testbench scenarios ``windows_refuse_count`` and
+       ``windows_refuse_position``
+   * - WU-8
+     - medium
+     - A ``reg`` reset falls after the request has reached the core but
+       before the broadcast ends. The reset clears the request, so the core
+       holds done for one core cycle (11.1 ns) and the 50 MHz synchronizer
+       misses it in about 45 % of phases. Word 644 is then not cleared and
+       RULE_STATUS keeps the outcome of the commit before.
+     - The commit request has no reset and is cleared only by the
+       synchronized done, so the handshake completes across the reset.
+     - Testbench scenario ``reg_reset_commit_end``

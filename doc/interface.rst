@@ -605,8 +605,13 @@ next commit request completes.
 
 Bits 9 to 11 are set only together with ``refused``, and all that apply are
 set. A commit that is taken clears bits 8 to 11 and sets ``event_count``. A
-host stages the image, writes CONTROL bit 0, waits until ``commit_busy`` is
-clear, and then reads RULE_STATUS and GENERATION.
+refusal leaves ``event_count`` as it was. A host stages the image, writes
+CONTROL bit 0, waits until ``commit_busy`` is clear, and then reads
+RULE_STATUS and GENERATION.
+
+Because a refusal keeps word 644, an image in the 644-word layout staged after
+a refused one is checked against the refused event section and refused again.
+A host that falls back to such an image must write word 644 as 0 first.
 
 A card of release 1.0 reads VERSION as ``32'h0001_0000`` and ignores writes
 to words 644 to 708 as unmapped. With a windowed image it never reports a

@@ -268,6 +268,12 @@ The image layout is given in the Rule image section of the specification.
 Unused positions have an empty class and ``first`` clear, unused states are
 never set, and event entries past the event count are 0.
 
+Every image that the compiler writes passes the event check of the commit.
+Offset and depth are below 65,536, so every position lies between 1 and
+131,070, and the merged entries are written in ascending order. The compiler
+stops with an internal error instead of writing an image that the check would
+refuse.
+
 Errors
 ======
 
@@ -333,7 +339,9 @@ then the event table.
 
 An image without windows has an event count of 0 and words 0 to 643 as
 before windows were added. An image file of 644 lines, the layout without the
-event table, is also read, and the model takes it as an image with no events.
+event table, is also read. The model stages it over words 0 to 643 as the
+register port does, so it commits with no events after a commit that was
+taken and is refused again after one that was refused.
 Lines of the map of ``tests/cases/windows.rules``:
 
 .. code-block:: text
@@ -380,7 +388,8 @@ sent with a wrong CRC word.
 The testbench stages the image before the phase's frames go out and writes
 CONTROL once ``n`` of them have started, and the model commits before frame
 ``n`` of the phase. Because the card holds up to ``SLOT_CAP`` frames and takes
-new ones while the request crosses over, the commit can fall anywhere near
+new ones while the request crosses over and the event section is checked, the
+commit can fall anywhere near
 frame ``n``. The generator therefore makes every frame from ``n - 96`` to
 ``n + 95`` start its flow with a payload that both images scan alike, starts
 each of those flows again on its next frame, and checks that the verdicts stay

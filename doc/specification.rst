@@ -565,6 +565,14 @@ dispatch, waits until every engine is idle and every store has been
 acknowledged, broadcasts the staged image to all engines, and advances the
 generation. Each link restart and each ``core`` reset advances it as well.
 
+The 36 cycles are counted from the core cycle in which the request is first
+seen to the one in which dispatch is stopped, or in which a refused image is
+reported done. The 33 words are read one a cycle from the staging RAM, whose
+core port has one cycle of latency, and each entry takes two more register
+stages to compare. Dispatch runs during the check, so the check adds nothing
+to the commit term of the latency budget. A ``core`` reset during the check
+starts it again, because the request is still held.
+
 SDRAM
 =====
 

@@ -955,8 +955,9 @@ LINE_RATE = 500_000_000
 FLOW_BURST = frames.MAX_LENGTH
 
 # A commit in traffic can take effect anywhere among the SLOT_CAP frames in the
-# card when it is requested and those sent while the request crosses over, so
-# frames this far either side of it must give the same verdict on either side.
+# card when it is requested and those sent while the request crosses over and
+# the event section is checked, so frames this far either side of it must give
+# the same verdict on either side.
 COMMIT_WINDOW = 96
 
 
