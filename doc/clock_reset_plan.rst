@@ -251,7 +251,7 @@ write and cleared only when the synchronized done is seen. It has no reset.
 A ``reg`` reset during a commit would otherwise drop the request, and the core
 would then hold done for a single core cycle (11.1 ns), which a 50 MHz
 synchronizer misses in about 45 % of phases. The count clear of word 644 and
-the update of RULE_STATUS both hang on that done.
+the update of RULE_STATUS both depend on that done.
 
 The core changes the outcome bus in the cycle in which it raises done and
 holds it until the next outcome. The ``reg`` side copies the bus into
