@@ -13,6 +13,7 @@ module kk_tb
   localparam logic [15:0] REGISTER_CONTROL = 16'h0003;
   localparam logic [15:0] REGISTER_GENERATION = 16'h0004;
   localparam logic [15:0] REGISTER_RESET = 16'h0006;
+  localparam logic [15:0] REGISTER_RULE_STATUS = 16'h000B;
   localparam logic [15:0] REGISTER_STAGING = 16'h1000;
   localparam logic [15:0] REGISTER_FRAMES_RECEIVED = 16'h0100;
   localparam logic [15:0] REGISTER_FRAMES_BAD_CRC = 16'h0101;
@@ -232,9 +233,9 @@ module kk_tb
           $fclose(fd);
           return;
         end
-        if (!(action inside {"commit", "link_restart", "reset", "poison", "inject", "commit_in_traffic"}) ||
-            ((action == "commit" || action == "reset" || action == "poison" || action == "inject") && fields != 2) ||
-            (action == "commit_in_traffic" && fields != 2) ||
+        if (!(action inside {"commit", "link_restart", "reset", "poison", "inject", "commit_in_traffic", "refuse",
+                             "commit_reg_reset"}) ||
+            (action != "link_restart" && fields != 2) ||
             (action == "reset" && !(argument inside {"rx", "tx", "core", "sdram", "reg"}))) begin
           fail($sformatf("%s line %0d: unknown phase action: %s", name, line_number, line));
           $fclose(fd);
@@ -452,27 +453,66 @@ module kk_tb
     end
   endtask
 
+  // staging contents as last written, known once a whole image has been written
+  logic [31:0] staged [IMAGE_WORDS];
+  bit staged_known = 0;
+  int held_event_count = 0;
+
+  // only the words that differ from the staged ones are written, then read back
+  task automatic stage_image(input logic [31:0] words [$], output int first);
+    logic [31:0] burst [$];
+    int last;
+    first = 0;
+    last = words.size() - 1;
+    if (staged_known) begin
+      while (first < words.size() && words[first] === staged[first]) first++;
+      while (last >= first && words[last] === staged[last]) last--;
+    end
+    if (first > last) return;
+    for (int i = first; i <= last; i++) burst.push_back(words[i]);
+    qspi.write_words(REGISTER_STAGING + 16'(first), burst);
+    qspi.read_words(REGISTER_STAGING + 16'(first), burst.size());
+    for (int i = 0; i < burst.size(); i++)
+      if (qspi.read_buffer[i] !== burst[i]) begin
+        fail($sformatf("staging word %0d reads %h, written %h", first + i, qspi.read_buffer[i], burst[i]));
+        break;
+      end
+    for (int i = first; i <= last; i++) staged[i] = words[i];
+    if (first == 0 && words.size() == IMAGE_WORDS) staged_known = 1;
+  endtask
+
+  // RULE_STATUS once commit_busy is clear: the cause bits and the count that the engines hold
+  task automatic check_rule_status(input string what, input logic [11:8] cause, input int count);
+    logic [31:0] value;
+    read_register(REGISTER_RULE_STATUS, value);
+    if (value !== {20'd0, cause, 2'd0, 6'(count)})
+      fail($sformatf("RULE_STATUS reads %h after %s, %h expected", value, what, {20'd0, cause, 2'd0, 6'(count)}));
+    else passed++;
+  endtask
+
+  function automatic int count_of_image();
+    return image_length > EVENT_COUNT_WORD ? int'(image[EVENT_COUNT_WORD][5:0]) : 0;
+  endfunction
+
   task automatic load_image(input string name);
     logic [31:0] words [$];
     logic [31:0] generation_before, generation_after;
+    int first;
     bit ok;
     read_image(path_of(name), ok);
     if (!ok) return;
     for (int i = 0; i < image_length; i++) words.push_back(image[i]);
     read_register(REGISTER_GENERATION, generation_before);
-    qspi.write_words(REGISTER_STAGING, words);
-    qspi.read_words(REGISTER_STAGING, image_length);
-    for (int i = 0; i < image_length; i++)
-      if (qspi.read_buffer[i] !== image[i]) begin
-        fail($sformatf("staging word %0d reads %h, written %h", i, qspi.read_buffer[i], image[i]));
-        break;
-      end
+    stage_image(words, first);
     qspi.write_register(REGISTER_CONTROL, 32'h1);
     wait_status(32'h4, 32'h0, "the commit to finish");
     read_register(REGISTER_GENERATION, generation_after);
     if (generation_after == generation_before || generation_after == 32'h0)
       fail($sformatf("GENERATION %h after a commit from %h", generation_after, generation_before));
+    held_event_count = count_of_image();
+    check_rule_status({"the commit of ", name}, 4'h0, held_event_count);
     check_count_cleared(name);
+    staged[EVENT_COUNT_WORD] = 32'h0;
     read_events();
     $display("kk_tb: %0.3f ns: image %s of %0d words committed, generation %0d, %0d window events", $realtime,
              name, image_length, generation_after, image_events.size());
@@ -487,7 +527,7 @@ module kk_tb
   task automatic commit_in_traffic(input string argument);
     logic [31:0] words [$];
     logic [31:0] generation_before;
-    int split, after, base;
+    int split, after, base, count, first;
     string name;
     bit ok;
     split = -1;
@@ -502,16 +542,11 @@ module kk_tb
     read_image(path_of(name), ok);
     if (!ok) return;
     for (int i = 0; i < image_length; i++) words.push_back(image[i]);
-    qspi.write_words(REGISTER_STAGING, words);
-    qspi.read_words(REGISTER_STAGING, image_length);
-    for (int i = 0; i < image_length; i++)
-      if (qspi.read_buffer[i] !== image[i]) begin
-        fail($sformatf("staging word %0d reads %h, written %h", i, qspi.read_buffer[i], image[i]));
-        break;
-      end
+    stage_image(words, first);
     read_register(REGISTER_GENERATION, generation_before);
     traffic_commits++;
     base = host.frames_sent;
+    count = count_of_image();
 
     fork
       begin
@@ -526,11 +561,168 @@ module kk_tb
           fail($sformatf("GENERATION %h after a commit in traffic from %h", generation_after, generation_before));
         $display("kk_tb: %0.3f ns: image %s committed in traffic, generation %0d, %0d frames of the phase started",
                  $realtime, name, generation_after, host.frames_sent - base);
+        held_event_count = count;
+        check_rule_status({"the commit in traffic of ", name}, 4'h0, count);
         check_count_cleared(name);
+        staged[EVENT_COUNT_WORD] = 32'h0;
         traffic_commits_done++;
       end
     join_none
   endtask
+
+  // fields of a phase argument such as image@12@300
+  function automatic void split_argument(input string argument, output string fields [$]);
+    int start;
+    start = 0;
+    fields = {};
+    for (int i = 0; i <= argument.len(); i++)
+      if (i == argument.len() || argument.getc(i) == "@") begin
+        fields.push_back(argument.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
+  // dispatch holds, which a refused commit must not cause
+  int commit_holds = 0;
+
+`ifndef NETLIST
+  always @(posedge dut.core.commit_hold) commit_holds++;
+`endif
+
+  // An image that the event check must refuse is staged before the phase's frames
+  // are queued, and CONTROL is written once the number of frames after the first @
+  // have started. RULE_STATUS must then give the cause bits after the second @.
+  int refusals = 0, refusals_done = 0;
+
+  task automatic refuse_in_traffic(input string argument);
+    string fields [$];
+    logic [31:0] words [$];
+    logic [31:0] generation_before, status;
+    logic [11:8] cause;
+    int after, base, first;
+    bit ok;
+    split_argument(argument, fields);
+    if (fields.size() != 3 || fields[0].len() == 0 || $sscanf(fields[2], "%h", status) != 1 || status[11:8] == 4'h0) begin
+      fail($sformatf("refuse argument %s is not <image>@<frames>@<status>", argument));
+      return;
+    end
+    after = fields[1].atoi();
+    cause = status[11:8];
+
+    read_image(path_of(fields[0]), ok);
+    if (!ok) return;
+    for (int i = 0; i < image_length; i++) words.push_back(image[i]);
+    stage_image(words, first);
+    read_register(REGISTER_GENERATION, generation_before);
+    refusals++;
+    base = host.frames_sent;
+
+    fork
+      begin
+        logic [31:0] generation_after;
+        int holds_before, from;
+        while (host.frames_sent - base < after) #50;
+        holds_before = commit_holds;
+        qspi.write_register(REGISTER_CONTROL, 32'h1);
+        $display("kk_tb: %0.3f ns: commit of %s requested, %0d frames of the phase started", $realtime, fields[0],
+                 host.frames_sent - base);
+        wait_status(32'h4, 32'h0, "the refused commit to finish");
+        read_register(REGISTER_GENERATION, generation_after);
+        if (generation_after !== generation_before)
+          fail($sformatf("GENERATION %h after a refused commit from %h", generation_after, generation_before));
+        else passed++;
+        check_rule_status({"the refused commit of ", fields[0]}, cause, held_event_count);
+        if (commit_holds != holds_before) fail($sformatf("dispatch was held for the refused commit of %s", fields[0]));
+        else passed++;
+
+        // every word written, and the whole event section, reads back as staged
+        from = first < EVENT_COUNT_WORD ? first : EVENT_COUNT_WORD;
+        qspi.read_words(REGISTER_STAGING + 16'(from), words.size() - from);
+        for (int i = from; i < words.size(); i++)
+          if (qspi.read_buffer[i - from] !== words[i]) begin
+            fail($sformatf("staging word %0d reads %h after the refused commit, %h staged", i,
+                           qspi.read_buffer[i - from], words[i]));
+            break;
+          end else if (i == words.size() - 1) passed++;
+        $display("kk_tb: %0.3f ns: image %s refused with cause bits %h, %0d frames of the phase started",
+                 $realtime, fields[0], cause, host.frames_sent - base);
+        refusals_done++;
+      end
+    join_none
+  endtask
+
+  // A commit with a reg reset asserted the number of reg cycles after the @ once
+  // commit_busy falls, and a register access in the first reg cycle after the reset.
+`ifndef NETLIST
+  task automatic commit_reg_reset(input string argument);
+    string fields [$];
+    logic [31:0] words [$];
+    logic [31:0] generation_before, generation_after, value;
+    int cycles, first;
+    bit ok;
+    realtime start;
+    split_argument(argument, fields);
+    if (fields.size() != 2 || fields[0].len() == 0) begin
+      fail($sformatf("commit_reg_reset argument %s is not <image>@<cycles>", argument));
+      return;
+    end
+    cycles = fields[1].atoi();
+
+    read_image(path_of(fields[0]), ok);
+    if (!ok) return;
+    for (int i = 0; i < image_length; i++) words.push_back(image[i]);
+    stage_image(words, first);
+    read_register(REGISTER_GENERATION, generation_before);
+    qspi.write_register(REGISTER_CONTROL, 32'h1);
+
+    // commit_busy is watched inside, because a poll could be under way when the reset comes
+    start = $realtime;
+    while (!dut.registers.commit_busy && $realtime - start < 10000.0) @(posedge dut.reg_clk);
+    if (!dut.registers.commit_busy) begin
+      fail("commit_busy not set 10 us after the commit request");
+      return;
+    end
+    do begin
+      @(negedge dut.registers.commit_busy);
+      #0;
+    end while (dut.registers.commit_busy);
+    repeat (cycles) @(posedge dut.reg_clk);
+
+    // The reset is forced on the request that the RESET register drives, for the 32
+    // cycles that a RESET write gives. A QSPI write lands on no chosen reg cycle,
+    // because its strobe comes through the SCK synchronizers.
+    fork
+      check_first_cycle("reg");
+    join_none
+    #0;
+    force dut.soft_reg_reset = 1'b1;
+    #1;
+    if (dut.reg_reset !== 1'b1 || dut.registers.commit_busy) fail("the reg reset is not asserted in the cycle chosen");
+    $display("kk_tb: %0.3f ns: reg reset asserted %0d reg cycles after commit_busy fell", $realtime, cycles);
+    repeat (32) @(posedge dut.reg_clk);
+    release dut.soft_reg_reset;
+    @(negedge dut.reg_reset);
+    #1;
+    read_register(REGISTER_GENERATION, generation_after);
+    if (generation_after !== generation_before + 32'd1)
+      fail($sformatf("GENERATION reads %h in the first reg cycle after the reset, %h before the commit",
+                     generation_after, generation_before));
+    else passed++;
+
+    read_register(REGISTER_STATUS, value);
+    if (value[3:2] !== 2'b00) fail($sformatf("STATUS %h after the commit and the reg reset", value));
+    held_event_count = count_of_image();
+    check_rule_status({"the commit across a reg reset of ", fields[0]}, 4'h0, held_event_count);
+    check_count_cleared(fields[0]);
+    staged[EVENT_COUNT_WORD] = 32'h0;
+    read_register(REGISTER_GENERATION, value);
+    if (value !== generation_before + 32'd1)
+      fail($sformatf("GENERATION %h after the commit across a reg reset from %h", value, generation_before));
+    read_events();
+    $display("kk_tb: %0.3f ns: image %s committed across a reg reset, generation %0d, %0d window events", $realtime,
+             fields[0], value, image_events.size());
+  endtask
+`endif
 
   task automatic wait_link_up();
     realtime start;
@@ -807,6 +999,10 @@ module kk_tb
     case (action)
       "commit": load_image(argument);
       "commit_in_traffic": commit_in_traffic(argument);
+      "refuse": refuse_in_traffic(argument);
+`ifndef NETLIST
+      "commit_reg_reset": commit_reg_reset(argument);
+`endif
       "link_restart":
         if (restart_by_verdict_error) begin
           realtime start;
@@ -1347,6 +1543,7 @@ module kk_tb
         action_done[phase + 1] = 1;
       end
       wait_resolved(sent, early && drops_allowed_after(phase));
+      wait (refusals_done == refusals);
     end
     wait (register_traffic_done);
 

@@ -66,8 +66,11 @@
     end
     written[0] = 32'h0000_0000;
     written[1] = ALL_ONES;
-    words[0] = written[0];
-    words[1] = written[1];
+
+    // event positions that pass the check at commit, whatever count is staged later
+    for (int entry = 0; entry < 32; entry++)
+      written[EVENT_COUNT_WORD + 1 + entry] = {written[EVENT_COUNT_WORD + 1 + entry][31:17], 17'(1000 * (entry + 1))};
+    foreach (words[k]) words[k] = written[k];
     qspi.write_words(REGISTER_STAGING, words);
   endtask
 
@@ -88,20 +91,22 @@
     qspi.write_register(REGISTER_CONTROL, 32'h1);
   endtask
 
-  task automatic finish_commit(input string section, input logic [31:0] generation);
+  task automatic finish_commit(input string section, input logic [31:0] generation, input int count);
     logic [31:0] value;
     bit reached;
     poll_register(REGISTER_STATUS, 32'h4, 32'h0, 200.0, value, reached);
     expect_true(section, reached, "commit_busy still set 200 us after the commit was requested");
     read_expect(section, REGISTER_GENERATION, generation + 1);
+    read_expect("Rule staging, RULE_STATUS (a commit taken clears bits 8 to 11 and sets event_count)",
+                REGISTER_RULE_STATUS, 32'(count));
   endtask
 
   task automatic check_registers_at_start();
     logic [31:0] value, previous, generation, status;
     logic [31:0] staged [STAGING_WORDS];
     logic [31:0] words [$];
-    logic [15:0] read_only [] = '{REGISTER_ID, REGISTER_VERSION, REGISTER_GENERATION};
-    logic [15:0] unmapped [] = '{16'h000B, 16'h000C, 16'h000F, 16'h0011, 16'h0013, 16'h0015, 16'h0016, 16'h0018,
+    logic [15:0] read_only [] = '{REGISTER_ID, REGISTER_VERSION, REGISTER_GENERATION, REGISTER_RULE_STATUS};
+    logic [15:0] unmapped [] = '{16'h000C, 16'h000F, 16'h0011, 16'h0013, 16'h0015, 16'h0016, 16'h0018,
                                  16'h0019, 16'h001F, 16'h00FF, 16'h010B, 16'h010F, 16'h01FF, 16'h0280, 16'h02FF,
                                  16'h0300, 16'h0FFF, STAGING_END, 16'h1400, 16'h1800, 16'h1FFF, 16'h2000,
                                  16'h4000, 16'h8000, 16'hFFFF};
@@ -110,9 +115,10 @@
 
     // values after configuration
     read_expect("Register map, ID", REGISTER_ID, 32'h4B4B_4450);
-    read_expect("Register map, VERSION", REGISTER_VERSION, 32'h0001_0001);
+    read_expect("Register map, VERSION", REGISTER_VERSION, 32'h0001_0002);
     read_expect("Register map, STATUS (undefined bits read 0)", REGISTER_STATUS, 32'h0, 32'hFFFF_FFFC);
     read_expect("Register map, INJECT_CONTROL", REGISTER_INJECT_CONTROL, 32'h0);
+    read_expect("Rule staging, RULE_STATUS (0 after configuration)", REGISTER_RULE_STATUS, 32'h0);
     read_expect("Register map, SCRATCH (0 after configuration)", REGISTER_SCRATCH, 32'h0);
     read_expect("Register map (write-only reads 0)", REGISTER_CONTROL, 32'h0);
     read_expect("Register map (write-only reads 0)", REGISTER_RESET, 32'h0);
@@ -147,7 +153,7 @@
     // bursts
     qspi.read_words(REGISTER_ID, 2);
     expect_value("Register port (address increments)", "burst word 0 (ID)", qspi.read_buffer[0], 32'h4B4B_4450);
-    expect_value("Register port (address increments)", "burst word 1 (VERSION)", qspi.read_buffer[1], 32'h0001_0001);
+    expect_value("Register port (address increments)", "burst word 1 (VERSION)", qspi.read_buffer[1], 32'h0001_0002);
     words = '{32'h0000_0155, 32'h0000_02AA};
     qspi.write_words(REGISTER_INJECT_FIRST, words);
     read_expect("Register port (address increments)", REGISTER_INJECT_FIRST, 32'h155, 32'h3FF);
@@ -214,7 +220,7 @@
     expect_true("Where requests meet (register write during a rule commit)", status[2] === 1'b1,
                 $sformatf("commit_busy was clear right after the staging write (STATUS %h), so the write could not be placed inside the commit", status));
     expect_value("Where requests meet (register write during a rule commit)", "staging_write_dropped", status, 32'h8, 32'h8);
-    finish_commit("Rule generation (advanced by a commit)", generation);
+    finish_commit("Rule generation (advanced by a commit)", generation, 5);
     read_expect("Where requests meet (register write during a rule commit)", REGISTER_STAGING + 16'd5, staged[5]);
     read_expect("Rule staging (event count cleared when a commit completes)", REGISTER_STAGING + 16'(EVENT_COUNT_WORD), 32'h0);
     staged[EVENT_COUNT_WORD] = 32'h0;
@@ -235,7 +241,7 @@
     qspi.read_register(REGISTER_STATUS, status);
     expect_true("Where requests meet (register write during a rule commit)", status[2] === 1'b1,
                 $sformatf("commit_busy was clear after the second request (STATUS %h), so it could not be placed inside the commit", status));
-    finish_commit("Where requests meet (second commit request ignored)", generation);
+    finish_commit("Where requests meet (second commit request ignored)", generation, 0);
 
     // other registers go on as usual
     start_commit(generation);
@@ -246,8 +252,20 @@
     expect_true("Where requests meet (register write during a rule commit)", status[2] === 1'b1,
                 $sformatf("commit_busy was clear after the SCRATCH access (STATUS %h), so it could not be placed inside the commit", status));
     expect_value("Where requests meet (other registers as usual during a commit)", "SCRATCH", value, 32'h0C0F_FEE0);
-    finish_commit("Rule generation (advanced by a commit)", generation);
+    finish_commit("Rule generation (advanced by a commit)", generation, 0);
     compare_staging("Register map, RULE_STAGING", "after the commits", staged);
+
+    // a count above 32 is refused, and the staged image is kept for the host to correct
+    qspi.write_register(REGISTER_STAGING + 16'(EVENT_COUNT_WORD), 32'd33);
+    staged[EVENT_COUNT_WORD] = 32'd33;
+    qspi.write_register(REGISTER_CONTROL, 32'h1);
+    poll_register(REGISTER_STATUS, 32'h4, 32'h0, 200.0, value, reached);
+    expect_true("Rule staging (refused commit)", reached, "commit_busy still set 200 us after the refused request");
+    read_expect("Rule staging (refused commit leaves GENERATION)", REGISTER_GENERATION, generation + 1);
+    read_expect("Rule staging, RULE_STATUS (refused, count_above_32)", REGISTER_RULE_STATUS, 32'h300);
+    qspi.write_register(REGISTER_RULE_STATUS, 32'hFFFF_F0FF);
+    read_expect("Register map, RULE_STATUS (RO ignores writes)", REGISTER_RULE_STATUS, 32'h300);
+    compare_staging("Rule staging (refused commit keeps every word)", "after a refused commit", staged);
 
     // reg reset with the flag set
     read_expect("Register map, STATUS (staging_write_dropped is sticky)", REGISTER_STATUS, 32'h8, 32'hC);
@@ -257,6 +275,7 @@
     read_expect("Register map (a reg reset clears staging_write_dropped)", REGISTER_STATUS, 32'h0, 32'hC);
     read_expect("Register map (a reg reset clears SCRATCH)", REGISTER_SCRATCH, 32'h0);
     read_expect("Register map (a reg reset keeps GENERATION)", REGISTER_GENERATION, generation + 1);
+    read_expect("Register map (a reg reset keeps RULE_STATUS)", REGISTER_RULE_STATUS, 32'h300);
     compare_staging("Register map (a reg reset keeps RULE_STAGING)", "after a reg reset", staged);
 
     // a reg reset early in a commit still lets the commit clear the event count
@@ -268,9 +287,10 @@
     qspi.read_register(REGISTER_STATUS, status);
     expect_true("Rule staging (event count cleared after a reg reset early in a commit)", status[2] === 1'b1,
                 $sformatf("commit_busy was clear after the reg reset (STATUS %h), so the reset could not be placed inside the commit", status));
-    finish_commit("Rule generation (advanced by a commit across a reg reset)", generation);
+    finish_commit("Rule generation (advanced by a commit across a reg reset)", generation, 3);
     read_expect("Rule staging (event count cleared after a reg reset early in a commit)",
                 REGISTER_STAGING + 16'(EVENT_COUNT_WORD), 32'h0);
+    staged[EVENT_COUNT_WORD] = 32'h0;
     compare_staging("Register map (a reg reset inside a commit keeps RULE_STAGING)", "after a commit across a reg reset",
                     staged);
   endtask
@@ -411,6 +431,7 @@
     read_expect("Where requests meet (reg reset while an injection is armed)", REGISTER_INJECT_FIRST, 32'h0);
     read_expect("Where requests meet (reg reset while an injection is armed)", REGISTER_INJECT_SECOND, 32'h0);
     read_expect("Register map, GENERATION (not cleared by a reset)", REGISTER_GENERATION, generation);
+    read_expect("Register map (a reg reset keeps RULE_STATUS)", REGISTER_RULE_STATUS, 32'(held_event_count));
     read_expect("Counters (cleared only by configuration)", REGISTER_LINK_RESTARTS, restarts);
     read_expect("Counters (cleared only by configuration)", REGISTER_SDRAM_REFRESHES, refreshes, 32'hFFFF_FF00);
     read_expect("Host link, Training and restart (a reg reset is no link restart)", REGISTER_STATUS, 32'h3, 32'h3);
@@ -552,5 +573,7 @@
     wait_link_restart("Host link (core reset)", restarts);
     read_expect("Rule generation (a core reset and its link restart advance it once)", REGISTER_GENERATION,
                 generation + 1);
+    read_expect("Rule staging, RULE_STATUS (kept by a core reset, which is no commit request)", REGISTER_RULE_STATUS,
+                32'(held_event_count));
     read_expect("Register map, STATUS (after a core reset)", REGISTER_STATUS, 32'h3, 32'hF);
   endtask

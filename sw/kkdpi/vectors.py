@@ -138,6 +138,20 @@ SCENARIOS = {
     "windows_ecc": Scenario(rules="windows_edges.rules", windows=True, frames=60, sizes=[16, 64, 120], flows=5,
                             phases=["ecc window"],
                             expect=["match", "context_error", "ecc_corrected"]),
+    "windows_refuse_count": Scenario(rules="windows_edges.rules", second_rules="windows_second.rules", windows=True,
+                                     frames=60, sizes=[16, 64, 120], flows=5,
+                                     phases=["refuse count_33", "refuse count_63", "commit"],
+                                     expect=["match", "restarted", "refused_in_window"]),
+    "windows_refuse_position": Scenario(rules="windows_edges.rules", second_rules="windows_far.rules", windows=True,
+                                        frames=24, sizes=[16, 64, 120], flows=4,
+                                        phases=["refuse position_0", "refuse position_131071", "refuse equal",
+                                                "refuse descending", "refuse zero_inside", "refuse zero_tail",
+                                                "commit past_count", "commit full_table"],
+                                        expect=["match", "restarted", "refused_in_window", "far_window"]),
+    "reg_reset_commit_end": Scenario(rules="windows_edges.rules", second_rules="windows_second.rules", windows=True,
+                                     frames=60, sizes=[16, 64, 120], flows=5,
+                                     phases=["commit reg_reset@0", "recommit reg_reset@1"],
+                                     expect=["match", "restarted"]),
     "xcheck_evict": Scenario(frames=0, flows=WAYS + 1, layout="collide", flow_start=0.0, scripted="evict",
                              expect=["one_set", "cross_packet", "restarted", "bad_crc"], in_ci=False),
     "netlist_windows": Scenario(rules="windows_edges.rules", windows=True, frames=40, sizes=[64, 150], flows=2,
@@ -339,6 +353,40 @@ def _size(rng, sizes):
     return rng.choice(sizes)
 
 
+# RULE_STATUS of a refused commit
+REFUSED = 1 << 8
+COUNT_ABOVE_32 = 1 << 9
+POSITION_OUT_OF_RANGE = 1 << 10
+POSITIONS_NOT_ASCENDING = 1 << 11
+LAST_POSITION = 131070
+
+
+def refusal(words):
+    """The cause bits that the event check at commit gives an image, 0 if it passes."""
+    if len(words) <= rules.EVENT_COUNT_WORD:
+        return 0
+    count = words[rules.EVENT_COUNT_WORD] & 0x3F
+    positions = [words[rules.EVENT_POSITION_BASE + entry] & 0x1FFFF for entry in range(min(count, rules.EVENTS))]
+    cause = COUNT_ABOVE_32 if count > rules.EVENTS else 0
+    if any(position == 0 or position > LAST_POSITION for position in positions):
+        cause |= POSITION_OUT_OF_RANGE
+    if any(later <= earlier for earlier, later in zip(positions, positions[1:])):
+        cause |= POSITIONS_NOT_ASCENDING
+    return cause | REFUSED if cause else 0
+
+
+def with_positions(words, positions, count=None):
+    """The image with its event positions replaced. Entries added beyond the image's own
+    set nothing and close nothing, and the count is the number of positions unless given."""
+    words = list(words)
+    own = words[rules.EVENT_COUNT_WORD] & 0x3F
+    for entry, position in enumerate(positions):
+        address = rules.EVENT_POSITION_BASE + entry
+        words[address] = (words[address] & ~0x1FFFF if entry < own else 0) | position
+    words[rules.EVENT_COUNT_WORD] = len(positions) if count is None else count
+    return words
+
+
 class Writer:
     def __init__(self, model, name, image):
         self.model = model
@@ -351,6 +399,7 @@ class Writer:
         self.events = []
         self.found = set()
         self.stale = None
+        self.unshifted = set()
 
     def frame(self, context, payload, flow_start=False, bad_crc=False):
         verdict = self.model.frame(context, payload, flow_start, crc_good=not bad_crc)
@@ -367,6 +416,25 @@ class Writer:
 
     def phase(self, action, argument=None):
         self.lines.append(f"phase {action}" + (f" {argument}" if argument is not None else ""))
+
+    # The testbench writes CONTROL once the given number of the phase's frames have
+    # started, and expects the cause bits of RULE_STATUS written after the second @.
+    def refuse(self, name, words, after, cause):
+        if refusal(words) != cause:
+            raise ScenarioError(f"{self.name}: {name} is refused with {refusal(words):#05x}, not {cause:#05x}")
+        self.phase("refuse", f"{name}@{after}@{cause:03x}")
+        engine, generation = self.model.engine, self.model.generation
+        status = self.model.commit(words)
+        if status & 0xF00 != cause or self.model.engine is not engine or self.model.generation != generation:
+            raise ScenarioError(f"{self.name}: the model takes {name} or reports {status:#05x}, "
+                                f"the event check gives {cause:#05x}")
+
+    # a reg reset asserted the given number of reg cycles after commit_busy falls
+    def commit_reg_reset(self, name, words, cycles):
+        self.phase("commit_reg_reset", f"{name}@{cycles}")
+        self.model.commit(words)
+        self.model.reset("reg")
+        self.image = words
 
 
 def _random_traffic(writer, rng, scenario, count, flows, streams, cold):
@@ -649,6 +717,89 @@ def _commit_release10(writer, rng, scenario, flows, rules_dir, images):
         writer.frame(flows[number % len(flows)], payload, flow_start=True)
 
 
+# Images for the event check at commit, built on the events of an image of the compiler.
+# The refused ones keep its automaton, so a commit taken in error shows in the verdicts.
+def _refused_image(words, label):
+    positions = image_events(words)
+    both = POSITION_OUT_OF_RANGE | POSITIONS_NOT_ASCENDING
+    if label in ("count_33", "count_63"):
+        added = [positions[-1] + 10 * (n + 1) for n in range(rules.EVENTS - len(positions))]
+        return with_positions(words, positions + added, int(label[6:])), REFUSED | COUNT_ABOVE_32
+    if label == "position_0":
+        return with_positions(words, [0] + positions[1:]), REFUSED | POSITION_OUT_OF_RANGE
+    if label == "position_131071":
+        return with_positions(words, positions[:-1] + [LAST_POSITION + 1]), REFUSED | POSITION_OUT_OF_RANGE
+    if label == "equal":
+        return with_positions(words, positions[:2] + [positions[1]] + positions[3:]), REFUSED | POSITIONS_NOT_ASCENDING
+    if label == "descending":
+        swapped = positions[:2] + [positions[3], positions[2]] + positions[4:]
+        return with_positions(words, swapped), REFUSED | POSITIONS_NOT_ASCENDING
+    if label == "zero_inside":
+        return with_positions(words, positions[:2] + [0] + positions[3:]), REFUSED | both
+    if label == "zero_tail":
+        padded = positions + [0] * (rules.EVENTS - len(positions))
+        return with_positions(words, padded, 40), REFUSED | COUNT_ABOVE_32 | both
+    raise ScenarioError(f"no refused image {label!r}")
+
+
+# entries from the count on that would each be refused below it
+def _past_count(words):
+    words = list(words)
+    count = words[rules.EVENT_COUNT_WORD] & 0x3F
+    for offset, position in enumerate((0 | 5 << 17 | 1 << 21, LAST_POSITION + 1, 7)):
+        words[rules.EVENT_POSITION_BASE + count + offset] = position
+        words[rules.EVENT_MASK_BASE + count + offset] = 0xFFFF
+    return words
+
+
+# A table of exactly 32 entries from position 1 to 131,070. The added entries set and
+# close nothing, two of them next to the first events and the rest on packet starts.
+FULL_TABLE_ADDED = [3, 4] + [frames.MAX_LENGTH * n for n in range(1, 26)]
+
+
+def _full_table(words):
+    words = list(words)
+    count = words[rules.EVENT_COUNT_WORD] & 0x3F
+    entries = [(words[rules.EVENT_POSITION_BASE + entry], words[rules.EVENT_MASK_BASE + entry]) for entry in range(count)]
+    entries = sorted(entries + [(position, 0) for position in FULL_TABLE_ADDED], key=lambda entry: entry[0] & 0x1FFFF)
+    for entry, (position, closes) in enumerate(entries):
+        words[rules.EVENT_POSITION_BASE + entry] = position
+        words[rules.EVENT_MASK_BASE + entry] = closes
+    words[rules.EVENT_COUNT_WORD] = len(entries)
+    positions = image_events(words)
+    if len(positions) != rules.EVENTS or positions[0] != 1 or positions[-1] != LAST_POSITION or refusal(words):
+        raise ScenarioError(f"the full table holds {len(positions)} events from {positions[0]} to {positions[-1]}")
+    return words
+
+
+# Two flows of 64 full packets pass every event of the full table. A pair of the far
+# window lies just outside and just inside each of its ends, in one flow or the other.
+FAR_PLANTS = ({0: b"012", 65534: b"ZQ", 131068: b"ZQ"}, {0: b"012", 65535: b"ZQ", 131069: b"ZQ"})
+
+
+def _far_flows(writer, rng, limit):
+    taken = {record[0] for record in writer.records}
+    contexts = rng.sample([n for n in range(limit) if n not in taken], len(FAR_PLANTS))
+    streams = []
+    for plants in FAR_PLANTS:
+        data = bytearray(rng.choice(FILLER) for _ in range(64 * frames.MAX_LENGTH))
+        for where, plant in plants.items():
+            data[where:where + len(plant)] = plant
+        streams.append(data)
+    verdicts = [[], []]
+    for piece in range(64):
+        for number, context in enumerate(contexts):
+            payload = bytes(streams[number][piece * frames.MAX_LENGTH:(piece + 1) * frames.MAX_LENGTH])
+            verdicts[number].append(writer.frame(context, payload, flow_start=piece == 0))
+
+    # byte 1 alone in the first window, pairs ending at 65,536 and 131,069 in the far one
+    matched = [[piece for piece, verdict in enumerate(flow) if verdict.rule_bitmap & 0b10] for flow in verdicts]
+    starts = [(flow[0].rule_bitmap, flow[0].first_offset, flow[0].match_count) for flow in verdicts]
+    if matched != [[63], [32]] or starts != [(1, 1, 1), (1, 1, 1)]:
+        raise ScenarioError(f"{writer.name}: the far window matches in packets {matched}, the first in {starts}")
+    writer.found.add("far_window")
+
+
 def _check_injections(writer):
     corrected = uncorrectable = 0
     last = (0, 0)
@@ -794,6 +945,8 @@ def _check_event_shifts(writer, images):
     release 1.0 image, must each change a verdict."""
     events = parse_frames(writer.lines, writer.name)
     for name, words in images.items():
+        if name in writer.unshifted:
+            continue
         for entry, position in enumerate(image_events(words)):
             for delta in (-1, 1):
                 moved = _shifted(words, entry, delta)
@@ -887,11 +1040,36 @@ def generate(name, scenario, seed, rules_dir=CASES, frame_count=None, limit=4096
     poisoned = 0
     injected = {"writeback": 0, "fill": 0}
     for action in scenario.phases:
-        if action.startswith("commit") or action == "recommit":
+        kind = action.split()[0]
+        if kind in ("commit", "recommit", "refuse"):
             offsets = _last_offsets(writer)
             if any(_inside(offsets.get(context, 0), image_events(writer.image)) for context in flows):
-                writer.found.add("commit_mid_window")
-        if action == "commit":
+                writer.found.add("refused_in_window" if kind == "refuse" else "commit_mid_window")
+        if kind == "refuse":
+            second = rules.compile_rules(rules.read_rules(Path(rules_dir) / scenario.second_rules)).words
+            label = action.split()[1]
+            refused, cause = _refused_image(second, label)
+            images[f"{name}_{label}.image"] = refused
+            writer.unshifted.add(f"{name}_{label}.image")
+            writer.refuse(f"{name}_{label}.image", refused, scenario.frames // 3, cause)
+        elif action in ("commit past_count", "commit full_table"):
+            second = rules.compile_rules(rules.read_rules(Path(rules_dir) / scenario.second_rules)).words
+            label = action.split()[1]
+            words = _past_count(second) if label == "past_count" else _full_table(second)
+            images[f"{name}_{label}.image"] = words
+            writer.unshifted.add(f"{name}_{label}.image")
+            writer.commit(f"{name}_{label}.image", words)
+            if label == "full_table":
+                _far_flows(writer, rng, limit)
+        elif kind in ("commit", "recommit") and action.split()[-1].startswith("reg_reset@"):
+            cycles = int(action.split("@")[1])
+            if kind == "commit":
+                second = rules.compile_rules(rules.read_rules(Path(rules_dir) / scenario.second_rules)).words
+                images[f"{name}_b.image"] = second
+                writer.commit_reg_reset(f"{name}_b.image", second, cycles)
+            else:
+                writer.commit_reg_reset(f"{name}.image", image, cycles)
+        elif action == "commit":
             second = rules.compile_rules(rules.read_rules(Path(rules_dir) / scenario.second_rules)).words
             images[f"{name}_b.image"] = second
             writer.commit(f"{name}_b.image", second)
@@ -923,7 +1101,7 @@ def generate(name, scenario, seed, rules_dir=CASES, frame_count=None, limit=4096
             raise ScenarioError(f"{name}: unknown phase action {action!r}")
 
         # every flow starts again at byte 0 after a commit, and so do its planted windows
-        if scenario.windows and (action.startswith("commit") or action == "recommit"):
+        if scenario.windows and kind in ("commit", "recommit"):
             for stream in streams.values():
                 stream.started = False
         _random_traffic(writer, rng, scenario, scenario.frames, flows, streams, cold)
@@ -1289,6 +1467,11 @@ def _replay(events, image, load, source):
         elif action == "commit_in_traffic":
             image_name, _, count = argument.rpartition("@")
             deferred = [int(count), load(image_name)]
+        elif action == "refuse":
+            model.commit(load(argument.split("@")[0]))
+        elif action == "commit_reg_reset":
+            model.commit(load(argument.split("@")[0]))
+            model.reset("reg")
         elif action == "poison":
             model.poison(int(argument, 16))
         elif action == "inject" and argument == "cancel":
