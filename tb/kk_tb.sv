@@ -620,7 +620,7 @@ module kk_tb
     fork
       begin
         logic [31:0] generation_after;
-        int holds_before, from;
+        int holds_before;
         while (host.frames_sent - base < after) #50;
         holds_before = commit_holds;
         qspi.write_register(REGISTER_CONTROL, 32'h1);
@@ -635,13 +635,12 @@ module kk_tb
         if (commit_holds != holds_before) fail($sformatf("dispatch was held for the refused commit of %s", fields[0]));
         else passed++;
 
-        // every word written, and the whole event section, reads back as staged
-        from = first < EVENT_COUNT_WORD ? first : EVENT_COUNT_WORD;
-        qspi.read_words(REGISTER_STAGING + 16'(from), words.size() - from);
-        for (int i = from; i < words.size(); i++)
-          if (qspi.read_buffer[i - from] !== words[i]) begin
+        // the words were read back once staged, so only the event section is read again
+        qspi.read_words(REGISTER_STAGING + 16'(EVENT_COUNT_WORD), words.size() - EVENT_COUNT_WORD);
+        for (int i = EVENT_COUNT_WORD; i < words.size(); i++)
+          if (qspi.read_buffer[i - EVENT_COUNT_WORD] !== words[i]) begin
             fail($sformatf("staging word %0d reads %h after the refused commit, %h staged", i,
-                           qspi.read_buffer[i - from], words[i]));
+                           qspi.read_buffer[i - EVENT_COUNT_WORD], words[i]));
             break;
           end else if (i == words.size() - 1) passed++;
         $display("kk_tb: %0.3f ns: image %s refused with cause bits %h, %0d frames of the phase started",
@@ -653,6 +652,8 @@ module kk_tb
 
   // A commit with a reg reset asserted the number of reg cycles after the @ once
   // commit_busy falls, and a register access in the first reg cycle after the reset.
+  // At -1 the reset is asserted as the last cycle of commit_busy begins, in which
+  // word 644 is cleared. No port shows that cycle, so the staging clear is watched.
 `ifndef NETLIST
   task automatic commit_reg_reset(input string argument);
     string fields [$];
@@ -682,11 +683,18 @@ module kk_tb
       fail("commit_busy not set 10 us after the commit request");
       return;
     end
-    do begin
-      @(negedge dut.registers.commit_busy);
-      #0;
-    end while (dut.registers.commit_busy);
-    repeat (cycles) @(posedge dut.reg_clk);
+    if (cycles < 0) begin
+      do begin
+        @(posedge dut.registers.count_clear);
+        #0;
+      end while (!dut.registers.count_clear);
+    end else begin
+      do begin
+        @(negedge dut.registers.commit_busy);
+        #0;
+      end while (dut.registers.commit_busy);
+      repeat (cycles) @(posedge dut.reg_clk);
+    end
 
     // The reset is forced on the request that the RESET register drives, for the 32
     // cycles that a RESET write gives. A QSPI write lands on no chosen reg cycle,
@@ -697,11 +705,13 @@ module kk_tb
     #0;
     force dut.soft_reg_reset = 1'b1;
     #1;
-    if (dut.reg_reset !== 1'b1 || dut.registers.commit_busy) fail("the reg reset is not asserted in the cycle chosen");
-    $display("kk_tb: %0.3f ns: reg reset asserted %0d reg cycles after commit_busy fell", $realtime, cycles);
+    if (dut.reg_reset !== 1'b1 || dut.registers.commit_busy !== (cycles < 0))
+      fail("the reg reset is not asserted in the cycle chosen");
+    $display("kk_tb: %0.3f ns: reg reset asserted at reg cycle %0d from the fall of commit_busy", $realtime, cycles);
     repeat (32) @(posedge dut.reg_clk);
     release dut.soft_reg_reset;
     @(negedge dut.reg_reset);
+    if (first_cycle_late) @(posedge dut.reg_clk);
     #1;
     read_register(REGISTER_GENERATION, generation_after);
     if (generation_after !== generation_before + 32'd1)

@@ -147,10 +147,12 @@ SCENARIOS = {
                                         phases=["refuse position_0", "refuse position_131071", "refuse equal",
                                                 "refuse descending", "refuse zero_inside", "refuse zero_tail",
                                                 "commit past_count", "commit full_table"],
-                                        expect=["match", "restarted", "refused_in_window", "far_window"]),
+                                        expect=["match", "restarted", "refused_in_window"]),
+    "windows_full_table": Scenario(rules="windows_far.rules", frames=20, sizes=[16, 64, 120], flows=4,
+                                   scripted="full_table", expect=["match", "far_window"]),
     "reg_reset_commit_end": Scenario(rules="windows_edges.rules", second_rules="windows_second.rules", windows=True,
-                                     frames=60, sizes=[16, 64, 120], flows=5,
-                                     phases=["commit reg_reset@0", "recommit reg_reset@1"],
+                                     frames=40, sizes=[16, 64, 120], flows=5,
+                                     phases=["commit reg_reset@-1", "recommit reg_reset@0", "commit reg_reset@1"],
                                      expect=["match", "restarted"]),
     "xcheck_evict": Scenario(frames=0, flows=WAYS + 1, layout="collide", flow_start=0.0, scripted="evict",
                              expect=["one_set", "cross_packet", "restarted", "bad_crc"], in_ci=False),
@@ -429,7 +431,7 @@ class Writer:
             raise ScenarioError(f"{self.name}: the model takes {name} or reports {status:#05x}, "
                                 f"the event check gives {cause:#05x}")
 
-    # a reg reset asserted the given number of reg cycles after commit_busy falls
+    # a reg reset asserted the given number of reg cycles after commit_busy falls, or in its last cycle at -1
     def commit_reg_reset(self, name, words, cycles):
         self.phase("commit_reg_reset", f"{name}@{cycles}")
         self.model.commit(words)
@@ -1012,6 +1014,8 @@ def generate(name, scenario, seed, rules_dir=CASES, frame_count=None, limit=4096
         raise ScenarioError(f"context limit {limit} outside {SETS} to {1 << 18}")
     rule_list = rules.read_rules(Path(rules_dir) / scenario.rules)
     image = rules.compile_rules(rule_list).words
+    if scenario.scripted == "full_table":
+        image = _full_table(image)
     model = Model(image)
     writer = Writer(model, name, image)
     images = {f"{name}.image": image}
@@ -1035,6 +1039,8 @@ def generate(name, scenario, seed, rules_dir=CASES, frame_count=None, limit=4096
         _eviction_script(writer, flows)
     if scenario.scripted == "carry":
         _carry_script(writer, rng, scenario, flows, streams)
+    if scenario.scripted == "full_table":
+        _far_flows(writer, rng, limit)
     _random_traffic(writer, rng, scenario, scenario.frames, flows, streams, cold)
 
     poisoned = 0
@@ -1059,8 +1065,6 @@ def generate(name, scenario, seed, rules_dir=CASES, frame_count=None, limit=4096
             images[f"{name}_{label}.image"] = words
             writer.unshifted.add(f"{name}_{label}.image")
             writer.commit(f"{name}_{label}.image", words)
-            if label == "full_table":
-                _far_flows(writer, rng, limit)
         elif kind in ("commit", "recommit") and action.split()[-1].startswith("reg_reset@"):
             cycles = int(action.split("@")[1])
             if kind == "commit":

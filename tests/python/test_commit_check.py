@@ -130,7 +130,7 @@ def test_taken_commit_clears_the_cause_bits():
     model = Model(windowed())
     assert model.rule_status == 14
     assert model.commit(with_events(second(), [0])) == REFUSED | POSITION | 14
-    assert model.commit(with_events(second(), [7], count=33)) == REFUSED | COUNT | 14
+    assert model.commit(with_events(second(), list(range(7, 39)), count=33)) == REFUSED | COUNT | 14
     assert model.commit(second()) == 5
     assert model.commit(second()[:rules.AUTOMATON_WORDS]) == 0
 
@@ -152,3 +152,32 @@ def test_refusal_scenarios_stage_each_cause(name, causes):
     for image, _, cause in refusals:
         assert vectors.refusal(images[image]) == int(cause, 16)
     assert writer.model.generation == 1 + sum(line.startswith("phase commit") for line in writer.lines)
+
+
+def test_full_table_reaches_its_last_event():
+    images, writer = vectors.generate("windows_full_table", vectors.SCENARIOS["windows_full_table"], seed=1)
+    words = images["windows_full_table.image"]
+    assert vectors.image_events(words)[0] == 1 and vectors.image_events(words)[-1] == 131070
+    assert words[644] == 32 and vectors.refusal(words) == 0
+    assert max(verdict.flow_offset for *_, verdict in writer.records) >= 131071
+
+
+def test_writer_checks_the_cause_and_the_model():
+    words = with_events(second(), [0, 64])
+    writer = vectors.Writer(Model(windowed()), "planted", windowed())
+    with pytest.raises(vectors.ScenarioError, match="is refused with"):
+        writer.refuse("planted.image", words, 1, REFUSED | ORDER)
+
+    # a model that takes every image
+    taken = vectors.Writer(Model(windowed()), "planted", windowed())
+    engine = taken.model.engine
+    taken.model.commit = lambda image: setattr(taken.model, "engine", copy.copy(engine)) or 0
+    with pytest.raises(vectors.ScenarioError, match="the model takes"):
+        taken.refuse("planted.image", words, 1, REFUSED | POSITION)
+
+
+def test_far_flows_check_the_window_ends(monkeypatch):
+    shifted = ({0: b"012", 65534: b"ZQ", 131069: b"ZQ"}, vectors.FAR_PLANTS[1])
+    monkeypatch.setattr(vectors, "FAR_PLANTS", shifted)
+    with pytest.raises(vectors.ScenarioError, match="far window matches"):
+        vectors.generate("windows_full_table", vectors.SCENARIOS["windows_full_table"], seed=1)
