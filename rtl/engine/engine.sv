@@ -78,12 +78,12 @@ module engine
   end
 
   // job slots, one per buffer half
-  logic [1:0] slot_valid, slot_started, slot_copied, slot_loads;
+  logic [1:0] slot_valid, slot_started, slot_copied, slot_loads, slot_empty;
   engine_job_t [1:0] slot_job;
   logic oldest;
-  logic accept;
-  // kept, so that the stall and release are each one LUT from their registers
-  // and not folded into the slot and age logic they feed
+  // kept, so that the accept, stall and release are each a small cone of their
+  // own and not folded into the slot and age logic they feed
+  (* keep *) logic accept;
   (* keep *) logic release_slot;
   logic release_half;
 
@@ -95,6 +95,7 @@ module engine
     if (accept) begin
       slot_job[job.half] <= job;
       slot_loads[job.half] <= !job.flow_start && !job.skip_load;
+      slot_empty[job.half] <= job.length == '0;
     end
 
   always_ff @(posedge clk)
@@ -223,16 +224,27 @@ module engine
   logic [11:0] candidate_length;
   logic tables_ready;
 
-  assign ready_oldest = slot_valid[oldest] && !slot_started[oldest] && slot_copied[oldest]
-    && (!slot_loads[oldest] || (load_busy && load_half == oldest && load_ready));
-  assign ready_younger = slot_valid[!oldest] && !slot_started[!oldest] && slot_copied[!oldest]
-    && slot_started[oldest]
-    && (!slot_loads[!oldest] || (load_busy && load_half == !oldest && load_ready));
+  // kept, so that the start decision is a few small cones and not one chain
+  // that the mapper may stretch to the depth of the slowest path in the core
+  (* keep *) logic [1:0] slot_ready;
+  (* keep *) logic feed_done, feed_start;
+
+  always_comb
+    for (int half = 0; half < 2; half++)
+      slot_ready[half] = slot_valid[half] && !slot_started[half] && slot_copied[half]
+        && (!slot_loads[half] || (load_busy && load_half == 1'(half) && load_ready));
+
+  assign ready_oldest = slot_ready[oldest];
+  assign ready_younger = slot_ready[!oldest] && slot_started[oldest];
   assign start_candidate_valid = !feeding && tables_ready && (ready_oldest || ready_younger);
   assign start_candidate = ready_oldest ? oldest : !oldest;
   assign candidate_length = slot_job[start_candidate].length;
+  assign feed_done = feed_offset == feed_last_offset;
+  assign feed_start = !reset && advance && start_candidate_valid;
 
-  always_ff @(posedge clk)
+  // feed_start is never asserted in reset, and it overrides the clear of
+  // token 0 on an advance
+  always_ff @(posedge clk) begin
     if (reset) begin
       token[0] <= '0;
       feeding <= 1'b0;
@@ -244,25 +256,28 @@ module engine
         if (feeding) begin
           token[0].valid <= 1'b1;
           token[0].start <= 1'b0;
-          token[0].last <= feed_offset == feed_last_offset;
+          token[0].last <= feed_done;
           token[0].half <= feed_half;
           token[0].offset <= feed_offset;
           feed_offset <= feed_offset + 1'b1;
-          feeding <= feed_offset != feed_last_offset;
-        end else if (start_candidate_valid) begin
-          token[0].valid <= 1'b1;
-          token[0].start <= 1'b1;
-          token[0].last <= candidate_length == 0;
-          token[0].half <= start_candidate;
-          token[0].offset <= '0;
-          slot_started[start_candidate] <= 1'b1;
-          feeding <= candidate_length != 0;
-          feed_half <= start_candidate;
-          feed_offset <= '0;
-          feed_last_offset <= 11'(candidate_length - 1'b1);
+          feeding <= !feed_done;
         end
       end
     end
+
+    if (feed_start) begin
+      token[0].valid <= 1'b1;
+      token[0].start <= 1'b1;
+      token[0].last <= slot_empty[start_candidate];
+      token[0].half <= start_candidate;
+      token[0].offset <= '0;
+      slot_started[start_candidate] <= 1'b1;
+      feeding <= !slot_empty[start_candidate];
+      feed_half <= start_candidate;
+      feed_offset <= '0;
+      feed_last_offset <= 11'(candidate_length - 1'b1);
+    end
+  end
 
   always_ff @(posedge clk)
     if (reset)
@@ -287,34 +302,50 @@ module engine
   // automaton
   logic [POSITIONS-1:0] position_vector, load_position;
   logic [STATES-1:0] state_vector, load_state, initial_state;
-  logic loop_start, loop_step, loop_load, loop_loads;
+  logic loop_start, loop_step, loop_load;
   // the mode and half of the running job come from the slot flags and the token
   /* verilator lint_off UNUSEDSIGNAL */
   engine_job_t loop_job;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic loop_fresh, loop_initial;
+  logic loop_fresh;
 
   assign loop_job = slot_job[token[4].half];
   assign loop_start = advance && token[4].valid && token[4].start;
   assign loop_step = advance && token[4].valid && !token[4].start;
-  assign loop_loads = loop_job.flow_start || slot_loads[token[4].half];
-  assign loop_load = loop_start && loop_loads;
   assign loop_fresh = loop_job.flow_start;
-  assign loop_initial = loop_fresh || start_poisoned || start_uncorrectable || !start_gen_match;
+
+  // whether a start token loads, and whether it loads the initial state, are
+  // decided at stage 2 and carried with the token. the slot and the start
+  // register do not change while a start token that reads them is in stages
+  // 2 to 4, so the carried flags equal a decision taken at each stage.
+  logic ahead_load, ahead_initial, loop_loads, loop_initial;
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      ahead_load <= 1'b0;
+      loop_loads <= 1'b0;
+    end else if (advance) begin
+      ahead_load <= token[2].valid && token[2].start
+        && (slot_job[token[2].half].flow_start || slot_loads[token[2].half]);
+      loop_loads <= ahead_load;
+    end
+
+  always_ff @(posedge clk)
+    if (advance) begin
+      ahead_initial <= slot_job[token[2].half].flow_start || start_poisoned || start_uncorrectable
+        || !start_gen_match;
+      loop_initial <= ahead_initial;
+    end
+
+  assign loop_load = advance && loop_loads;
   assign load_position = loop_initial ? '0 : start_position_saved;
   assign load_state = loop_initial ? initial_state : start_state_saved;
 
   // window events, from one stage ahead of the loop to the tally
-  logic ahead_start, ahead_loads, ahead_initial, ahead_fresh;
   logic [RULE_STATE_BASE-1:0] gated_set;
   logic [RULES-1:0] closed;
   logic [5:0] tally_next_event;
   logic [31:0] flow_offset;
-
-  assign ahead_fresh = slot_job[token[3].half].flow_start;
-  assign ahead_start = token[3].valid && token[3].start;
-  assign ahead_loads = ahead_fresh || slot_loads[token[3].half];
-  assign ahead_initial = ahead_fresh || start_poisoned || start_uncorrectable || !start_gen_match;
 
   engine_events events (
     .clk,
@@ -324,7 +355,7 @@ module engine
     .config_data (config_data_q),
     .advance,
     .ahead_byte (token[3].valid && !token[3].start),
-    .ahead_load (ahead_start && ahead_loads),
+    .ahead_load,
     .ahead_next_event (ahead_initial ? '0 : start_event_saved),
     .ahead_flow_offset (ahead_initial ? '0 : start_offset_saved),
     .flow_offset,
@@ -407,15 +438,30 @@ module engine
 
   // match tally, one cycle behind the automaton
   tally_t tally, tally_next;
-  logic [RULES-1:0] accept_vector;
+  logic accept_any;
   logic [3:0] lowest_rule;
+
+  // the accept bits, the groups of four and the lowest rule of each group are
+  // kept, so that the priority encoder is mapped as a tree and not as a chain
+  (* keep *) logic [RULES-1:0] accept_vector;
+  (* keep *) logic [RULES/4-1:0] accept_group;
+  (* keep *) logic [RULES/2-1:0] group_rule;
 
   assign accept_vector = state_vector[RULE_STATE_BASE +: RULES] & ~closed;
 
+  always_comb
+    for (int group = 0; group < RULES / 4; group++) begin
+      accept_group[group] = |accept_vector[4*group +: 4];
+      group_rule[2*group +: 2] = accept_vector[4*group] ? 2'd0 : accept_vector[4*group+1] ? 2'd1
+        : accept_vector[4*group+2] ? 2'd2 : 2'd3;
+    end
+
+  assign accept_any = |accept_group;
+
   always_comb begin
-    lowest_rule = '0;
-    for (int rule = RULES - 1; rule >= 0; rule--)
-      if (accept_vector[rule]) lowest_rule = 4'(rule);
+    lowest_rule = {2'd3, group_rule[RULES/2-1 -: 2]};
+    for (int group = RULES / 4 - 2; group >= 0; group--)
+      if (accept_group[group]) lowest_rule = {2'(group), group_rule[2*group +: 2]};
   end
 
   always_comb begin
@@ -427,8 +473,8 @@ module engine
       tally_next.index = tally.index + 1'b1;
       tally_next.rule_bitmap = tally.rule_bitmap | accept_vector;
       // no saturation needed, because a payload is at most 4,095 bytes
-      tally_next.match_count = tally.match_count + 16'(|accept_vector);
-      if (|accept_vector && !tally.found) begin
+      tally_next.match_count = tally.match_count + 16'(accept_any);
+      if (accept_any && !tally.found) begin
         tally_next.found = 1'b1;
         tally_next.first_rule = lowest_rule;
         tally_next.first_offset = 16'(tally.index);
@@ -440,7 +486,7 @@ module engine
     if (advance && token[5].valid) tally <= tally_next;
 
   // finished job, context store then verdict
-  assign release_slot = advance && token[5].valid && token[5].last;
+  assign release_slot = token[5].valid && token[5].last && finish_state == FINISH_EMPTY;
   assign release_half = run_half;
   assign advance = !(token[5].valid && token[5].last && finish_state != FINISH_EMPTY);
 
@@ -508,7 +554,7 @@ module engine
 
   // the event unit reads the start register a stage before the loop does
   always_ff @(posedge clk)
-    for (int stage = 3; stage <= 4; stage++)
+    for (int stage = 2; stage <= 4; stage++)
       if (!reset && token[stage].valid && token[stage].start && slot_loads[token[stage].half])
         assert (load_busy && load_ready && load_half == token[stage].half && !cache_read_valid)
         else $error("engine %0d: start register not held for the start token at stage %0d", INDEX, stage);

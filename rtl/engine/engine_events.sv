@@ -126,19 +126,45 @@ module engine_events
 
   // flow_offset is that of the next byte to reach this stage. all 32 bits
   // are counted, because an event below 2^17 is due again once it wraps.
-  assign take = ahead_byte && event_valid && flow_offset[31:EVENT_POSITION_BITS] == '0
-    && event_position == flow_offset[EVENT_POSITION_BITS-1:0];
+  // the partial compares are kept, so that the take is a tree of two levels
+  localparam int OFFSET_HIGH_BITS = 32 - EVENT_POSITION_BITS;
+  localparam int POSITION_PAIRS = (EVENT_POSITION_BITS + 1) / 2;
+  localparam int HIGH_PARTS = (OFFSET_HIGH_BITS + 3) / 4;
+
+  logic [2*POSITION_PAIRS-1:0] position_difference;
+  logic [4*HIGH_PARTS-1:0] offset_high;
+  (* keep *) logic [POSITION_PAIRS-1:0] position_equal;
+  (* keep *) logic [HIGH_PARTS-1:0] high_zero;
+
+  assign position_difference = (2*POSITION_PAIRS)'(event_position ^ flow_offset[EVENT_POSITION_BITS-1:0]);
+  assign offset_high = (4*HIGH_PARTS)'(flow_offset[31:EVENT_POSITION_BITS]);
+
+  always_comb begin
+    for (int pair = 0; pair < POSITION_PAIRS; pair++)
+      position_equal[pair] = position_difference[2*pair +: 2] == '0;
+    for (int part = 0; part < HIGH_PARTS; part++)
+      high_zero[part] = offset_high[4*part +: 4] == '0;
+  end
+
+  assign take = ahead_byte && event_valid && &high_zero && &position_equal;
 
   // a take reloads the entry from the index kept one ahead, so the RAM read
   // starts and ends at a register and the next byte can take the next event
   assign entry_read = ahead_load ? ahead_next_event : next_event_plus;
+
+  // both outcomes of the valid check come from registers, so that the load
+  // select is the only level between the read index and event_valid
+  (* keep *) logic load_valid, plus_valid;
+
+  assign load_valid = !ahead_next_event[5] && below(ahead_next_event, event_count);
+  assign plus_valid = !next_event_plus[5] && below(next_event_plus, event_count);
 
   always_ff @(posedge clk)
     if (advance && (ahead_load || take)) begin
       event_position <= entry_word[EVENT_POSITION_BITS-1:0];
       event_state <= entry_word[EVENT_POSITION_BITS +: 4];
       event_sets <= entry_word[EVENT_POSITION_BITS + 4];
-      event_valid <= !entry_read[5] && below(entry_read, event_count);
+      event_valid <= ahead_load ? load_valid : plus_valid;
       next_event <= entry_read;
       next_event_plus <= increment(entry_read);
     end
