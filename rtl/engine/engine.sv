@@ -71,9 +71,14 @@ module engine
   logic [9:0] config_address_q;
   logic [31:0] config_data_q;
 
+  // the write flag and the address load with an enable, so that synthesis
+  // does not merge them with the next stage of the chain, which registers the
+  // same signals. a merged stage was placed at the next engine, and the decode
+  // of the builders' enables began with a hop across the die. the flag also
+  // loads in reset, so that it is never left unknown.
   always_ff @(posedge clk) begin
-    config_write_q <= config_write;
-    config_address_q <= config_address;
+    if (reset || config_write || config_write_q) config_write_q <= config_write;
+    if (config_write) config_address_q <= config_address;
     config_data_q <= config_data;
   end
 
