@@ -134,3 +134,164 @@ engine, not a path of the event unit. In the full device the core clock met
 ### Not run
 
 The timing of the eight engines together, and of the full device with the floorplan, was not run for release 1.1. Only the loop was seen on the critical path, so the event unit's own paths were not reported separately.
+
+## Context load and control paths after release 1.1
+
+In the release 1.1 place and route, seed 3 met core_clk at only 94.70 MHz. Its
+critical path ran in engine 5 from a token flip-flop through the start
+register's generation check and the event table's read index into
+`event_valid`, ten LUTs in all:
+
+```
+Info:   clk-to-q  0.40  0.40 Source core.engines[5].engine.token_TRELLIS_FF_Q_29.Q
+Info:    routing  1.93  3.85 Net core.engines[5].engine.start_gen_match_LUT4_D_C_LUT4_D_Z[0] (65,49) -> (86,48)
+Info:    routing  0.99  7.20 Net core.engines[5].engine.events.entry_read[1] (91,45) -> (93,43)
+Info:      setup  0.00  10.56 Source core.engines[5].engine.events.event_valid_TRELLIS_FF_Q.DI
+Info: 2.19 ns logic, 8.36 ns routing
+```
+
+The engine decided at stage 3 whether a start token loads a context and
+whether it loads the initial state, from the token, the slot flags and the
+start register's flags. The table's read index was a mux on that decision, and
+`event_valid` compared the index with the event count. The engine synthesized
+alone maps this path in 7 levels. In the full synthesis ABC maps each cone
+only as fast as the slowest path of the core demands (12 levels, outside the
+engines), and it folds cones that are not critical into longer chains. The
+tally's priority encoder became a chain of 11 LUTs in the same way.
+
+### Changes
+
+The cycle behaviour of the engine is unchanged.
+
+- Whether a start token loads, and whether it loads the initial state, are registered at stage 2 and carried to stages 3 and 4. The slot and the start register do not change while such a token is in stages 2 to 4, and the simulation check of the start register now covers stage 2 as well.
+- `event_valid` selects one of two checks made from registers, that of the loaded index and that of the index after a take.
+- The start of a scan, the match tally and the window take are split by kept nets into cones of a few LUTs. A zero job length is flagged in the slot when the job is accepted.
+- `release_slot` is decoded from the token and finish state registers, not through `advance`.
+
+LUT levels were counted on the full synthesis from flip-flop to flip-flop,
+with a LUT4, a LUT RAM read and a carry cell each as one level. The table gives
+the deepest path into each group of engine registers over all eight engines.
+
+| Endpoint | Release 1.1 | Now |
+|---|---|---|
+| `event_valid` | 10 | 7 |
+| `next_event_plus` | 8 | 6 |
+| `event_position`, `event_state`, `event_sets` | 7 | 5 |
+| `gated_set` | 8 | 7 |
+| `tally` | 11 | 7 |
+| `token[0]`, `feeding` | 10 | 7 |
+| `feed_offset`, `feed_last_offset`, `feed_half` | 9 | 5 |
+| `slot_started` | 8 | 7 |
+| `oldest` | 8 | 6 |
+| table builders (`read_word`, `collect`) | 6 | 6 |
+| `finish_state` | 8 | 8 |
+
+Two deeper paths end at engine flip-flops, and their logic lies outside the
+engine. The enable of `finish_state` comes from the dispatcher's
+`verdict_ready`, which takes 7 of the 8 levels. The `cache_ack` flip-flop,
+at 9 to 11 levels depending on the run, is named after the engine's input,
+but its logic is the context cache's request arbiter
+(`core.cache.priority_mask` through `pick`).
+
+### Rule image registers
+
+Of the twenty worst core_clk paths of each release 1.1 seed, 45 of the 80
+began at one address bit of the rule image chain, `config_address_stage[5][9]`
+with 16 loads, and ended at enables of engine 4's table builders after 4 to 6
+LUT levels. The worst, on seed 1, took 10.136 ns, 5.080 ns of it in the hop
+from (33,71) to (100,26).
+
+Each engine registers the image it takes from the chain, and the next chain
+stage registers the same signals, so synthesis merged the two. The merged
+register of stage 5 drove the decode of engine 4 and the class RAM write
+address of engine 3, and it was placed beside engine 3 at the other side of
+the die. The engine's write flag and address now load with an enable, which
+keeps them apart from the chain. Each now drives only its own engine, and the
+chain hop ends at a register. The data word is still merged with the chain,
+because its paths end at registers and RAM inputs after at most a carry chain,
+and a copy would take 32 flip-flops an engine, more than the growth limit
+leaves.
+
+| Full synthesis, scan engines | LUT sites | Flip-flops | Block RAMs | Per engine, sites | Per engine, flip-flops |
+|---|---|---|---|---|---|
+| release 1.0 | 22,611 | 17,051 | 32 | 2,826.4 | 2,131.4 |
+| release 1.1 | 24,544 | 18,415 | 32 | 3,068.0 (+241.6) | 2,301.9 (+170.5) |
+| now | 24,603 | 18,545 | 32 | 3,075.4 (+249.0) | 2,318.1 (+186.8) |
+
+## Engine alone against 120 MHz
+
+The engine was timed alone with the commands of the release 1.1 section, at
+`--freq 90` and `--freq 120`, seeds 1 and 2. The static placer gave the same
+placement and the same figure at both targets in every run, so one column per
+seed is shown. The target is 120 MHz on both seeds.
+
+| Run | LUT4 | LUT RAM | FF | Seed 1 (MHz) | Seed 2 (MHz) |
+|---|---|---|---|---|---|
+| release 1.1 | 1,781 | 276 | 2,440 | 112.89 | 115.61 |
+| load decision at stage 2 | 1,805 | 276 | 2,446 | 114.27 | 117.29 |
+| and tally and take split | 1,824 | 276 | 2,446 | 115.81 | 118.43 |
+| and scan start split | 1,817 | 276 | 2,446 | 118.32 | 117.26 |
+| and `release_slot` decoded | 1,824 | 276 | 2,446 | 114.57 | 114.40 |
+| committed, rule image registers with an enable | 1,818 | 276 | 2,446 | 117.12 | 116.74 |
+| attempt 1, state register copy | 1,803 | 276 | 2,478 | 116.63 | 119.27 |
+| attempt 2, one write address for both builders | 1,823 | 276 | 2,446 | 117.87 | 117.55 |
+| attempt 3, one buffer in each builder | 1,817 | 276 | 2,062 | 118.57 | 113.51 |
+
+The critical path of every run is still the state loop, with six cells and
+1.48 ns of logic, and its routing varies from 6.9 to 7.3 ns. None of the
+changes above touches the loop, yet its figure moves between 114.4 and
+118.4 MHz as the rest of the engine changes, so a difference of a few MHz is
+within the spread of the placement. At 120 MHz the loop's routing must stay
+below 6.85 ns.
+
+Attempt 1 was made on the netlist of the third row, attempts 2 and 3 on that
+of the fourth. The attempts were timed only and not simulated, because none
+was kept.
+
+### Attempt 1, a copy of the state register
+
+The first hop of the loop, from a state flip-flop to the enable tables, took
+1.85 to 2.14 ns, because each state bit reaches the tables of all 16 position
+blocks. A copy of the state register drove the upper eight blocks. Yosys merged
+a copy written in RTL with the original, so it was built from 32 TRELLIS_FF
+cells that share the set and enable nets of the original. The first hop fell
+to 1.48 ns, but the hop from a position to the trigger tables grew to 1.80 ns,
+and the figures rose by 0.8 MHz on both seeds, within the spread. It was not
+kept, because it needs a simulation model of the flip-flop cell and 32
+flip-flops an engine, of the 26 that the growth limit now leaves.
+
+```
+Info:    routing  1.48  1.88 Net state_vector[31] (57,39) -> (67,42)
+Info:    routing  1.80  5.74 Net automaton.stepped[41] (65,43) -> (60,32)
+Info: 1.48 ns logic, 7.10 ns routing
+```
+
+### Attempt 2, one write address for both builders
+
+In the placement of seed 1 the 128 enable tables lay in one band (y 48 to 56)
+and the 128 trigger tables in another (y 36 to 45), with the state flip-flops
+beside the trigger band, so every turn of the loop crossed between the bands
+twice. The builders' write addresses, four nets of 128 tables each, were the
+only nets that joined all tables of one kind and none of the other. Both
+builders were given one free-running write address, which a block's 16 writes
+cover once wherever they start. The bands stayed where they were (y 47 to 55
+and 36 to 43), and the figures moved by less than 0.5 MHz.
+
+### Attempt 3, one buffer in each builder
+
+The builders, about 880 cells, lay across the trigger band. Each builder
+collects a block in one register and writes the tables from a second, so
+that the next block is read during the writes. With the second register
+removed, an engine has 384 flip-flops fewer, and a build would take about 370
+cycles instead of 266 by a count of the builder's states, which was not
+simulated. The figures were 118.57 and 113.51 MHz, a gain on seed 1 and a loss
+on seed 2, so the smaller builders did not tighten the loop.
+
+### Not met
+
+The engine alone does not reach 120 MHz. The best figures are those of
+attempt 1 (116.63 and 119.27 MHz), and the committed engine gives 117.12 and
+116.74 MHz. The loop is six cells on the LUT4 fabric, and its routing crosses a
+region of about 20 by 20 tiles that the 256 truth tables and their ORs need,
+so the three attempts aimed at the placement, and none of them moved the loop
+by more than the spread.
