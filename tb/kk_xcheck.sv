@@ -410,33 +410,43 @@ module kk_xcheck;
   logic [31:0] image [IMAGE_WORDS];
   logic [31:0] frame_words [64 * MAX_FRAMES];
   logic [31:0] expected [6 * MAX_FRAMES];
-  int frame_count = 0;
+  logic [31:0] waits [MAX_FRAMES];
+  logic [31:0] expected_evictions [MAX_FRAMES];
+  int frame_count = 0, expected_fills = 0, eviction_count = 0;
 
   task automatic read_vectors(input string directory);
-    logic [31:0] sizes [2];
+    logic [31:0] sizes [4];
     logic [31:0] header;
     int position;
-    sizes[0] = 'x;
-    sizes[1] = 'x;
+    foreach (sizes[i]) sizes[i] = 'x;
     $readmemh({directory, "/xcheck.sizes.hex"}, sizes);
-    if ((^sizes[0]) === 1'bx || (^sizes[1]) === 1'bx || sizes[0] == 0 || sizes[0] > MAX_FRAMES ||
-        sizes[1] > 64 * MAX_FRAMES) begin
-      fail($sformatf("xcheck.sizes.hex gives %0d frames of %0d words in all", sizes[0], sizes[1]));
+    if ((^{sizes[0], sizes[1], sizes[2], sizes[3]}) === 1'bx || sizes[0] == 0 || sizes[0] > MAX_FRAMES ||
+        sizes[1] > 64 * MAX_FRAMES || sizes[3] == 0 || sizes[3] > MAX_FRAMES) begin
+      fail($sformatf("xcheck.sizes.hex gives %0d frames of %0d words, %0d fills and %0d write-backs", sizes[0],
+                     sizes[1], sizes[2], sizes[3]));
       return;
     end
     frame_count = int'(sizes[0]);
+    expected_fills = int'(sizes[2]);
+    eviction_count = int'(sizes[3]);
     foreach (image[i]) image[i] = 'x;
     foreach (frame_words[i]) frame_words[i] = 'x;
     foreach (expected[i]) expected[i] = 'x;
+    foreach (waits[i]) waits[i] = 'x;
+    foreach (expected_evictions[i]) expected_evictions[i] = 'x;
     $readmemh({directory, "/xcheck.image.hex"}, image);
     $readmemh({directory, "/xcheck.frames.hex"}, frame_words, 0, int'(sizes[1]) - 1);
     $readmemh({directory, "/xcheck.verdicts.hex"}, expected, 0, 6 * frame_count - 1);
+    $readmemh({directory, "/xcheck.waits.hex"}, waits, 0, frame_count - 1);
+    $readmemh({directory, "/xcheck.evictions.hex"}, expected_evictions, 0, eviction_count - 1);
     foreach (image[i])
       if ((^image[i]) === 1'bx) begin
         fail($sformatf("image word %0d is missing", i));
         return;
       end
     if ((^expected[6 * frame_count - 1]) === 1'bx) fail("the verdicts file is short");
+    if ((^waits[frame_count - 1]) === 1'bx || waits[frame_count - 1] != 1) fail("the waits file is short or open");
+    if ((^expected_evictions[eviction_count - 1]) === 1'bx) fail("the evictions file is short");
     position = 0;
     for (int i = 0; i < frame_count; i++) begin
       header = frame_words[position];
@@ -500,7 +510,6 @@ module kk_xcheck;
     string directory;
     logic [31:0] value, generation_before, generation_after;
     int position, bad_frames;
-    logic [17:0] early_contexts [2];
     realtime start;
 
     if (!$value$plusargs("vectors=%s", directory)) begin
@@ -542,8 +551,9 @@ module kk_xcheck;
     end
 
     // traffic
-    // Each frame waits for the previous verdict, so that no line of the set is
-    // pinned at a miss and the least recent flow is the one written back.
+    // A frame marked to wait holds the next one back until its verdict is in, so
+    // that no line of the set is pinned at a miss and the least recently used
+    // flow is the one written back. Frames of one flow may go back to back.
     in_traffic = 1;
     position = 0;
     bad_frames = 0;
@@ -551,12 +561,12 @@ module kk_xcheck;
       logic [31:0] header;
       int size;
       header = frame_words[position];
-      if (i < 2) early_contexts[i] = header[29:12];
       size = 2 + (int'(header[11:0]) + 3) / 4;
       // the words go ahead of the size, which is what releases the frame
       for (int k = 0; k < size; k++) host.queued_words.push_back(frame_words[position + k]);
       host.queued_sizes.push_back(size);
       position += size;
+      if (waits[i] == 0) continue;
       start = $realtime;
       while (host.verdicts <= i && $realtime - start < 50000.0) #200;
       if (host.verdicts <= i) break;
@@ -581,16 +591,14 @@ module kk_xcheck;
     end
     if (host.verdicts > frame_count) fail($sformatf("%0d verdicts for %0d frames", host.verdicts, frame_count));
 
-    // the miss path must have run, and the counters agree with it
-    if (evictions == 0 || fills <= evictions || sdram_writes < 2 * evictions || sdram_reads < 2 * fills)
-      fail($sformatf("%0d fills, %0d evictions, %0d SDRAM reads and %0d writes in traffic", fills, evictions,
-                     sdram_reads, sdram_writes));
-    foreach (early_contexts[i]) begin
-      bit found;
-      found = 0;
-      foreach (evicted[k]) if (evicted[k] == early_contexts[i]) found = 1;
-      if (!found) fail($sformatf("context %h of frame %0d was never written back", early_contexts[i], i));
-    end
+    // the miss path must have run as the least recently used order gives, and the counters agree with it
+    if (fills != expected_fills || evictions != eviction_count || sdram_writes < 2 * evictions ||
+        sdram_reads < 2 * fills)
+      fail($sformatf("%0d fills, %0d evictions, %0d SDRAM reads and %0d writes in traffic, %0d and %0d expected",
+                     fills, evictions, sdram_reads, sdram_writes, expected_fills, eviction_count));
+    foreach (evicted[i])
+      if (i < eviction_count && evicted[i] != expected_evictions[i][17:0])
+        fail($sformatf("write-back %0d is of context %h, %h expected", i, evicted[i], expected_evictions[i][17:0]));
     check_counter(REGISTER_FRAMES_RECEIVED, "FRAMES_RECEIVED", frame_count);
     check_counter(REGISTER_FRAMES_BAD_CRC, "FRAMES_BAD_CRC", bad_frames);
     check_counter(REGISTER_VERDICTS_SENT, "VERDICTS_SENT", frame_count);
