@@ -388,10 +388,10 @@ module kk_xcheck;
 
   // mover requests and SDRAM commands once traffic starts
   bit in_traffic = 0;
-  int fills = 0, evictions = 0, sdram_reads = 0, sdram_writes = 0;
+  int fills = 0, evictions = 0, sdram_reads = 0, sdram_writes = 0, skipped_loads = 0;
   logic [17:0] evicted [$];
 
-  always @(posedge dut.core_clk)
+  always @(posedge dut.core_clk) begin
     if (in_traffic && dut.mover_request_valid && dut.mover_request_ready) begin
       if (dut.mover_request.kind == MOVER_FILL) fills++;
       if (dut.mover_request.kind == MOVER_EVICT) begin
@@ -399,6 +399,8 @@ module kk_xcheck;
         evicted.push_back(dut.mover_request.context_number);
       end
     end
+    if (in_traffic && |(dut.core.job_valid & dut.core.job_ready) && dut.core.job.skip_load) skipped_loads++;
+  end
 
   always @(posedge sdram_clk)
     if (in_traffic && sdram_cke && !sdram_cs_n && sdram_ras_n && !sdram_cas_n) begin
@@ -599,6 +601,9 @@ module kk_xcheck;
     foreach (evicted[i])
       if (i < eviction_count && evicted[i] != expected_evictions[i][17:0])
         fail($sformatf("write-back %0d is of context %h, %h expected", i, evicted[i], expected_evictions[i][17:0]));
+
+    // the frames sent back to back must include one that took its flow's state over on the engine
+    if (skipped_loads == 0) fail("no job was dispatched behind its own flow with skip_load");
     check_counter(REGISTER_FRAMES_RECEIVED, "FRAMES_RECEIVED", frame_count);
     check_counter(REGISTER_FRAMES_BAD_CRC, "FRAMES_BAD_CRC", bad_frames);
     check_counter(REGISTER_VERDICTS_SENT, "VERDICTS_SENT", frame_count);
@@ -607,6 +612,7 @@ module kk_xcheck;
     check_counter(REGISTER_EVICTIONS, "EVICTIONS", evictions);
     $display("kk_xcheck: %0d verdicts checked, %0d fills, %0d evictions, %0d SDRAM reads and %0d writes in traffic",
              host.verdicts, fills, evictions, sdram_reads, sdram_writes);
+    $display("kk_xcheck: %0d jobs dispatched with skip_load", skipped_loads);
     finish_run();
   end
 
