@@ -117,15 +117,15 @@ def relations(image, records, results, evicted_between):
         start = end - len(payload)
         for position in events:
             if start < position < end - 1:
-                found.add("middle")
+                found.add("middle byte")
             if position == end - 1:
-                found.add("last")
+                found.add("last byte")
             if position == start and not flow_start and context in last_frame:
-                found.add("first")
+                found.add("first byte")
                 if evicted_between(last_frame[context], number, context):
-                    found.add("first after a write-back")
+                    found.add("first byte after a write-back")
                 if last_frame[context] == number - 1 and not records[number - 1][4]:
-                    found.add("first behind its own flow")
+                    found.add("first byte behind the flow's previous frame")
         last_frame[context] = number
     return found
 
@@ -181,10 +181,11 @@ def main(argv=None):
         return context in write_backs(records[:after])[1][len(write_backs(records[:before + 1])[1]):]
 
     found = relations(image, records, results, evicted_between)
-    wanted = ["first", "middle", "last", "first after a write-back", "first behind its own flow"]
+    wanted = ["first byte", "middle byte", "last byte", "first byte after a write-back",
+              "first byte behind the flow's previous frame"]
     missing = [name for name in wanted if name not in found]
     if missing:
-        print(f"error: no event falls on a packet's {', '.join(missing)} byte", file=sys.stderr)
+        print(f"error: no event falls on a packet's {', '.join(missing)}", file=sys.stderr)
         return 1
     missed = insensitive_events(image, records, verdict_words)
     if missed:
@@ -212,7 +213,8 @@ def main(argv=None):
     flows = " ".join(f"{context:05x}" for context in dict.fromkeys(record[0] for record in records))
     print(f"{RULES}: {len(image_events(image))} events, {len(records)} frames, {len(words)} frame words, "
           f"contexts {flows}, {fills} fills, {len(evicted)} write-backs")
-    print(f"events crossed on a packet's {', '.join(sorted(found))} byte; every event moved by a byte changes a verdict")
+    print(f"events on a packet's {', '.join(sorted(found))}")
+    print("every event moved by a byte changes a verdict")
     return 0
 
 
