@@ -187,3 +187,65 @@ by hand and not in a run. In the release run of commit 9c8455f the run
 passed: 9 of 9 verdicts equal to the model, 8 fills, 4 write-backs, 16 SDRAM
 reads and 8 writes in traffic, and no unknown control output in 337,548
 samples up to 572.8 µs, in 1,487 s.
+
+## Windowed image
+
+The run now loads the image of `windows_edges.rules` in place of the image without events. It holds ten rules, nine of them windowed, and 14 events from flow byte 64 to 319. The image is written once, over QSPI at 10 MHz as before, and the nine frames of `xcheck_evict` are replaced by traffic written for this image, so the run is not longer than it was. The 709-word load takes 567 µs of the 653 µs simulated, and SCK is already at the register port's limit.
+
+`tb/xcheck_vectors.py` writes 18 frames of five flows (`a` to `e`) that share one cache set of four ways. Each flow carries a rule example one byte inside and one byte outside most window boundaries, and its packets are cut so that events land where the table shows. Each frame waits for the verdict of the frame before it, except one pair of frames of flow `d`, which are sent back to back.
+
+| Case | Frames | What decides the verdict |
+|---|---|---|
+| event on a packet's first byte, context written back in between | `a` bytes 0 to 127, then 128 to 199 after four other flows | `A` at byte 128 is reported only if the event at 128, taken with byte 127, comes back from the SDRAM |
+| event on a packet's first byte, frame queued behind its own flow | `d` bytes 100 to 159 and 160 to 279, sent together | `C` at byte 160, with the second job dispatched with `skip_load` |
+| event on a packet's first byte, line resident | `c` bytes 131 to 300, then 301 to 319 | `5` at byte 301 reported, at 300 not |
+| events inside a packet | most frames, among them the five consecutive events 300 to 304 in `d` bytes 280 to 309 | examples either side of each boundary |
+| event on a packet's last byte | `b` bytes 150 to 225 | `B` at byte 224 reported, at 225 not |
+| token split across a write-back | `e` bytes 0 to 39, then 40 to 139 | rule 9, which has no window |
+| bad CRC and flow start in a window | `e` at byte 140 | the bad frame leaves the context, and the restart clears the window state so that `GET /x` at byte 64 matches again |
+
+The writer fails unless events fall on a first, a middle and a last byte, on a first byte after a write-back and on a first byte behind the flow's previous frame. It then moves each event of the image by one byte either way, runs the model again, and fails unless some verdict changes. With the example at byte 127 of flow `a` removed it stopped with `error: moving these events changes no verdict: 128-1`, and with the pair of `d` frames made to wait it stopped with `error: no event falls on a packet's first byte behind the flow's previous frame`.
+
+`tests/python/test_xcheck_vectors.py` runs the writer in CI with both faults planted, so a change to `windows_edges.rules` that the traffic no longer fits fails there and not only in `make icarus`.
+
+The testbench gained three checks. The write-backs seen at kk_top must be of the contexts, and in the order, that least recently used replacement gives for the frames, and the fills must match in number. At least one job of the traffic must be dispatched with `skip_load`.
+
+### Results
+
+The run of commit 6842c21 passed. The machine carried a load average of about 30 on its 15 cores meanwhile.
+
+```
+windows_edges.rules: 14 events, 18 frames, 426 frame words, contexts 0092b 0032e 00b2a 0072c 0052d, 12 fills, 8 write-backs
+kk_xcheck: 598931.667 ns: image committed, generation 3
+kk_xcheck: 639931.667 ns: 18 frames sent, 18 verdicts
+kk_xcheck: 18 verdicts checked, 12 fills, 8 evictions, 24 SDRAM reads and 16 writes in traffic
+kk_xcheck: 1 jobs dispatched with skip_load
+kk_xcheck: 385668 samples, up to 653031.667 ns
+kk_xcheck: 1368 s
+1 passed, 0 failed
+real	22m52.005s
+```
+
+| Figure | Release 1.1 run (500b174) | Windowed run (6842c21) |
+|---|---|---|
+| image | `basic.rules`, no events | `windows_edges.rules`, 14 events |
+| frames and verdicts equal to the model | 9 of 9 | 18 of 18 |
+| fills and write-backs in traffic | 8 and 4 | 12 and 8, order checked |
+| SDRAM READ and WRITE in traffic | 16 and 8 | 24 and 16 |
+| jobs with `skip_load` | not counted | 1 |
+| samples with no unknown control output | 368,748 | 385,668 |
+| simulated time | 624.8 µs | 653.0 µs |
+| wall time of the simulation | 1,548 s | 1,368 s |
+
+Both wall times were taken on the shared machine beside other runs, so their difference says little.
+
+The verdict check was run once on a bad input. The expected verdicts were written from the image with the event at 128 moved to 129, which changes the verdict of frame 5 alone, and the same compiled testbench was run on them:
+
+```
+kk_xcheck: 641931.667 ns: FAIL: verdict 5 is 10000005 8000092b 00070000 00030048 000000c8 584e6cd2, the model gives 10000005 8200092b 00060020 00020048 000000c8 3ae61f66
+0 passed, 1 failed
+```
+
+### Not covered
+
+Apart from the one pair, a single frame is in flight, and the traffic uses one cache set, so no miss waits for a pinned line. The run sends no reset, link restart, ECC error or commit in traffic, and loads a single image. No event lies beyond byte 319. The staged image is not read back, and RULE_STATUS is not read, because the RTL of this commit has no such register. The commit of a well-formed image does not depend on an event check at the commit, but the run was not repeated on RTL that has one. The token `repeated_pair` of the nine-frame traffic is no longer in the run.
