@@ -5,7 +5,7 @@ SEEDS ?= 1 2 3 4
 RTL_FILES := $(shell cat rtl/files.f)
 CACHED := $(PYTHON) flow/cached.py
 
-.PHONY: test lint pytest tb engine icarus synth pack pins mutants model full pnr coverage netlist-smoke rates field-image clean
+.PHONY: test lint pytest tb engine icarus synth pack pins mutants model full pnr coverage netlist-smoke rates golden-image field-image clean
 
 # ci entry point
 test: lint pytest pins tb engine synth pack mutants
@@ -62,13 +62,16 @@ netlist-smoke: synth
 rates:
 	tb/run.sh rates
 
-# flash image with the committed seed as field image over the release 1.0 golden image
-# the golden image is release 1.0, rebuilt from its tag
-GOLDEN_TAG := release-1.0
+# golden image, release 1.0 rebuilt from its commit. A tag of that name is
+# optional, and one that points at another commit stops the build.
 GOLDEN_COMMIT := 9c8455fb7f1fd8c5ba1f784ed44f72b21b5b3503
+GOLDEN_TAG := release-1.0
 
-field-image: pnr
-	flow/golden_image.sh $(GOLDEN_TAG) $(GOLDEN_COMMIT) build/golden-image
+golden-image:
+	flow/golden_image.sh $(GOLDEN_COMMIT) build/golden-image $(GOLDEN_TAG)
+
+# flash image with the committed seed as field image over the golden image
+field-image: golden-image pnr
 	flow/field_image.sh build build/golden-image/kk_top.config \
 	  build/pnr-seed$(firstword $(SEEDS))/current/kk_top.config build/field-image
 

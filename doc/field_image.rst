@@ -387,14 +387,16 @@ Release 1.1 flash image
 
 ``make field-image`` builds the flash image of release 1.1 with the committed
 seed of ``make pnr`` as the field image and release 1.0, the shipping image,
-as the golden image. The golden image is rebuilt from the git tag
-``release-1.0`` by ``flow/golden_image.sh`` and is never committed. The tag's
-tree is extracted with ``git archive`` into ``build/golden/<commit>/`` and
-built there by its own flow. Its synthesis is followed by place and route of
-seed 1, the committed seed of release 1.0, with its own ``flow/pnr.sh`` in
-full mode. The release 1.0 ``pnr`` target is not called, because its release
-rule needs a second seed. The extracted tree and its results are kept, so the
-golden image is routed once for each commit of the tag.
+as the golden image. The golden image is rebuilt by ``make golden-image``
+(``flow/golden_image.sh``) from commit
+9c8455fb7f1fd8c5ba1f784ed44f72b21b5b3503 (``GOLDEN_COMMIT``) and is never
+committed. A tag ``release-1.0`` is not needed, but where one exists it must
+point at that commit. The commit's tree is extracted with ``git archive`` into
+``build/golden/<commit>/`` and built there by its own flow. Its synthesis is
+followed by place and route of seed 1, the committed seed of release 1.0, with
+its own ``flow/pnr.sh`` in full mode. The release 1.0 ``pnr`` target is not
+called, because its release rule needs a second seed. The extracted tree and
+its results are kept, so the golden image is routed once.
 
 Both images are passed to ``flow/field_image.sh build`` as text
 configurations, so that the field image is packed with its next boot address.
@@ -411,6 +413,7 @@ configurations, so that the field image is packed with its next boot address.
    * - ``field-image/``
      - the outputs of ``flow/field_image.sh build`` listed above
 
-The target fails when the tag is missing, when synthesis, place and route or
-timing of release 1.0 fails, when the configuration of either image is
-missing, and when the structure check fails.
+The target fails when the commit is missing from the clone (a shallow clone,
+for example), when a tag ``release-1.0`` points at another commit, when
+synthesis, place and route or timing of release 1.0 fails, when the
+configuration of either image is missing, and when the structure check fails.

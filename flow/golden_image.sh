@@ -1,35 +1,32 @@
 #!/bin/sh
-# golden_image.sh <tag> <commit> <output directory>
+# golden_image.sh <commit> <output directory> [tag]
 set -eu
 
-tag=${1:?usage: golden_image.sh <tag> <commit> <output directory>}
-recorded=${2:?commit of the tag missing}
-out=${3:?output directory missing}
+recorded=${1:?usage: golden_image.sh <commit> <output directory> [tag]}
+out=${2:?output directory missing}
+tag=${3:-}
+
+# the commit is the key, and a tag may only confirm it
+commit=$(git rev-parse --verify -q "$recorded^{commit}") || {
+  echo "golden_image: commit $recorded is not in this clone, fetch the full history (git fetch --unshallow) and run again" >&2
+  exit 1
+}
+if [ -n "$tag" ] && tagged=$(git rev-parse --verify -q "refs/tags/$tag^{commit}"); then
+  [ "$tagged" = "$commit" ] || {
+    echo "golden_image: tag $tag is $tagged, not the recorded commit $commit" >&2
+    exit 1
+  }
+fi
 mkdir -p "$out"
 rm -f "$out/kk_top.config" "$out/timing.txt"
 
-# a checkout without tags builds the recorded commit, and a tag that names
-# another commit than the recorded one stops the build
-if commit=$(git rev-parse --verify -q "refs/tags/$tag^{commit}"); then
-  [ "$commit" = "$(git rev-parse --verify -q "$recorded^{commit}")" ] || {
-    echo "golden_image: tag $tag is $commit, not the recorded $recorded" >&2
-    exit 1
-  }
-else
-  commit=$(git rev-parse --verify -q "$recorded^{commit}") || {
-    echo "golden_image: neither tag $tag nor commit $recorded found" >&2
-    exit 1
-  }
-  echo "golden_image: no tag $tag in this checkout, building its recorded commit $commit"
-fi
-
-# source tree of the tag
+# source tree of the commit
 tree=build/golden/$commit
 if [ ! -f "$tree/.extracted" ]; then
   rm -rf "$tree"
   mkdir -p "$tree"
   git archive "$commit" | tar -x -C "$tree"
-  echo "$tag $commit" > "$tree/.extracted"
+  echo "$commit" > "$tree/.extracted"
 fi
 
 # the committed seed is placed and routed with the stage name and command of
@@ -47,10 +44,10 @@ fi
 
 # result
 test -s "$tree/build/pnr-seed1/current/kk_top.config" || {
-  echo "golden_image: no configuration from $tag" >&2
+  echo "golden_image: no configuration from $commit" >&2
   exit 1
 }
 cp "$tree/build/pnr-seed1/current/timing.txt" "$out/timing.txt"
 cp "$tree/build/pnr-seed1/current/kk_top.config" "$out/kk_top.config"
 cat "$out/timing.txt"
-echo "golden_image: $tag ($commit) seed 1 in $out/kk_top.config"
+echo "golden_image: $commit seed 1 in $out/kk_top.config"

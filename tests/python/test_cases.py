@@ -10,7 +10,7 @@ from kkdpi.model import Model
 
 ROOT = Path(__file__).resolve().parents[2]
 CASES = ROOT / "tests" / "cases"
-# release 1.0 carries no tag, so its compiler is taken from the release commit itself
+# release 1.0 is named by its commit, and no tag is needed
 RELEASE = "9c8455fb7f1fd8c5ba1f784ed44f72b21b5b3503"
 FRAME_OPTIONS = {"bad_crc", "corrected", "uncorrectable"}
 EXPECT_FIELDS = {"sequence", "status", "first", "bitmap", "count", "flow_offset"}
@@ -188,6 +188,12 @@ def release_image(compiler, rule_file, tmp_path):
 
 
 def test_rule_files_compile_as_in_release_1_0(tmp_path):
+    # a shallow clone lacks the commit, and that must fail the run rather than skip it
+    found = subprocess.run(["git", "-C", str(ROOT), "cat-file", "-e", f"{RELEASE}^{{commit}}"], capture_output=True)
+    if found.returncode != 0:
+        pytest.fail(f"release 1.0 commit {RELEASE} is not in this clone, "
+                    "fetch the full history (git fetch --unshallow) and run again", pytrace=False)
+
     compiler = tmp_path / "release_rules.py"
     compiler.write_bytes(git("show", f"{RELEASE}:sw/kkdpi/rules.py"))
     released = {name for name in git("ls-tree", "--name-only", f"{RELEASE}:tests/cases").decode().split()

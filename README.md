@@ -59,12 +59,14 @@ The test command is `make test`, which `.ci/run` calls.
 
 ## Status
 
-Release 1.1, with rule windows, is commit 500b174 (tag `release-1.1`). Its
-RTL last changed in af082e0. Every figure below comes from the release run of
-`make full` in a clean checkout with an empty build/ on 500b174
-(runs/release-1.1.md) unless its source says otherwise. Release 1.0 is commit
-9c8455f (tag `release-1.0`), and its figures are kept for comparison in a
-column of their own. Later commits change only run records and documents.
+Release 1.1, with rule windows, is commit
+500b174b155ce00e508554aca3cb1ed58cc1982c. Its RTL last changed in af082e0.
+Every figure below comes from the release run of `make full` in a clean
+checkout with an empty build/ on 500b174 (runs/release-1.1.md) unless its
+source says otherwise. Release 1.0 is commit
+9c8455fb7f1fd8c5ba1f784ed44f72b21b5b3503, and its figures are kept for
+comparison in a column of their own. Later commits change only run records and
+documents.
 
 ### Met
 
@@ -74,7 +76,7 @@ column of their own. Later commits change only run records and documents.
 | Window reference | the model against a direct definition of the window on Python's `re`, 2,000 random rule sets with random windows and packet splits, and hand cases | | tests/python/test_window_reference.py |
 | Window scenarios | 8 top-level scenarios (boundaries on first, last and middle bytes, carried-over contexts, consecutive events, a 644-word image after a windowed one, eviction between boundaries, commit, errors in a window, double-bit error in word 2) and the engine testbench's window cases, all passing | | `.ci/run`, `make engine` |
 | Engine growth | 241.6 LUT sites and 170.5 flip-flops an engine, against a limit of a tenth (282.6 and 213.1); no block RAM more | | flow/unit_size.py, runs/engine-ooc.md |
-| Pins, clocks, floorplan | unchanged from release 1.0: `git diff release-1.0 -- constr/ flow/floorplan.py rtl/top/clock_gen.sv` is empty | | runs/pnr-full.md (Release 1.1) |
+| Pins, clocks, floorplan | unchanged from release 1.0: `git diff 9c8455f -- constr/ flow/floorplan.py rtl/top/clock_gen.sv` is empty | | runs/pnr-full.md (Release 1.1) |
 | Full-device place and route | all four seeds meet every clock and hold: core_clk 92.11 to 98.11 MHz against 90, sdram_clock 116.85 to 130.23 against 100, rx_sclk 165.26 to 169.92 and tx_sclk 166.83 to 170.79 against 150, reg_clk 83.89 to 95.68 against 50, 0 hold violations; every clock checked against the clock plan's table | core_clk 94.33 to 102.74, all seeds met | `make pnr`, runs/pnr-full.md (run 6) |
 | Clock crossings | every pair within its bound on every seed; tightest core_clk to tx_sclk 3.97 to 4.35 ns against 6.67 ns | 2.95 to 3.10 ns | `make pnr` (flow/crossing_check.py) |
 | Line rate, 64-byte frames, one in eight missing | 4.114 Gb/s of payload at the pins, worst latency 23.24 µs | 4.114 Gb/s, 22.67 µs | `make rates` (rate64) |
@@ -124,7 +126,7 @@ These are the known issues. Work may land with them, and each has its reason.
 | Golden fallback | the flash layout and its jump table are checked (runs/flash.md), now with compressed images that the flow places itself, so the jump table is written and checked by the same script; loading compressed images and the fallback itself need hardware. |
 | Coverage of link_crc_step.sv | 0 of 8 lines. They are the body of a function that Verilator evaluates only while it elaborates the design, so no simulation can reach them (runs/coverage.md). They stay in the figure as misses. Six rtl/ files have no line points at all (package functions and continuous assignments) and are outside the figure. |
 | Crossing check periods | flow/crossing_check.py still takes each clock's period from nextpnr's constraint; a wrong period would be caught by the clock check of flow/timing_report.py in the same step. |
-| Release tags | `make field-image` rebuilds the golden image from the tag `release-1.0` and, in a checkout without tags, from its recorded commit; a shallow checkout without that commit fails the target, and the compiler's comparison with release 1.0 in `make pytest` as well. |
+| Releases by commit | releases are named by commit, and the repository carries no tags. `make field-image` rebuilds the golden image from commit 9c8455f and accepts a tag `release-1.0` only if it points at that commit. A shallow clone lacks that commit, so the target fails there, and so does the compiler's comparison with release 1.0 in `make pytest` and `make test`, each with a message that names the commit. |
 
 CI (`.ci/run`) runs lint, the Python tests, the pin check, the testbench CI
 set, the engine testbench, synthesis, packing for the device with

@@ -123,7 +123,7 @@ The check also fails when `ecpunpack` is missing from the path or an input file 
 
 `make field-image` builds the flash image of release 1.1 with release 1.0 as
 its golden image. The golden image is rebuilt by flow/golden_image.sh from the
-release 1.0 commit (tag `release-1.0`) with that tree's own synthesis and its
+release 1.0 commit 9c8455f with that tree's own synthesis and its
 committed seed, and met every clock and hold with the Fmax of run 5, seed 1
 (core_clk 98.42 MHz). The field image is seed 1 of the release 1.1 run of
 `make pnr`. The first run of the real design found that its bitstream, with

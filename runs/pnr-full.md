@@ -260,7 +260,7 @@ frequencies, PLL settings and floorplan of release 1.0. Nothing of these
 changed:
 
 ```
-$ git diff --stat release-1.0 -- constr/ flow/floorplan.py rtl/top/clock_gen.sv
+$ git diff --stat 9c8455f -- constr/ flow/floorplan.py rtl/top/clock_gen.sv
 $
 ```
 

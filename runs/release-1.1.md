@@ -1,6 +1,6 @@
 # Release 1.1 run
 
-Release 1.1 is commit 500b174, tagged `release-1.1`. It adds offset and depth
+Release 1.1 is commit 500b174. It adds offset and depth
 windows to the rules and is closed on the pins, I/O standards, clocks, PLL
 settings and floorplan of release 1.0. It was cloned into an empty folder and
 built with an empty build/ by `TB_JOBS=4 make -j6 full`, which ran every part
