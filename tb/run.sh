@@ -372,13 +372,24 @@ case $mode in
     write_vectors "$netlist/vectors" --frames 24 --contexts $contexts traffic_64
     write_vectors "$netlist/vectors" --contexts $contexts netlist_windows
     object=$netlist/kk_tb
-    if ! "${verilate[@]}" --top-module kk_tb -Mdir "$object" -DNETLIST -GCLEAR_CONTEXTS=$contexts \
+
+    # Verilator joins its output into one file per build job by default, and
+    # gcc took 90 minutes over the file that held the engines' register
+    # updates. Each generated file is compiled on its own, and functions are
+    # cut at 1,000 statements, because gcc slows down far more than in
+    # proportion on long functions with many branches.
+    build_start=$(date +%s)
+    if ! "${verilate[@]}" --output-groups 0 --output-split-cfuncs 1000 \
+        --top-module kk_tb -Mdir "$object" -DNETLIST -GCLEAR_CONTEXTS=$contexts \
         -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT +incdir+"$cells" +incdir+"$root/tb" \
         "$root/rtl/common/kk_pkg.sv" "$netlist/kk_top_simulation.v" "$cells/cells_sim.v" "${primitives[@]}" \
         "$root"/tb/models/*.sv "$root/tb/kk_tb.sv" -o kk_tb >"$object.build.log" 2>&1; then
       grep -m 20 "%Error" "$object.build.log"
       abort "the netlist testbench does not build, see $object.build.log"
     fi
+    echo "netlist testbench built in $(($(date +%s) - build_start)) s with $jobs jobs"
+    grep "Walltime" "$object.build.log"
+
     lines=$(printf '%s\n' \
       "netlist_smoke traffic_64 full 7200 +timeout_us=6000 +progress_us=3000" \
       "netlist_windows netlist_windows full 7200 +timeout_us=12000 +progress_us=3000")
