@@ -257,18 +257,18 @@ and 0.06 ms through the register port at an SCK of 10 MHz, against a typical
 page program time of about 0.7 ms, so the 1.39 MB of release 1.0 are written
 in about 5 s after an erase of a few seconds.
 
-Upgrade from release 1.0
-========================
+Upgrade to release 1.2
+======================
 
-A card of release 1.0 is moved to release 1.1 by the update procedure above,
-run on its release 1.0 flash master, whose registers are those of this
-chapter. Only ``field_update.bin`` of the release 1.1 build is written.
-The golden slot keeps the release 1.0 image that the card shipped with,
-because the flash master refuses every erase or program there.
+A card of release 1.0 or 1.1 is moved to release 1.2 by the update procedure
+above, run on its own flash master, whose registers are those of this
+chapter in every release. Only ``field_update.bin`` of the release 1.2 build
+is written. The golden slot keeps the release 1.0 image that the card shipped
+with, because the flash master refuses every erase or program there.
 
-#. Read ID and VERSION. A card of release 1.0 reads ``32'h4B4B_4450`` and
-   ``32'h0001_0000``.
-#. Write ``field_update.bin`` of release 1.1 into the field slot with steps 1
+#. Read ID and VERSION. A card reads ``32'h4B4B_4450`` and, by release,
+   ``32'h0001_0000``, ``32'h0001_0001`` or ``32'h0001_0002``.
+#. Write ``field_update.bin`` of release 1.2 into the field slot with steps 1
    to 6 of the update procedure, which end with the page at ``0x000100`` and
    its read-back. The card goes on scanning meanwhile, because the running
    configuration does not depend on the flash.
@@ -276,20 +276,27 @@ because the flash master refuses every erase or program there.
    that has no verdict, as after a link restart, and every flow restarts,
    because the contexts are cleared after configuration.
 #. Wait until STATUS shows ``store_ready`` and ``link_up``, then read VERSION.
-#. If VERSION reads ``32'h0001_0001``, the card runs release 1.1. Stage the
-   709-word rule image at ``16'h1000`` to ``16'h12C4``, read it back, and
-   commit it.
+#. If VERSION reads ``32'h0001_0002``, the card runs release 1.2. Stage the
+   709-word rule image at ``16'h1000`` to ``16'h12C4``, read it back, commit
+   it, and read RULE_STATUS once ``commit_busy`` is clear. An image written by
+   the compiler is never refused.
+
+Release 1.2 takes the images of release 1.1 unchanged. It differs for the
+host only in RULE_STATUS and in the check at a commit, which refuses an event
+section that the compiler never writes (see the interface document under Rule
+staging). A release 1.1 card reads RULE_STATUS as 0, like every unmapped
+address, and commits such an image without a check.
 
 Failed field image
 ------------------
 
-When the release 1.1 image fails to configure, the configuration engine loads
+When the field image fails to configure, the configuration engine loads
 the release 1.0 golden image through the jump table, and VERSION reads
 ``32'h0001_0000`` after the power cycle. No register shows which slot was
 loaded, so VERSION is the only sign of the fallback. The card then works as a
 release 1.0 card and must be given a rule image in the release 1.0 layout, 644
 words at ``16'h1000`` to ``16'h1283``. For a rule file without windows, words
-0 to 643 of the release 1.1 compiler's output are such an image.
+0 to 643 of the compiler's output are such an image.
 
 A card of release 1.0 does not refuse a 709-word image. Words 644 to 708 fall
 on ``16'h1284`` to ``16'h12C4``, which are unmapped in release 1.0, so their
@@ -299,10 +306,10 @@ broadcasts words 0 to 643 alone, and each rule scans as the table shows.
 .. list-table::
    :header-rows: 1
 
-   * - Rule in a release 1.1 image
+   * - Rule in a windowed image
      - Scan on a release 1.0 card
    * - no window
-     - as on release 1.1
+     - as on release 1.1 and 1.2
    * - depth, with no offset or offset 0
      - as if it had no window, so matches after the end of the window are
        reported
@@ -382,10 +389,10 @@ missing file or tool, and reports every failed item.
    * - update file
      - equal to the field slot of the image
 
-Release 1.1 flash image
+Release 1.2 flash image
 -----------------------
 
-``make field-image`` builds the flash image of release 1.1 with the committed
+``make field-image`` builds the flash image of release 1.2 with the committed
 seed of ``make pnr`` as the field image and release 1.0, the shipping image,
 as the golden image. The golden image is rebuilt by ``make golden-image``
 (``flow/golden_image.sh``) from commit
