@@ -26,6 +26,7 @@ package kk_pkg;
   localparam int BLOCK_BITS = 10;
   localparam int WINDOW = 32;
   localparam int ENGINES = 8;
+  localparam int CORE_UNITS = ENGINES + 5;
   localparam int ROB_SLOTS = 1024;
   localparam int MAX_LENGTH = 2048;
 

@@ -2,7 +2,7 @@ module kk_core
   import kk_pkg::*;
 (
   input  logic clk,
-  input  logic reset,
+  input  logic [CORE_UNITS-1:0] reset,
 
   input  logic descriptor_valid,
   input  descriptor_t descriptor,
@@ -72,13 +72,13 @@ module kk_core
   logic [3:0] flush_count;
   logic dispatcher_ready;
   logic [ENGINES-1:0] engine_idle;
-  logic unit_reset;
+  logic sequencer_reset;
 
   assign engines_idle = &engine_idle;
-  assign unit_reset = reset | flush;
+  assign sequencer_reset = reset[ENGINES];
 
   always_ff @(posedge clk)
-    if (reset) begin
+    if (sequencer_reset) begin
       restart_state <= DRAIN;
       flush_count <= '0;
     end else begin
@@ -108,8 +108,23 @@ module kk_core
   // registered, because the flush also drives reset synchronizers in the
   // context store
   always_ff @(posedge clk)
-    if (reset) flush <= 1'b0;
+    if (sequencer_reset) flush <= 1'b0;
     else flush <= restart_state == FLUSH;
+
+  // unit resets: dispatcher, copier, cache and reorder buffer
+  // The flush is built again beside each reset copy, and kept, for the same
+  // reason as the copies.
+  localparam int FLUSHED = 4;
+  logic [FLUSHED-1:0] unit_flush, unit_reset;
+
+  for (genvar unit = 0; unit < FLUSHED; unit++) begin : flush_copy
+    (* keep *)
+    always_ff @(posedge clk)
+      if (reset[ENGINES+1+unit]) unit_flush[unit] <= 1'b0;
+      else unit_flush[unit] <= restart_state == FLUSH;
+
+    assign unit_reset[unit] = reset[ENGINES+1+unit] | unit_flush[unit];
+  end
 
   assign ingress_rebuild = restart_state == REBUILD;
   assign generation_advance = restart_state == ADVANCE;
@@ -141,7 +156,7 @@ module kk_core
   logic commit_hold;
 
   always_ff @(posedge clk)
-    if (reset) commit_settle <= '0;
+    if (sequencer_reset) commit_settle <= '0;
     else if (commit_stop) commit_settle <= 5'd16;
     else if (commit_settle != 0) commit_settle <= commit_settle - 1'b1;
 
@@ -161,7 +176,7 @@ module kk_core
 
   dispatcher dispatcher (
     .clk(clk),
-    .reset(unit_reset),
+    .reset(unit_reset[0]),
     .descriptor_valid(descriptor_valid),
     .descriptor(descriptor),
     .descriptor_ready(descriptor_ready),
@@ -200,7 +215,7 @@ module kk_core
 
   payload_copier copier (
     .clk(clk),
-    .reset(unit_reset),
+    .reset(unit_reset[1]),
     .copy_job_valid(copy_job_valid),
     .copy_job(copy_job),
     .copy_job_ready(copy_job_ready),
@@ -233,7 +248,7 @@ module kk_core
   for (genvar index = 0; index < ENGINES; index++) begin : engines
     engine #(.INDEX(index)) engine (
       .clk(clk),
-      .reset(reset),
+      .reset(reset[index]),
       .job_valid(job_valid[index]),
       .job(job),
       .job_ready(job_ready[index]),
@@ -266,7 +281,7 @@ module kk_core
 
   cache_data cache (
     .core_clk(clk),
-    .core_reset(unit_reset),
+    .core_reset(unit_reset[2]),
     .request(cache_request),
     .write(cache_write),
     .line(cache_line),
@@ -302,7 +317,7 @@ module kk_core
 
   reorder_buffer reorder (
     .clk(clk),
-    .reset(unit_reset),
+    .reset(unit_reset[3]),
     .verdict_valid(verdict_valid),
     .verdict(verdict),
     .verdict_ready(verdict_ready),

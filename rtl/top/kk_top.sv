@@ -37,6 +37,7 @@ module kk_top
   logic tx_eclk, sdram_clock, sdram_capture_clk, reg_clk, core_clk;
   logic link_pll_locked, core_pll_locked, pll_reset;
   logic ref_reset, core_reset, sdram_reset, reg_reset, tx_reset_request;
+  logic [CORE_UNITS-1:0] core_unit_reset;
   logic rx_sclk, rx_reset, tx_sclk;
   logic soft_rx_reset, soft_tx_reset, soft_core_reset, soft_sdram_reset, soft_reg_reset;
 
@@ -66,6 +67,7 @@ module kk_top
     .pll_reset(pll_reset),
     .ref_reset(ref_reset),
     .core_reset(core_reset),
+    .core_unit_reset(core_unit_reset),
     .sdram_reset(sdram_reset),
     .reg_reset(reg_reset),
     .tx_reset_request(tx_reset_request)
@@ -189,7 +191,7 @@ module kk_top
 
   kk_core core (
     .clk(core_clk),
-    .reset(core_reset),
+    .reset(core_unit_reset),
     .descriptor_valid(descriptor_valid),
     .descriptor(descriptor),
     .descriptor_ready(descriptor_ready),

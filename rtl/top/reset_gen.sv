@@ -12,6 +12,7 @@ module reset_gen (
   output logic pll_reset,
   output logic ref_reset,
   output logic core_reset,
+  output logic [kk_pkg::CORE_UNITS-1:0] core_unit_reset,
   output logic sdram_reset,
   output logic reg_reset,
   output logic tx_reset_request
@@ -35,7 +36,12 @@ module reset_gen (
   assign core_lost = power_on | ~core_pll_locked;
   assign link_lost = power_on | ~link_pll_locked;
 
-  reset_sync core_sync (.clk(core_clk), .reset_in(core_lost | core_reset_request), .reset_out(core_reset));
+  // one copy of the core reset for each unit of the core and one for the top
+  reset_sync #(.COPIES(kk_pkg::CORE_UNITS + 1)) core_sync (
+    .clk(core_clk),
+    .reset_in(core_lost | core_reset_request),
+    .reset_out({core_unit_reset, core_reset})
+  );
   reset_sync sdram_sync (.clk(sdram_clk), .reset_in(link_lost | sdram_reset_request), .reset_out(sdram_reset));
   reset_sync reg_sync (.clk(reg_clk), .reset_in(link_lost | reg_reset_request), .reset_out(reg_reset));
 
