@@ -64,6 +64,15 @@ reference cycles and every domain for 256. Each domain's reset is asserted at
 once and released by a three-flop synchronizer in its own clock, after its PLL
 has locked. The specification gives what a reset of each domain alone does.
 
+The third flop of the ``core_reset`` synchronizer is built 14 times: once for
+each engine, for the restart sequencer, the dispatcher, the payload copier,
+the cache, the reorder buffer and the rest of the top. The flush register is
+likewise built once beside each of the four units that it resets. All copies
+sample the same second flop, which has already settled, so they release in
+the same cycle and the core behaves as with a single flop. Each copy is kept
+in synthesis and drives its own unit only, so no reset crosses the die from
+one flip-flop.
+
 .. list-table::
    :header-rows: 1
 
