@@ -28,9 +28,11 @@ module link_fifo #(
   // no other input, which can sit beside the RAM, before the output register. A
   // write reaches the RAM a cycle after it is accepted, and only written entries
   // are fetched, so the RAM never reads and writes one address in the same cycle.
+  // Fetch is written out without stage and advance, so that synthesis does not
+  // chain the three.
   assign advance = !valid || read_enable;
   assign stage = !staged_valid || advance;
-  assign fetch = written_pointer != read_pointer && (!fetched_valid || stage);
+  assign fetch = written_pointer != read_pointer && (!fetched_valid || !staged_valid || !valid || read_enable);
 
   always_ff @(posedge clk) begin
     write_staged <= write_data;

@@ -323,7 +323,7 @@ module link_rx
 
   // descriptors wait in block RAM, then cross to the core clock
   logic [$bits(descriptor_t)-1:0] queued;
-  logic queued_valid, queued_take, crossing_full;
+  logic queued_valid, queued_take, crossing_full, crossing_flush, take_allowed;
 
   link_fifo #(.WIDTH($bits(descriptor_t)), .DEPTH_LOG2(DESCRIPTOR_DEPTH_LOG2)) descriptor_queue (
     .clk(clk), .reset(reset || restart),
@@ -331,14 +331,30 @@ module link_rx
     .read_enable(queued_take), .read_data(queued), .valid(queued_valid)
   );
 
-  assign queued_take = queued_valid && !crossing_full && !restart;
+  // The crossing's pointer compare is registered, to keep it out of the
+  // queue's read path, so a take is allowed at most every other cycle. The
+  // flag seen after a take then includes its write, and a flush of the
+  // crossing is seen at once. Descriptors are at least three words apart, so
+  // no rate is lost.
+  always_ff @(posedge clk)
+    if (reset) take_allowed <= 1'b0;
+    else take_allowed <= !queued_take && !crossing_full;
+
+  assign queued_take = queued_valid && take_allowed && !crossing_flush && !restart;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!reset)
+      assert (!(queued_take && crossing_full))
+      else $error("link_rx: descriptor taken while the crossing is full");
+`endif
 
   // a descriptor is written at least three words after the previous one
   always_ff @(posedge clk) queue_full <= pending_full;
 
   async_fifo #(.WIDTH($bits(descriptor_t)), .DEPTH_LOG2(4)) descriptor_crossing (
     .write_clk(clk), .write_reset(reset), .write_enable(queued_take), .write_data(queued),
-    .full(crossing_full), .write_flush(),
+    .full(crossing_full), .write_flush(crossing_flush),
     .read_clk(core_clk), .read_reset(core_reset), .read_enable(descriptor_read),
     .read_data(descriptor), .empty(descriptor_empty)
   );
