@@ -41,6 +41,10 @@ mutants:
 model:
 	$(MAKE) -C model
 
+# the tag pipeline, the dispatcher and the reorder buffer against release 1.1
+formal:
+	tb/formal/dispatch_equiv.sh -j 3 tags_prove tags_cover dispatcher_bmc dispatcher_cover reorder_prove reorder_cover
+
 # a seed that misses timing fails its own stage but is still reported; the
 # release rule is that the committed seed, the first of SEEDS, and at least
 # one other meet every clock and hold
@@ -75,7 +79,7 @@ field-image: golden-image pnr
 	flow/field_image.sh build build/golden-image/kk_top.config \
 	  build/pnr-seed$(firstword $(SEEDS))/current/kk_top.config build/field-image
 
-full: model pnr coverage netlist-smoke rates icarus field-image
+full: model formal pnr coverage netlist-smoke rates icarus field-image
 
 clean:
 	rm -rf build/*

@@ -288,9 +288,9 @@ Retries are taken in turn, starting after the last one granted (TB-1).
    * - read
      - set address presented to the RAMs
    * - memory
-     - RAM output registered, forwarding sources compared with the set
+     - newest copy of the set chosen from the decide stage, the last write and the RAM output, and registered
    * - compare
-     - newest copy of the set chosen, then tags, pending tag, victim and pin increments
+     - tags, pending tag, victim and pin increments and decrements, with the hit way and victim also one-hot
    * - decide
      - outcome and new set value
    * - write
@@ -299,14 +299,15 @@ Retries are taken in turn, starting after the last one granted (TB-1).
      - binding of a ready lookup taken
 
 Because operations are at least two cycles apart, no two are ever in adjacent
-stages and no stall is needed. The RAM data at the compare stage was read
-when the operation left the read stage, so it misses at most two writes, the
-one in the write stage and the one before it. The compare stage takes the set
-from the write stage if that holds the same set, else from the last write if
-that was the same set, else from the RAM. The last write is held until the
-next one, and the set compares for the choice are made a cycle earlier in
-the memory stage. The interval costs no throughput that matters. A packet
-needs two operations (its lookup and its store done) and a miss two more (its
+stages and no stall is needed. The RAM output in the memory stage was read
+when the operation left the read stage, so it misses at most two writes:
+that of the operation now in the decide stage and the last one. The memory
+stage takes the decide stage's new set value, before its register, if that
+operation holds the same set, else the last write if it was to the same set,
+else the RAM output, and registers the choice for the compare stage. The last
+write is the one in the write stage while there is one, and is held from
+there until the next. The interval costs no throughput that matters. A
+packet needs two operations (its lookup and its store done) and a miss two more (its
 responses), against one packet every 11.5 cycles at full rate, which uses
 less than half of one operation every other cycle.
 

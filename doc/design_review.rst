@@ -10,8 +10,9 @@ review of the plan added the rows R2-1 to R2-5, the derivations of the
 specification added the rows SD-1 to SD-6, and the closure of the design on
 the device and its last checks added the rows CL-1 to CL-16. The review of
 the rule windows added the rows WU-1 to WU-3, and their design the rows WU-4
-to WU-6. The event check at commit added the rows WU-7 and WU-8. A row whose
-test does not exist yet says so.
+to WU-6. The event check at commit added the rows WU-7 and WU-8, and the timing work
+on the dispatcher and the reorder buffer for release 1.2 the rows CL-17 to
+CL-21. A row whose test does not exist yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -449,3 +450,56 @@ test does not exist yet says so.
      - The commit request has no reset and is cleared only by the
        synchronized done, so the handshake completes across the reset.
      - Testbench scenario ``reg_reset_commit_end``
+   * - CL-17
+     - medium
+     - In the full synthesis the tag pipeline's forwarding choice and victim
+       choice formed one cone of 11 LUT levels (``pin_data`` to
+       ``d_victim``), and the decide stage 11 levels into ``w_value``. Seeds 1
+       and 4 of release 1.1 had this path among their worst.
+     - The memory stage chooses the newest copy of the set and registers it
+       (``newest``), taking the decide stage's value before its register. The
+       hit way and the victim are also kept one-hot, the least recent way is
+       found from an order matrix, and the decide stage is written flat. The
+       pipeline reads and writes the set in the same cycles as before.
+     - Equivalence with release 1.1 (``make formal``, tags and whole
+       dispatcher), testbench CI set
+   * - CL-18
+     - medium
+     - The eligibility took the continue flags of the tracked jobs through the
+       head pointer, and the least loaded engine selected its room through its
+       own number: 11 LUT levels each into ``eligible`` and ``least_room``
+       from ``tracked_continues`` and ``half_busy``.
+     - The continue flags are kept in job order from the head and shift on a
+       pop. The first idle and first single engine are found side by side and
+       selected last, and the room of the chosen engine is that of its tracked
+       list, because it always has a free half.
+     - Equivalence with release 1.1 (``make formal``, whole dispatcher),
+       testbench CI set
+   * - CL-19
+     - low
+     - The retry choice was a priority chain over the 32 window entries, 12
+       LUT levels from ``retry_last`` to ``retry_slot``, the deepest register
+       input of the core.
+     - The lowest waiting entry and the lowest one after the last grant are
+       isolated on carry chains and encoded side by side.
+     - Equivalence with release 1.1 (``make formal``, whole dispatcher),
+       testbench CI set
+   * - CL-20
+     - medium
+     - The reorder buffer cleared each writer's 131-bit verdict register
+       through its synchronous reset whenever the writer was not granted, so
+       the round-robin grant, at the end of the engines' verdict logic, drove
+       131 reset pins per writer (slack 0.651 ns on release 1.1). The write
+       valid and the pointer enable took the whole grant chain, 10 levels.
+     - Verdicts are registered in every cycle with the grant beside them and
+       selected after the registers. The write valid and the pointer enable
+       use the fact that some writer is granted whenever any is valid.
+     - Equivalence with release 1.1 (``make formal``, reorder buffer),
+       testbench CI set
+   * - CL-21
+     - low
+     - The insert grant (70 loads, 3 LUT levels after the tag pipeline's
+       ``clearing``) reaches the reset and enable pins of every window entry.
+     - Written flat in the terms it is made of. Its depth and loads in the
+       full synthesis did not change, so the path remains (Open).
+     - Equivalence with release 1.1 (``make formal``, whole dispatcher)

@@ -18,8 +18,8 @@ module dispatch_tags
   // tag and pin rams
   logic [TAG_WORD_BITS-1:0] tag_ram [SETS];
   logic [WAYS*PIN_BITS-1:0] pin_ram [SETS];
-  logic [TAG_WORD_BITS-1:0] tag_read, tag_data;
-  logic [WAYS*PIN_BITS-1:0] pin_read, pin_data;
+  logic [TAG_WORD_BITS-1:0] tag_read;
+  logic [WAYS*PIN_BITS-1:0] pin_read;
   logic [SET_BITS-1:0] read_set, write_set;
   logic [$bits(set_t)-1:0] write_value;
   logic write_enable;
@@ -31,8 +31,6 @@ module dispatch_tags
     end
     tag_read <= tag_ram[read_set];
     pin_read <= pin_ram[read_set];
-    tag_data <= tag_read;
-    pin_data <= pin_read;
   end
 
   // clear after reset
@@ -60,176 +58,199 @@ module dispatch_tags
 
   // Stages: read, memory, compare, decide, write. The ram output is registered, and an
   // operation enters at most every other cycle, so the ready depends on registers only
-  // and no two operations are ever in adjacent stages. The compare stage then misses
-  // at most the write in progress and the one before it.
+  // and no two operations are ever in adjacent stages. The ram read then misses at most
+  // the operation in the decide stage and the last write.
   logic r_valid, m_valid, c_valid, d_valid, w_valid, last_valid;
   op_t r_op, m_op, c_op, d_op;
-  set_t d_value, w_value, last_value, forward, decided;
+  set_t d_value, w_value, last_value, last_next, newest, decided;
   logic [SET_BITS-1:0] w_set, last_set;
   logic d_pending_match, d_hit, d_found;
   logic [1:0] d_way, d_victim;
-  logic [WAYS-1:0][PIN_BITS-1:0] d_pins_plus;
+  logic [WAYS-1:0] d_way_at, d_victim_at;
+  logic [WAYS-1:0][PIN_BITS-1:0] d_pins_plus, d_pins_minus;
   result_t w_result, decided_result;
 
   assign op_ready = !clearing && !r_valid;
   assign read_set = r_op.set;
 
-  // compare: newest copy of the set. The set compares are made in the memory stage
-  // against the operations that will be in the write stage and the last write.
-  logic forward_write, forward_last;
+  // Forwarding is resolved in the memory stage, with the decide stage result taken
+  // before it is registered, so that the compare stage starts from one register.
+  logic forward_decided, forward_last;
 
-  always_ff @(posedge clk) begin
-    forward_write <= d_valid && d_op.set == m_op.set;
-    forward_last <= w_valid ? w_set == m_op.set : last_valid && last_set == m_op.set;
-  end
+  assign forward_decided = d_valid && d_op.set == m_op.set;
+  assign forward_last = w_valid ? w_set == m_op.set : last_valid && last_set == m_op.set;
+  assign last_next = w_valid ? w_value : last_value;
 
-  always_comb begin
-    if (forward_write) forward = w_value;
-    else if (forward_last) forward = last_value;
-    else forward = set_t'({pin_data, tag_data});
-  end
+  always_ff @(posedge clk)
+    if (forward_decided) newest <= decided;
+    else if (forward_last) newest <= last_next;
+    else newest <= set_t'({pin_read, tag_read});
 
   // Per-way fields are indexed through these copies, because Icarus takes no variable
   // index into a struct member.
-  way_entry_t [WAYS-1:0] forward_ways, value_ways;
-  logic [WAYS-1:0][PIN_BITS-1:0] forward_pins, value_pins;
-  logic [WAYS-1:0][1:0] forward_order;
+  way_entry_t [WAYS-1:0] newest_ways, value_ways;
+  logic [WAYS-1:0][PIN_BITS-1:0] newest_pins, value_pins;
+  logic [WAYS-1:0][1:0] newest_order;
 
-  assign forward_ways = forward.ways;
-  assign forward_pins = forward.pins;
-  assign forward_order = forward.order;
+  assign newest_ways = newest.ways;
+  assign newest_pins = newest.pins;
+  assign newest_order = newest.order;
   assign value_ways = d_value.ways;
   assign value_pins = d_value.pins;
 
-  // compare: hit way and victim, from the forwarded set
-  logic [WAYS-1:0] match;
+  // compare: hit way and victim. Both are also kept one-hot, so that the decide
+  // stage selects the way's fields without a decoder.
+  logic [WAYS-1:0] match, compare_way_at, compare_victim_at;
   logic compare_hit, compare_found;
   logic [1:0] compare_way, compare_victim;
 
   always_comb begin
-    logic [WAYS-1:0] invalid, candidate;
+    logic [WAYS-1:0] invalid, candidate, first_invalid, least_recent;
+    logic [WAYS-1:0][WAYS-1:0] later;
 
     for (int w = 0; w < WAYS; w++)
-      match[w] = forward_ways[w].state != WAY_INVALID && forward_ways[w].tag == c_op.tag;
+      match[w] = newest_ways[w].state != WAY_INVALID && newest_ways[w].tag == c_op.tag;
     compare_hit = |match;
-    compare_way = '0;
-    for (int w = WAYS - 1; w >= 0; w--)
-      if (match[w]) compare_way = 2'(w);
+    for (int w = 0; w < WAYS; w++)
+      compare_way_at[w] = match[w] && !(|(match & WAYS'((1 << w) - 1)));
 
     for (int w = 0; w < WAYS; w++) begin
-      invalid[w] = forward_ways[w].state == WAY_INVALID;
-      candidate[w] = (forward_ways[w].state == WAY_CLEAN || forward_ways[w].state == WAY_DIRTY)
-        && forward_pins[w] == '0;
+      invalid[w] = newest_ways[w].state == WAY_INVALID;
+      candidate[w] = (newest_ways[w].state == WAY_CLEAN || newest_ways[w].state == WAY_DIRTY)
+        && newest_pins[w] == '0;
+      first_invalid[w] = invalid[w] && !(|(invalid & WAYS'((1 << w) - 1)));
     end
 
+    // later[w][v]: way w was used less recently than way v
+    for (int w = 0; w < WAYS; w++)
+      for (int v = 0; v < WAYS; v++) begin
+        later[w][v] = 1'b0;
+        for (int position = 1; position < WAYS; position++)
+          for (int earlier = 0; earlier < position; earlier++)
+            if (newest_order[position] == 2'(w) && newest_order[earlier] == 2'(v)) later[w][v] = 1'b1;
+      end
+
     // first invalid way, else the least recent unpinned resident way
-    compare_found = |invalid;
+    for (int w = 0; w < WAYS; w++) begin
+      least_recent[w] = candidate[w];
+      for (int v = 0; v < WAYS; v++)
+        if (v != w && candidate[v] && !later[w][v]) least_recent[w] = 1'b0;
+    end
+    compare_found = |invalid || |candidate;
+    compare_victim_at = |invalid ? first_invalid : least_recent;
+
+    compare_way = '0;
     compare_victim = '0;
-    if (compare_found) begin
-      for (int w = WAYS - 1; w >= 0; w--)
-        if (invalid[w]) compare_victim = 2'(w);
-    end else
-      for (int position = 0; position < WAYS; position++)
-        if (candidate[forward_order[position]]) begin
-          compare_victim = forward_order[position];
-          compare_found = 1'b1;
-        end
+    for (int w = 0; w < WAYS; w++) begin
+      if (compare_way_at[w]) compare_way = compare_way | 2'(w);
+      if (compare_victim_at[w]) compare_victim = compare_victim | 2'(w);
+    end
   end
 
   // decide
+  logic lookup, pending_hit, way_hit, hit_wait, hit_ready, victim_dirty, allocate;
+
   always_comb begin
-    logic [1:0] way, victim;
+    logic [WAYS-1:0] dirty, fill_pending, evicting, at_pending, at_op;
+    logic [TAG_BITS-1:0] victim_tag;
     logic [SET_BITS-1:0] set;
     logic [WAYS-1:0][PIN_BITS-1:0] pins;
     way_entry_t [WAYS-1:0] ways;
-    way_entry_t entry;
+
+    victim_tag = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      dirty[w] = value_ways[w].state == WAY_DIRTY;
+      fill_pending[w] = value_ways[w].state == WAY_FILL_PENDING;
+      evicting[w] = value_ways[w].state == WAY_EVICTING;
+      at_pending[w] = d_value.pending_way == 2'(w);
+      at_op[w] = d_op.way == 2'(w);
+      if (d_victim_at[w]) victim_tag = victim_tag | value_ways[w].tag;
+    end
+
+    lookup = d_op.kind == OP_LOOKUP;
+    pending_hit = lookup && d_pending_match;
+    way_hit = lookup && !d_pending_match && d_hit;
+    hit_wait = way_hit && |(d_way_at & fill_pending);
+    hit_ready = way_hit && !(|(d_way_at & (fill_pending | evicting)));
+    victim_dirty = |(d_victim_at & dirty);
+    allocate = lookup && !d_pending_match && !d_hit && d_found && replay_room
+      && !(victim_dirty && d_value.pending_valid);
+
+    // way fields
+    set = d_op.set;
+    for (int w = 0; w < WAYS; w++) begin
+      ways[w] = value_ways[w];
+      if (pending_hit && at_pending[w] || (hit_wait || hit_ready) && d_way_at[w])
+        pins[w] = d_pins_plus[w];
+      else if (allocate && d_victim_at[w])
+        pins[w] = PIN_BITS'(1);
+      else if (d_op.kind == OP_STORE_DONE && at_op[w])
+        pins[w] = d_pins_minus[w];
+      else
+        pins[w] = value_pins[w];
+
+      if (allocate && d_victim_at[w]) begin
+        if (victim_dirty) ways[w].state = WAY_EVICTING;
+        else begin
+          ways[w].state = WAY_FILL_PENDING;
+          ways[w].tag = d_op.tag;
+        end
+      end else if (at_op[w])
+        case (d_op.kind)
+          OP_STORE_DONE: ways[w].state = WAY_DIRTY;
+          OP_EVICT_DONE: begin
+            ways[w].state = WAY_FILL_PENDING;
+            ways[w].tag = d_value.pending_tag;
+          end
+          OP_FILL_DONE: ways[w].state = WAY_CLEAN;
+          default: ;
+        endcase
+    end
 
     decided = d_value;
-    pins = value_pins;
-    ways = value_ways;
-    entry = '0;
-    set = d_op.set;
+    decided.pins = pins;
+    decided.ways = ways;
+    if (hit_ready) decided.order = touch(d_value.order, d_way);
+    else if (allocate) decided.order = touch(d_value.order, d_victim);
+    if (allocate && victim_dirty) begin
+      decided.pending_valid = 1'b1;
+      decided.pending_way = d_victim;
+      decided.pending_tag = d_op.tag;
+    end else if (d_op.kind == OP_EVICT_DONE)
+      decided.pending_valid = 1'b0;
+
+    // result
     decided_result = '0;
     decided_result.kind = d_op.kind;
     decided_result.slot = d_op.slot;
     decided_result.engine = d_op.engine;
     decided_result.entry_state = ENTRY_RETRY;
     decided_result.line = {set, d_op.way};
-
-    way = d_way;
-    victim = d_victim;
-
-    case (d_op.kind)
-      OP_LOOKUP:
-        if (d_pending_match) begin
-          pins[d_value.pending_way] = d_pins_plus[d_value.pending_way];
-          decided_result.entry_state = ENTRY_WAIT;
-          decided_result.line = {set, d_value.pending_way};
-        end else if (d_hit) begin
-          decided_result.line = {set, way};
-          if (value_ways[way].state == WAY_FILL_PENDING) begin
-            pins[way] = d_pins_plus[way];
-            decided_result.entry_state = ENTRY_WAIT;
-          end else if (value_ways[way].state != WAY_EVICTING) begin
-            pins[way] = d_pins_plus[way];
-            decided_result.entry_state = ENTRY_READY;
-            decided.order = touch(d_value.order, way);
-          end
-        end else if (d_found && replay_room
-                     && !(value_ways[victim].state == WAY_DIRTY && d_value.pending_valid)) begin
-          pins[victim] = PIN_BITS'(1);
-          decided.order = touch(d_value.order, victim);
-          decided_result.entry_state = ENTRY_WAIT;
-          decided_result.line = {set, victim};
-          decided_result.push = 1'b1;
-          decided_result.request.line = {set, victim};
-          entry = value_ways[victim];
-          if (entry.state == WAY_DIRTY) begin
-            entry.state = WAY_EVICTING;
-            decided.pending_valid = 1'b1;
-            decided.pending_way = victim;
-            decided.pending_tag = d_op.tag;
-            decided_result.request.kind = MOVER_EVICT;
-            decided_result.request.context_number = context_of(set, value_ways[victim].tag);
-          end else begin
-            entry.state = WAY_FILL_PENDING;
-            entry.tag = d_op.tag;
-            decided_result.request.kind = MOVER_FILL;
-            decided_result.request.context_number = context_of(set, d_op.tag);
-          end
-          ways[victim] = entry;
-        end
-
-      OP_STORE_DONE: begin
-        entry = value_ways[d_op.way];
-        entry.state = WAY_DIRTY;
-        ways[d_op.way] = entry;
-        pins[d_op.way] = value_pins[d_op.way] - 1'b1;
-      end
-
-      OP_EVICT_DONE: begin
-        entry = value_ways[d_op.way];
-        entry.state = WAY_FILL_PENDING;
-        entry.tag = d_value.pending_tag;
-        ways[d_op.way] = entry;
-        decided.pending_valid = 1'b0;
-        decided_result.push = 1'b1;
+    if (pending_hit) begin
+      decided_result.entry_state = ENTRY_WAIT;
+      decided_result.line = {set, d_value.pending_way};
+    end else if (way_hit) begin
+      decided_result.line = {set, d_way};
+      if (hit_wait) decided_result.entry_state = ENTRY_WAIT;
+      else if (hit_ready) decided_result.entry_state = ENTRY_READY;
+    end else if (allocate) begin
+      decided_result.entry_state = ENTRY_WAIT;
+      decided_result.line = {set, d_victim};
+      decided_result.push = 1'b1;
+      decided_result.request.line = {set, d_victim};
+      if (victim_dirty) begin
+        decided_result.request.kind = MOVER_EVICT;
+        decided_result.request.context_number = context_of(set, victim_tag);
+      end else begin
         decided_result.request.kind = MOVER_FILL;
-        decided_result.request.line = {set, d_op.way};
-        decided_result.request.context_number = context_of(set, d_value.pending_tag);
+        decided_result.request.context_number = context_of(set, d_op.tag);
       end
-
-      OP_FILL_DONE: begin
-        entry = value_ways[d_op.way];
-        entry.state = WAY_CLEAN;
-        ways[d_op.way] = entry;
-      end
-
-      default: ;
-    endcase
-
-    decided.pins = pins;
-    decided.ways = ways;
+    end else if (d_op.kind == OP_EVICT_DONE) begin
+      decided_result.push = 1'b1;
+      decided_result.request.kind = MOVER_FILL;
+      decided_result.request.line = {set, d_op.way};
+      decided_result.request.context_number = context_of(set, d_value.pending_tag);
+    end
   end
 
   function automatic logic [WAYS-1:0][1:0] touch(input logic [WAYS-1:0][1:0] order, input logic [1:0] way);
@@ -267,13 +288,18 @@ module dispatch_tags
     m_op <= r_op;
     c_op <= m_op;
     d_op <= c_op;
-    d_value <= forward;
-    d_pending_match <= forward.pending_valid && forward.pending_tag == c_op.tag;
+    d_value <= newest;
+    d_pending_match <= newest.pending_valid && newest.pending_tag == c_op.tag;
     d_hit <= compare_hit;
     d_way <= compare_way;
     d_found <= compare_found;
     d_victim <= compare_victim;
-    for (int w = 0; w < WAYS; w++) d_pins_plus[w] <= forward_pins[w] + 1'b1;
+    d_way_at <= compare_way_at;
+    d_victim_at <= compare_victim_at;
+    for (int w = 0; w < WAYS; w++) begin
+      d_pins_plus[w] <= newest_pins[w] + 1'b1;
+      d_pins_minus[w] <= newest_pins[w] - 1'b1;
+    end
     w_value <= decided;
     w_set <= d_op.set;
     w_result <= decided_result;

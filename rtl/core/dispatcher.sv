@@ -188,6 +188,8 @@ module dispatcher
   logic [SLOT_BITS-1:0] resolve_slot;
   logic [LINE_BITS-1:0] resolve_line;
   logic [ENGINES-1:0][TRACKED-1:0][LINE_BITS-1:0] tracked_line;
+  // the continue flags are kept in job order from the head, so that no pointer
+  // arithmetic comes before the eligibility
   logic [ENGINES-1:0][TRACKED-1:0] tracked_continues;
   logic [ENGINES-1:0][1:0] tracked_head;
   logic [ENGINES-1:0][1:0] tracked_tail;
@@ -208,8 +210,8 @@ module dispatcher
 
       uniform[e] = tracked_count[e] != '0;
       for (int k = 1; k < TRACKED; k++)
-        if (3'(k) < tracked_count[e] && !continues[tracked_head[e] + 2'(k)]) uniform[e] = 1'b0;
-      tracked_more[e] = tracked_count[e] >= 3'd2 && continues[tracked_head[e] + 2'd1];
+        if (3'(k) < tracked_count[e] && !continues[k]) uniform[e] = 1'b0;
+      tracked_more[e] = tracked_count[e] >= 3'd2 && continues[1];
       for (int k = 0; k < TRACKED; k++)
         if (valid_lines[k] && lines[k] == tag_result.line) tracked_hit[e] = 1'b1;
     end
@@ -261,12 +263,17 @@ module dispatcher
 
   assign retry_after = retry_waiting & ~retry_last & retry_mask;
 
+  // lowest set bits along the carry chains, then encoded
   always_comb begin
+    logic [WINDOW-1:0] candidates, first_candidate, first_after;
+    candidates = retry_waiting & ~retry_last;
+    first_candidate = candidates & (~candidates + 1'b1);
+    first_after = retry_after & (~retry_after + 1'b1);
     retry_first = '0;
     retry_next = '0;
-    for (int i = WINDOW - 1; i >= 0; i--) begin
-      if (retry_waiting[i] && !retry_last[i]) retry_first = SLOT_BITS'(i);
-      if (retry_after[i]) retry_next = SLOT_BITS'(i);
+    for (int i = 0; i < WINDOW; i++) begin
+      if (first_candidate[i]) retry_first = retry_first | SLOT_BITS'(i);
+      if (first_after[i]) retry_next = retry_next | SLOT_BITS'(i);
     end
   end
 
@@ -283,7 +290,9 @@ module dispatcher
   assign grant_response = op_ready && !grant_store && mover_response_valid;
   assign retry_pick = retry_ready && (retry_turn || !insert_ready);
   assign grant_retry = op_ready && !grant_store && !mover_response_valid && retry_pick;
-  assign grant_insert = op_ready && !grant_store && !mover_response_valid && !grant_retry && insert_ready;
+  // the insert grant written out flat, because its 70 loads include reset pins
+  assign grant_insert = op_ready && store_count == '0 && !mover_response_valid && insert_ready
+    && !(retry_ready && retry_turn);
 
   assign store_pop = grant_store;
   assign held_taken = grant_insert || error_take;
@@ -363,31 +372,42 @@ module dispatcher
 
   // engine occupancy; the least loaded engine is registered with the eligibility
   logic [ENGINES-1:0][1:0] reserved;
-  logic [ENGINES-1:0] idle_engine, single_engine, has_room, free_half, bound_ok;
+  logic [ENGINES-1:0] idle_engine, single_engine, has_room, tracked_room, free_half, bound_ok;
   logic [2:0] least, least_engine;
-  logic least_room;
+  logic chosen_room, least_room;
 
+  // The first idle engine, else the first engine with one half in use. Both
+  // choices are made side by side and only then selected, and the chosen engine
+  // has a free half, so its room depends on its tracked jobs alone.
   always_comb begin
+    logic [ENGINES-1:0] first_idle, first_single;
+    logic [2:0] idle_number, single_number;
     for (int e = 0; e < ENGINES; e++) begin
       logic [1:0] occupied;
       occupied = half_busy[e] | reserved[e];
       idle_engine[e] = occupied == 2'b00;
       single_engine[e] = ^occupied;
-      has_room[e] = !(&occupied) && tracked_count[e] != 3'(TRACKED);
+      tracked_room[e] = tracked_count[e] != 3'(TRACKED);
+      has_room[e] = !(&occupied) && tracked_room[e];
       free_half[e] = occupied[0];
       bound_ok[e] = uniform[e] && skip_ok[e] && has_room[e];
     end
-    least = '0;
-    for (int e = ENGINES - 1; e >= 0; e--)
-      if (single_engine[e]) least = 3'(e);
-    if (|idle_engine)
-      for (int e = ENGINES - 1; e >= 0; e--)
-        if (idle_engine[e]) least = 3'(e);
+    idle_number = '0;
+    single_number = '0;
+    for (int e = 0; e < ENGINES; e++) begin
+      first_idle[e] = idle_engine[e] && !(|(idle_engine & ENGINES'((1 << e) - 1)));
+      first_single[e] = single_engine[e] && !(|(single_engine & ENGINES'((1 << e) - 1)));
+      if (first_idle[e]) idle_number = idle_number | 3'(e);
+      if (first_single[e]) single_number = single_number | 3'(e);
+    end
+    least = |idle_engine ? idle_number : single_number;
+    chosen_room = |idle_engine ? |(first_idle & tracked_room) : |(first_single & tracked_room);
   end
 
+  // With no engine found, the least loaded engine is engine 0, which then has no room.
   always_ff @(posedge clk) begin
     least_engine <= least;
-    least_room <= has_room[least];
+    least_room <= chosen_room;
   end
 
   // eligibility register, cleared while a pick or a dispatch is in flight or dispatch
@@ -540,7 +560,8 @@ module dispatcher
       if (push) valid_lines[tracked_tail[e]] = 1'b1;
       if (pop) valid_lines[tracked_head[e]] = 1'b0;
       continues = tracked_continues[e];
-      continues[tracked_tail[e]] = dispatch_skip;
+      if (push) continues[tracked_count[e][1:0]] = dispatch_skip;
+      if (pop) continues = continues >> 1;
       lines = tracked_line[e];
       lines[tracked_tail[e]] = dispatch_line;
 
@@ -558,10 +579,8 @@ module dispatcher
         if (!dispatch_enable) skip_ok[e] <= 1'b0;
         else if (push) skip_ok[e] <= 1'b1;
       end
-      if (push) begin
-        tracked_line[e] <= lines;
-        tracked_continues[e] <= continues;
-      end
+      if (push) tracked_line[e] <= lines;
+      tracked_continues[e] <= continues;
     end
 
   // A ready lookup takes the binding of its line in the cycle after the write stage,

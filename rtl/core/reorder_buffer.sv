@@ -26,29 +26,38 @@ module reorder_buffer
     (masked != '0) ? masked & (~masked + 1'b1) : verdict_valid & (~verdict_valid + 1'b1);
   assign verdict_ready = grant;
 
+  // a writer is granted whenever any is valid, so the grant chain is kept off
+  // the pointer enable and the write valid
+  logic any_grant;
+
+  assign any_grant = !sweeping && verdict_valid != '0;
+
   always_ff @(posedge clk)
     if (reset) after_last <= '1;
-    else if (grant != '0) after_last <= ~(grant | (grant - 1'b1));
+    else if (any_grant) after_last <= ~(grant | (grant - 1'b1));
 
-  // Each writer's register is cleared in every cycle it is not granted, so the
-  // write data is a plain OR of the nine registers and the clear uses the
-  // flip-flops' own synchronous reset.
-  verdict_t [WRITERS-1:0] granted_verdict;
+  // Every writer's verdict is registered in every cycle and its grant beside it.
+  // The grant would otherwise reach the synchronous reset of all 131 bits of its
+  // writer's register, and it is the end of the engines' verdict logic.
+  verdict_t [WRITERS-1:0] offered_verdict;
+  logic [WRITERS-1:0] granted;
   verdict_t write_verdict;
   logic write_valid;
 
-  always_ff @(posedge clk)
-    for (int i = 0; i < WRITERS; i++)
-      granted_verdict[i] <= grant[i] ? verdict[i] : '0;
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < WRITERS; i++) offered_verdict[i] <= verdict[i];
+    granted <= grant;
+  end
 
   always_comb begin
     write_verdict = '0;
-    for (int i = 0; i < WRITERS; i++) write_verdict |= granted_verdict[i];
+    for (int i = 0; i < WRITERS; i++)
+      if (granted[i]) write_verdict |= offered_verdict[i];
   end
 
   always_ff @(posedge clk)
     if (reset) write_valid <= 1'b0;
-    else write_valid <= grant != '0;
+    else write_valid <= any_grant;
 
   // slot memory
   // Completion is kept in the slots themselves. A slot holds the verdict due
