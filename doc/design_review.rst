@@ -461,8 +461,9 @@ CL-21. A row whose test does not exist yet says so.
        hit way and the victim are also kept one-hot, the least recent way is
        found from an order matrix, and the decide stage is written flat. The
        pipeline reads and writes the set in the same cycles as before.
-     - Equivalence with release 1.1 (``make formal``, tags and whole
-       dispatcher), testbench CI set
+     - Equivalence with release 1.1 (``make formal``), proven for the tag
+       pipeline and bounded at 28 cycles for the whole dispatcher; testbench CI
+       set
    * - CL-18
      - medium
      - The eligibility took the continue flags of the tracked jobs through the
@@ -473,7 +474,7 @@ CL-21. A row whose test does not exist yet says so.
        pop. The first idle and first single engine are found side by side and
        selected last, and the room of the chosen engine is that of its tracked
        list, because it always has a free half.
-     - Equivalence with release 1.1 (``make formal``, whole dispatcher),
+     - Equivalence with release 1.1 (``make formal``), bounded at 28 cycles;
        testbench CI set
    * - CL-19
      - low
@@ -482,7 +483,7 @@ CL-21. A row whose test does not exist yet says so.
        input of the core.
      - The lowest waiting entry and the lowest one after the last grant are
        isolated on carry chains and encoded side by side.
-     - Equivalence with release 1.1 (``make formal``, whole dispatcher),
+     - Equivalence with release 1.1 (``make formal``), bounded at 28 cycles;
        testbench CI set
    * - CL-20
      - medium
@@ -494,12 +495,12 @@ CL-21. A row whose test does not exist yet says so.
      - Verdicts are registered in every cycle with the grant beside them and
        selected after the registers. The write valid and the pointer enable
        use the fact that some writer is granted whenever any is valid.
-     - Equivalence with release 1.1 (``make formal``, reorder buffer),
-       testbench CI set
+     - Equivalence with release 1.1 (``make formal``), proven; testbench CI
+       set
    * - CL-21
      - low
      - The insert grant (70 loads, 3 LUT levels after the tag pipeline's
        ``clearing``) reaches the reset and enable pins of every window entry.
      - Written flat in the terms it is made of. Its depth and loads in the
        full synthesis did not change, so the path remains (Open).
-     - Equivalence with release 1.1 (``make formal``, whole dispatcher)
+     - Equivalence with release 1.1 (``make formal``), bounded at 28 cycles

@@ -103,3 +103,144 @@ and flow scoreboard, and this target is not met. The compares across the window 
 the tracked jobs and the pick over the age matrix are most of the excess. The margin
 over 120 MHz is 0.5% on seed 2. Only the dispatcher alone was run, and its timing
 inside the full design has not been checked.
+
+## Release 1.2 timing
+
+Release 1.1 missed the 94.33 MHz of release 1.0 on three of its four seeds
+(92.11, 98.11, 94.70 and 93.48 MHz). The dispatcher passes 120 MHz alone but
+not inside the core, because ABC maps every cone of the full synthesis only as
+shallow as the deepest one needs. In the release 1.1 netlist the dispatcher
+held the deepest register inputs of the core: 12 LUT levels into `retry_slot`
+and 11 into `eligible`, `least_room`, `d_victim` and `w_value`. The reorder
+buffer cleared each writer's 131-bit verdict register through its synchronous
+reset whenever the writer was not granted, so its grant, which ends the
+engines' verdict logic, drove 131 reset pins per writer.
+
+The tag pipeline now chooses the newest copy of the set in the memory stage and
+registers it, taking the decide stage's value before its register, so the
+compare stage starts from one register. The hit way and the victim are kept
+one-hot as well, the least recent unpinned way is found from an order matrix,
+and the decide stage is written flat. The dispatcher keeps the continue flags
+of the tracked jobs in job order from the head, makes the first-idle and
+first-single engine choices side by side, takes the room of the chosen engine
+from its tracked list alone, and finds the two retry candidates on carry
+chains. The reorder buffer registers every writer's verdict with its grant
+beside it and selects after the registers, and its write valid and pointer
+enable use the fact that some writer is granted whenever any is valid. None of
+these changes when a tag, scoreboard or replay entry is read or written, so the
+pipeline model is unchanged.
+
+Levels were counted with `flow/netlist_levels.py` on the output of
+`flow/synth.sh` for the whole design (a LUT4, a LUT RAM read and a CCU2C
+entered on a data pin count one each). Before is commit d933b61, whose RTL is
+that of release 1.1; after is commit acaba44.
+
+| Endpoint | Before | After |
+|---|---|---|
+| deepest register input of the core | 12 (`retry_slot`) | 8 (`replay.send`, unchanged) |
+| `retry_slot` | 12 | 8 |
+| `eligible` | 11, from `tracked_continues` | 7, from `half_busy` |
+| `least_room` | 11 | 7 |
+| `least_engine` | 8 | 7 |
+| `tags.d_victim` | 11, from the RAM output | 7, from `newest` |
+| `tags.w_value` | 11 | 7 |
+| `reorder.write_valid` | 10 | 4 |
+| `reorder.after_last` | 10 (enable) | 8 (data) |
+| `reorder.granted_verdict`, reset pins | 8 levels, 131 loads a writer | none; the grant register has 6 levels |
+| `grant_insert` | 3 levels, 70 loads | 3 levels, 71 loads |
+
+```
+    12 DI       1  core.dispatcher.retry_slot[0] <- core.dispatcher.retry_last[26]
+    11 DI       1  core.dispatcher.eligible[1] <- core.dispatcher.tracked_continues[26]
+    11 DI       1  core.dispatcher.least_room <- core.half_busy[6]
+     8 LSR    131  core.reorder.granted_verdict[116] <- core.engines[5].engine.finish_state[0]
+after:
+     8 DI       1  core.dispatcher.replay.send[0] <- core.dispatcher.replay.head[0]
+     8 DI       1  core.dispatcher.retry_slot[2] <- core.dispatcher.retry_waiting[0]
+     7 DI       1  core.dispatcher.least_room <- core.half_busy[6]
+```
+
+The dispatcher alone was run again with the commands at the top of this record
+on both commits. The tools give release 1.1 less than the figures above, and it
+no longer passes 120 MHz.
+
+| Seed | Before (MHz) | After (MHz) |
+|---|---|---|
+| 1 | 115.97 | 130.53 |
+| 2 | 117.44 | 132.82 |
+| 3 | 118.57 | 128.14 |
+| LUT4, CCU2C, flip-flops | 6,080, 67, 4,783 | 5,983, 108, 4,805 |
+
+```
+ERROR: Max frequency for clock 'clk': 115.97 MHz (FAIL at 120.00 MHz)
+Info: Max frequency for clock 'clk': 130.53 MHz (PASS at 120.00 MHz)
+```
+
+Before, the limits were the free-slot choice into `insert_slot`, the
+eligibility into the pick and the clear flag of the tag pipeline into the
+window entries' resets; after, the retry choice (`retry_waiting` to
+`retry_slot`, 2.37 ns logic and 5.29 ns routing on seed 1) and the free-slot
+choice. In the full synthesis the design grew from 28,680 to 29,110 LUT4, most
+of it the reorder buffer's selection after the registers (nine writers of 131
+bits).
+
+### Equivalence
+
+`make formal` checks the new units against the same units of af082e0 at ports,
+cycle by cycle, from a reset in the first cycle and with a reset allowed in any
+later cycle. The sizes are cut to 8 sets of 4 ways with 3-bit tags and 3-bit pin
+counts, 4 window entries, 8 reorder slots and 8 replay entries, so the clear
+after reset takes 8 cycles. The tag pipeline is checked with free operations
+and the dispatcher with free inputs, except that an engine reports a store
+done only for a job it has accepted. Both dispatchers use the new tag pipeline,
+which is proven on its own.
+
+`make formal` passed on acaba44 in 3 minutes 41 seconds with three jobs:
+
+```
+SBY [dispatch_equiv_tags_prove] DONE (PASS, rc=0)
+SBY [dispatch_equiv_reorder_prove] DONE (PASS, rc=0)
+SBY [dispatch_equiv_dispatcher_bmc] DONE (PASS, rc=0)
+```
+
+| Check | Result |
+|---|---|
+| tag pipeline, k-induction, depth 4 | proven, with the stage-by-stage state of the two versions and the LRU order being a permutation as invariants |
+| tag pipeline, bounded | no difference in 25 cycles (before the invariants were written); an eviction is first reached at cycle 24 |
+| reorder buffer, k-induction, depth 4 | proven; a verdict is first released at cycle 13 |
+| dispatcher, bounded | no difference in 28 cycles with the new tag pipeline in both; a full window is first reached at cycle 21; 29 cycles with the release 1.1 tag pipeline in the reference |
+| dispatcher, PDR | not closed after 7 minutes (frame 22), stopped |
+| dispatcher, k-induction | not closed; tried outside `make formal`, see below |
+
+The dispatcher's bounded run covers the clear and a full window but no
+eviction, which the cover search did not reach in 27 cycles, and it is not a
+proof. A k-induction of the whole dispatcher was tried with three invariants:
+every register of the two versions equal but the continue flags, the continue
+flags related through the head pointer, and no tracked list popped while
+empty. The induction step still failed at depth 7, on states that cannot be
+reached (a second dispatch to an engine whose list is full, from an arbitrary
+eligibility register), and the attempt was not taken further. The sizes are
+cut, so behaviour that needs 32 window entries or 512 sets is not checked. A
+planted difference in a copy of the dispatcher (the insert
+grant given up while a retry waits or has its turn, instead of when both hold)
+was found at cycle 15:
+
+```
+Assert failed in dispatcher_equiv: dispatcher_equiv.sv:109.7-109.83 (_witness_.check_4202)
+failed assertion dispatcher_equiv._witness_.check_4202 at dispatcher_equiv.sv:109.7-109.83 step 15
+```
+
+and a planted least-recent choice turned into the most recent one failed the
+tag pipeline's induction on `d_victim`.
+
+### Tests
+
+| Run | Result |
+|---|---|
+| `TB_JOBS=4 tb/run.sh ci` | 70 passed, 0 failed (23 model self-checks and 47 scenarios), 306 s of scenarios |
+| `make model` | context protocol: no error, 2,351,220 states in 67.2 s; dispatcher pipeline: no error, 370,333 states in 156.8 s (4 verifier threads) |
+| `make pytest` | 474 passed |
+| `make lint` | clean |
+
+The planted faults were not run again, because no line that they change was
+touched.
