@@ -184,6 +184,38 @@ choice. In the full synthesis the design grew from 28,680 to 29,110 LUT4, most
 of it the reorder buffer's selection after the registers (nine writers of 131
 bits).
 
+### Full device, seed 1
+
+The synthesized netlist of acaba44 was placed and routed once with
+`flow/pnr.sh <netlist> 1 full`, the command of `make pnr` for seed 1, without
+allow-fail. Seeds 2 to 4 were not run. Every clock and hold is met and every
+crossing is within its bound.
+
+| Clock | Release 1.1, seed 1 (run 6) | acaba44, seed 1 |
+|---|---|---|
+| core_clk (90 MHz) | 92.11 | 102.31 |
+| sdram_clock (100 MHz) | 116.85 | 126.52 |
+| tx_sclk (150 MHz) | 168.69 | 151.81 |
+| rx_sclk (150 MHz) | 165.26 | 169.69 |
+| reg_clk (50 MHz) | 83.89 | 98.79 |
+| hold violations | 0 | 0 |
+| router1 (s) | 1,423 | 1,993 |
+
+```
+Info: Max frequency for clock       '$glbnet$core_clk': 102.31 MHz (PASS at 90.00 MHz)
+| 1 | 9.774 | 1.337 | core.dispatcher.tags.clearing_TRELLIS_FF_Q | core.dispatcher.waiting_TRELLIS_FF_Q_1.LSR | 5 | 1.582 | 8.192 | ...
+| 3 | 9.508 | 1.603 | core.dispatcher.age.inserted_TRELLIS_FF_Q_7 | core.dispatcher.insert_slot_TRELLIS_FF_Q_4.LSR | 6 | 2.846 | 6.662 | ...
+```
+
+Seven of the twenty worst core_clk paths are the insert grant into the reset
+and enable pins of `waiting` (5 levels, 8.19 ns of routing, 71 loads on
+`grant_insert`), one is the free-slot choice into `insert_slot`, and twelve
+are the engines' state loop at 9.20 to 9.32 ns. No path of the tag pipeline's
+victim choice, the eligibility or the reorder buffer is among them. tx_sclk
+has 1.2 % margin here against 11.2 % or more on every seed of release 1.1; its
+RTL did not change, and the cause was not traced. One seed says nothing about
+the spread over four.
+
 ### Equivalence
 
 `make formal` checks the new units against the same units of af082e0 at ports,
@@ -241,6 +273,4 @@ tag pipeline's induction on `d_victim`.
 | `make model` | context protocol: no error, 2,351,220 states in 67.2 s; dispatcher pipeline: no error, 370,333 states in 156.8 s (4 verifier threads) |
 | `make pytest` | 474 passed |
 | `make lint` | clean |
-
-The planted faults were not run again, because no line that they change was
-touched.
+| `make mutants` (`TB_JOBS=1`, four rows at a time) | 6 of 6 planted faults caught; the two dispatcher rows found their lines again by text |
