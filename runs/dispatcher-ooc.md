@@ -271,6 +271,15 @@ tag pipeline's induction on `d_victim`.
 |---|---|
 | `TB_JOBS=4 tb/run.sh ci` | 70 passed, 0 failed (23 model self-checks and 47 scenarios), 306 s of scenarios |
 | `make model` | context protocol: no error, 2,351,220 states in 67.2 s; dispatcher pipeline: no error, 370,333 states in 156.8 s (4 verifier threads) |
-| `make pytest` | 474 passed |
+| `make pytest` | 477 passed, with the three tests of the level count |
 | `make lint` | clean |
+| `make pins`, `make engine` | all rules hold; 8 of 8 engine seeds pass |
+| `make synth`, `make pack` | 29,110 LUT4 and 31,896 flip-flops, as counted above; packed with 46,334 of 83,640 COMB sites |
 | `make mutants` (`TB_JOBS=1`, four rows at a time) | 6 of 6 planted faults caught; the two dispatcher rows found their lines again by text |
+
+These are the parts of `make test`, each run on its own rather than through
+`.ci/run`. Coverage, the netlist smoke test, the rate cases, the four-state run
+and place and route on seeds 2 to 4 were not run. The insert grant into the
+window entries (CL-21) is not fixed: writing it flat changed nothing, and a
+trial that formed the wait flag as plain data still gave it a synchronous
+reset in synthesis.
