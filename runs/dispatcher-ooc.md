@@ -184,37 +184,42 @@ choice. In the full synthesis the design grew from 28,680 to 29,110 LUT4, most
 of it the reorder buffer's selection after the registers (nine writers of 131
 bits).
 
-### Full device, seed 1
+### Full device
 
-The synthesized netlist of acaba44 was placed and routed once with
-`flow/pnr.sh <netlist> 1 full`, the command of `make pnr` for seed 1, without
-allow-fail. Seeds 2 to 4 were not run. Every clock and hold is met and every
-crossing is within its bound.
+The synthesized netlist of acaba44 was placed and routed on seeds 1 to 4 with
+`flow/pnr.sh <netlist> <seed> full`, the command of `make pnr`, without
+allow-fail, seed 1 alone and then seeds 2 to 4 side by side. core_clk is above
+the 94.33 MHz of release 1.0 on all four seeds. Seeds 1, 2 and 3 meet every
+clock and hold with every crossing within its bound; seed 4 misses rx_sclk.
 
-| Clock | Release 1.1, seed 1 (run 6) | acaba44, seed 1 |
-|---|---|---|
-| core_clk (90 MHz) | 92.11 | 102.31 |
-| sdram_clock (100 MHz) | 116.85 | 126.52 |
-| tx_sclk (150 MHz) | 168.69 | 151.81 |
-| rx_sclk (150 MHz) | 165.26 | 169.69 |
-| reg_clk (50 MHz) | 83.89 | 98.79 |
-| hold violations | 0 | 0 |
-| router1 (s) | 1,423 | 1,993 |
+| Clock | Release 1.1 (run 6) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk (90 MHz) | 92.11, 98.11, 94.70, 93.48 | 102.31 | 103.36 | 100.03 | 98.06 |
+| sdram_clock (100 MHz) | 116.85 to 130.23 | 126.52 | 124.94 | 119.23 | 128.16 |
+| rx_sclk (150 MHz) | 165.26 to 169.92 | 169.69 | 166.20 | 165.43 | 145.56, missed |
+| tx_sclk (150 MHz) | 166.83 to 170.79 | 151.81 | 164.93 | 158.33 | 172.80 |
+| reg_clk (50 MHz) | 83.89 to 95.68 | 98.79 | 99.74 | 94.74 | 97.54 |
+| hold violations | 0 | 0 | 0 | 0 | 0 |
+| router1 (s) | | 1,993 | 1,211 | 977 | 969 |
 
 ```
 Info: Max frequency for clock       '$glbnet$core_clk': 102.31 MHz (PASS at 90.00 MHz)
+ERROR: Max frequency for clock        '$glbnet$rx_sclk': 145.56 MHz (FAIL at 150.01 MHz)
 | 1 | 9.774 | 1.337 | core.dispatcher.tags.clearing_TRELLIS_FF_Q | core.dispatcher.waiting_TRELLIS_FF_Q_1.LSR | 5 | 1.582 | 8.192 | ...
-| 3 | 9.508 | 1.603 | core.dispatcher.age.inserted_TRELLIS_FF_Q_7 | core.dispatcher.insert_slot_TRELLIS_FF_Q_4.LSR | 6 | 2.846 | 6.662 | ...
 ```
 
-Seven of the twenty worst core_clk paths are the insert grant into the reset
-and enable pins of `waiting` (5 levels, 8.19 ns of routing, 71 loads on
-`grant_insert`), one is the free-slot choice into `insert_slot`, and twelve
-are the engines' state loop at 9.20 to 9.32 ns. No path of the tag pipeline's
-victim choice, the eligibility or the reorder buffer is among them. tx_sclk
-has 1.2 % margin here against 11.2 % or more on every seed of release 1.1; its
-RTL did not change, and the cause was not traced. One seed says nothing about
-the spread over four.
+On seed 1, seven of the twenty worst core_clk paths are the insert grant into
+the reset and enable pins of `waiting` (5 levels, 8.19 ns of routing, 71 loads
+on `grant_insert`) and one is the free-slot choice into `insert_slot`; the
+others are the engines' state loop. On seeds 2 to 4 the worst paths are the
+engines' state vector into their tally registers and their state loop, with
+one dispatcher path each on seeds 2 and 3 (the retry choice on seed 3, slack
+1.39 ns) and two in the age matrix on seed 4. No path of the tag pipeline's
+victim choice, the eligibility or the reorder buffer is among the worst twenty
+on any seed. The rx_sclk miss on seed 4 is in the receiver
+(`payload_index` into the enable of `spare[0]`, 1.65 ns logic and 5.22 ns
+routing), whose RTL did not change; tx_sclk has 1.2 % margin on seed 1. Neither
+was traced further.
 
 ### Equivalence
 
@@ -279,7 +284,7 @@ tag pipeline's induction on `d_victim`.
 
 These are the parts of `make test`, each run on its own rather than through
 `.ci/run`. Coverage, the netlist smoke test, the rate cases, the four-state run
-and place and route on seeds 2 to 4 were not run. The insert grant into the
+and the field image were not run. The insert grant into the
 window entries (CL-21) is not fixed: writing it flat changed nothing, and a
 trial that formed the wait flag as plain data still gave it a synchronous
 reset in synthesis.
