@@ -193,6 +193,7 @@ module link_rx
   logic framing;
   logic violation;
   logic host_restart;
+  // payload_index[3:0] == 0, registered to keep the compare off the spare enables
   logic block_needed;
   logic pop_spare;
 
@@ -214,7 +215,6 @@ module link_rx
 
   assign framing = trained && !restart && !link_event;
   assign header_length = word[11:0];
-  assign block_needed = payload_index[3:0] == 4'd0;
 
   // A run of TRAIN words after the peer has shown itself trained means that it has
   // restarted. This is acted on one word late, which keeps the compare short.
@@ -287,6 +287,7 @@ module link_rx
       payload_words <= 10'((header_length + 12'd3) >> 2);
       payload_index <= '0;
       payload_complete <= 1'b0;
+      block_needed <= 1'b1;
     end
 
     if (is_start || is_data) crc <= crc_next;
@@ -294,6 +295,7 @@ module link_rx
     if (is_data) begin
       payload_index <= payload_index + 10'd1;
       payload_complete <= payload_index + 10'd1 == payload_words;
+      block_needed <= payload_index[3:0] == 4'd15;
       write_word <= payload_index[3:0];
       write_data <= word;
       write_block <= block_needed ? spare[0] : current_block;
@@ -347,6 +349,11 @@ module link_rx
     if (!reset)
       assert (!(queued_take && crossing_full))
       else $error("link_rx: descriptor taken while the crossing is full");
+
+  always_ff @(posedge clk)
+    if (!reset && in_frame)
+      assert (block_needed == (payload_index[3:0] == 4'd0))
+      else $error("link_rx: block_needed does not follow payload_index");
 `endif
 
   // a descriptor is written at least three words after the previous one
