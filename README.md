@@ -127,7 +127,7 @@ These are the known issues. Work may land with them, and each has its reason.
 | Golden fallback | the flash layout and its jump table are checked (runs/flash.md), now with compressed images that the flow places itself, so the jump table is written and checked by the same script; loading compressed images and the fallback itself need hardware. |
 | Coverage of link_crc_step.sv | 0 of 8 lines. They are the body of a function that Verilator evaluates only while it elaborates the design, so no simulation can reach them (runs/coverage.md). They stay in the figure as misses. Six rtl/ files have no line points at all (package functions and continuous assignments) and are outside the figure. |
 | Dispatcher equivalence | the tag pipeline and the reorder buffer are proven equal to release 1.1 by k-induction, the whole dispatcher only by a bounded run of 28 cycles, which covers the clear after reset and a full window but no eviction; neither PDR nor a k-induction with register invariants closed on it. All three are checked at cut-down sizes (8 sets, 4 window entries, 8 reorder slots) (runs/dispatcher-ooc.md). |
-| rx_sclk on seed 4 after the dispatcher change | with the RTL of acaba44, seed 4 routes rx_sclk at 145.56 MHz against 150 (receiver `payload_index` into the enable of `spare[0]`, 5.22 ns of routing); seeds 1 to 3 meet every clock, and core_clk is 98.06 to 103.36 MHz on all four. The receiver did not change, and the path was not traced (runs/dispatcher-ooc.md). |
+| rx_sclk on seed 4 after the dispatcher change | with the RTL of 519e181, seed 4 routes rx_sclk at 145.56 MHz against 150 (receiver `payload_index` into the enable of `spare[0]`, 5.22 ns of routing); seeds 1 to 3 meet every clock, and core_clk is 98.06 to 103.36 MHz on all four. The receiver did not change, and the path was not traced (runs/dispatcher-ooc.md). |
 | Insert grant | the dispatcher's insert grant still reaches the reset and enable pins of every window entry (70 loads, 3 LUT levels in the full synthesis); writing it flat changed neither figure. Into the wait flags it is the worst core_clk path of seed 1, 9.77 ns of 11.11 (runs/dispatcher-ooc.md). |
 | Crossing check periods | flow/crossing_check.py still takes each clock's period from nextpnr's constraint; a wrong period would be caught by the clock check of flow/timing_report.py in the same step. |
 | Releases by commit | releases are named by commit, and the repository carries no tags. `make field-image` rebuilds the golden image from commit 9c8455f and accepts a tag `release-1.0` only if it points at that commit. A shallow clone lacks that commit, so the target fails there, and so does the compiler's comparison with release 1.0 in `make pytest` and `make test`, each with a message that names the commit. |

@@ -133,7 +133,7 @@ pipeline model is unchanged.
 Levels were counted with `flow/netlist_levels.py` on the output of
 `flow/synth.sh` for the whole design (a LUT4, a LUT RAM read and a CCU2C
 entered on a data pin count one each). Before is commit d933b61, whose RTL is
-that of release 1.1; after is commit acaba44.
+that of release 1.1; after is commit 519e181.
 
 | Endpoint | Before | After |
 |---|---|---|
@@ -186,7 +186,7 @@ bits).
 
 ### Full device
 
-The synthesized netlist of acaba44 was placed and routed on seeds 1 to 4 with
+The synthesized netlist of 519e181 was placed and routed on seeds 1 to 4 with
 `flow/pnr.sh <netlist> <seed> full`, the command of `make pnr`, without
 allow-fail, seed 1 alone and then seeds 2 to 4 side by side. core_clk is above
 the 94.33 MHz of release 1.0 on all four seeds. Seeds 1, 2 and 3 meet every
@@ -232,7 +232,7 @@ and the dispatcher with free inputs, except that an engine reports a store
 done only for a job it has accepted. Both dispatchers use the new tag pipeline,
 which is proven on its own.
 
-`make formal` passed on acaba44 in 3 minutes 41 seconds with three jobs:
+`make formal` passed on 519e181 in 3 minutes 41 seconds with three jobs:
 
 ```
 SBY [dispatch_equiv_tags_prove] DONE (PASS, rc=0)
