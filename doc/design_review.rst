@@ -12,7 +12,8 @@ the device and its last checks added the rows CL-1 to CL-16. The review of
 the rule windows added the rows WU-1 to WU-3, and their design the rows WU-4
 to WU-6. The event check at commit added the rows WU-7 and WU-8, and the timing work
 on the dispatcher and the reorder buffer for release 1.2 the rows CL-17 to
-CL-21. A row whose test does not exist yet says so.
+CL-21, and the core reset and the receive link the rows CL-22 to CL-24. A row
+whose test does not exist yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -504,3 +505,39 @@ CL-21. A row whose test does not exist yet says so.
      - Written flat in the terms it is made of. Its depth and loads in the
        full synthesis did not change, so the path remains (Open).
      - Equivalence with release 1.1 (``make formal``), bounded at 28 cycles
+   * - CL-22
+     - medium
+     - The last flop of the core reset synchronizer, merged by synthesis
+       with every copy of the reset, drove the reset of the engines and,
+       through its OR with the flush, 390 pins of the other units. On one
+       seed it sat beside engine 0 and reached the reorder buffer in a 3.4 ns
+       hop, and core_clk fell to 91.53 MHz.
+     - The last flop is built and kept once for each engine, the restart
+       sequencer, the dispatcher, the copier, the cache, the reorder buffer
+       and the top, all sampling the settled second flop, and the flush once
+       beside each unit it resets. The reset is released in the same cycle
+       as before.
+     - Testbench CI set, scenarios ``reset_core`` and ``resets``; place and
+       route (runs/pnr-full.md, Release 1.2)
+   * - CL-23
+     - medium
+     - The receive link's descriptor take tested the crossing's full flag,
+       the Gray compare of the synchronized read pointer, and fed the queue's
+       three prefetch enables in one chain of six LUTs into the queue's block
+       RAM enable. rx_sclk missed 150 MHz on two seeds by up to 2 %.
+     - The take uses the full flag of the cycle before and is allowed at most
+       every other cycle, so that the flag includes the last write, and a
+       flush of the crossing stops it at once. The queue's fetch is written
+       without the stage and advance terms.
+     - Simulation assertion in link_rx that no take meets a full crossing,
+       seen to fire in ``same_flow_burst`` with the take made every cycle or
+       without the every-other-cycle rule; testbench CI set
+   * - CL-24
+     - low
+     - The compare of ``payload_index`` that marks a block's first word fed
+       the enables of the spare block registers, and one seed missed rx_sclk
+       at 145.56 MHz on that path.
+     - ``block_needed`` is a register kept beside ``payload_index``.
+     - Simulation assertion in link_rx that it equals the compare while a
+       frame is open, seen to fire in ``traffic_512`` with the flag set one
+       word early; testbench CI set
