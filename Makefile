@@ -5,10 +5,10 @@ SEEDS ?= 1 2 3 4
 RTL_FILES := $(shell cat rtl/files.f)
 CACHED := $(PYTHON) flow/cached.py
 
-.PHONY: test lint pytest tb engine icarus synth pack pins mutants model full pnr coverage netlist-smoke rates golden-image field-image clean
+.PHONY: test lint pytest tb engine icarus icarus-build synth pack pins mutants model full pnr coverage netlist-smoke rates golden-image field-image clean
 
 # ci entry point
-test: lint pytest pins tb engine synth pack mutants
+test: lint pytest pins tb icarus-build engine synth pack mutants
 
 lint:
 	flow/lint.sh
@@ -27,6 +27,11 @@ engine:
 
 icarus:
 	tb/run_icarus.sh
+
+# the four-state testbench built alone, so that an RTL construct Icarus
+# rejects fails in CI and not only in the long run
+icarus-build:
+	tb/run_icarus.sh build
 
 synth:
 	$(CACHED) synth --inputs rtl/files.f $(RTL_FILES) sim/prims/TRELLIS_DPR16X4.sv flow/synth.sh --tools yosys -- flow/synth.sh

@@ -106,7 +106,7 @@ module dispatch_tags
 
   always_comb begin
     logic [WAYS-1:0] invalid, candidate, first_invalid, least_recent;
-    logic [WAYS-1:0][WAYS-1:0] later;
+    logic [WAYS*WAYS-1:0] later;
 
     for (int w = 0; w < WAYS; w++)
       match[w] = newest_ways[w].state != WAY_INVALID && newest_ways[w].tag == c_op.tag;
@@ -121,20 +121,21 @@ module dispatch_tags
       first_invalid[w] = invalid[w] && !(|(invalid & WAYS'((1 << w) - 1)));
     end
 
-    // later[w][v]: way w was used less recently than way v
+    // later[w*WAYS+v]: way w was used less recently than way v. The matrix is
+    // kept flat, because Icarus takes no variable index into a packed matrix.
     for (int w = 0; w < WAYS; w++)
       for (int v = 0; v < WAYS; v++) begin
-        later[w][v] = 1'b0;
+        later[w*WAYS+v] = 1'b0;
         for (int position = 1; position < WAYS; position++)
           for (int earlier = 0; earlier < position; earlier++)
-            if (newest_order[position] == 2'(w) && newest_order[earlier] == 2'(v)) later[w][v] = 1'b1;
+            if (newest_order[position] == 2'(w) && newest_order[earlier] == 2'(v)) later[w*WAYS+v] = 1'b1;
       end
 
     // first invalid way, else the least recent unpinned resident way
     for (int w = 0; w < WAYS; w++) begin
       least_recent[w] = candidate[w];
       for (int v = 0; v < WAYS; v++)
-        if (v != w && candidate[v] && !later[w][v]) least_recent[w] = 1'b0;
+        if (v != w && candidate[v] && !later[w*WAYS+v]) least_recent[w] = 1'b0;
     end
     compare_found = |invalid || |candidate;
     compare_victim_at = |invalid ? first_invalid : least_recent;
@@ -179,7 +180,8 @@ module dispatch_tags
     // way fields
     set = d_op.set;
     for (int w = 0; w < WAYS; w++) begin
-      ways[w] = value_ways[w];
+      way_entry_t entry;
+
       if (pending_hit && at_pending[w] || (hit_wait || hit_ready) && d_way_at[w])
         pins[w] = d_pins_plus[w];
       else if (allocate && d_victim_at[w])
@@ -189,22 +191,24 @@ module dispatch_tags
       else
         pins[w] = value_pins[w];
 
+      entry = value_ways[w];
       if (allocate && d_victim_at[w]) begin
-        if (victim_dirty) ways[w].state = WAY_EVICTING;
+        if (victim_dirty) entry.state = WAY_EVICTING;
         else begin
-          ways[w].state = WAY_FILL_PENDING;
-          ways[w].tag = d_op.tag;
+          entry.state = WAY_FILL_PENDING;
+          entry.tag = d_op.tag;
         end
       end else if (at_op[w])
         case (d_op.kind)
-          OP_STORE_DONE: ways[w].state = WAY_DIRTY;
+          OP_STORE_DONE: entry.state = WAY_DIRTY;
           OP_EVICT_DONE: begin
-            ways[w].state = WAY_FILL_PENDING;
-            ways[w].tag = d_value.pending_tag;
+            entry.state = WAY_FILL_PENDING;
+            entry.tag = d_value.pending_tag;
           end
-          OP_FILL_DONE: ways[w].state = WAY_CLEAN;
+          OP_FILL_DONE: entry.state = WAY_CLEAN;
           default: ;
         endcase
+      ways[w] = entry;
     end
 
     decided = d_value;

@@ -553,14 +553,16 @@ module dispatcher
       logic pop, push;
       logic [TRACKED-1:0] continues, valid_lines;
       logic [TRACKED-1:0][LINE_BITS-1:0] lines;
+      logic [1:0] count;
       pop = store_result && result_engine == 3'(e);
       push = dispatch_setup && dispatch_engine == 3'(e);
 
       valid_lines = tracked_valid[e];
       if (push) valid_lines[tracked_tail[e]] = 1'b1;
       if (pop) valid_lines[tracked_head[e]] = 1'b0;
+      count = 2'(tracked_count[e]);
       continues = tracked_continues[e];
-      if (push) continues[tracked_count[e][1:0]] = dispatch_skip;
+      if (push) continues[count] = dispatch_skip;
       if (pop) continues = continues >> 1;
       lines = tracked_line[e];
       lines[tracked_tail[e]] = dispatch_line;
