@@ -8,7 +8,9 @@ every flow across its packets, and one CRC-protected verdict record per packet
 returns in arrival order. Flow contexts are cached on chip under SECDED ECC and
 held in a 128 Mbit SDR SDRAM. A QSPI register port loads rule images and
 exposes status, counters and the configuration flash. Release 1.1 adds an
-optional offset and depth window to each rule.
+optional offset and depth window to each rule, and release 1.2 checks the
+windows of an image at its commit and closes the core clock with the margin
+of release 1.0.
 
 ## Documents
 
@@ -25,7 +27,7 @@ optional offset and depth window to each rule.
 | doc/field_image.rst | flash layout, golden fallback, flash master, moving a card from release 1.0 to 1.1 |
 | doc/rule_language.rst | rule file syntax with windows, capacity and test scenarios |
 | doc/design_review.rst | review findings with their fixes and covering tests |
-| runs/ | records of runs that decided something |
+| runs/ | records of runs that decided something, among them the release runs (runs/release-1.2.md) |
 
 ## Layout
 
@@ -46,7 +48,7 @@ The test command is `make test`, which `.ci/run` calls.
 
 | Target | What it does |
 |---|---|
-| `make test` | lint, Python tests, pin check, top-level testbench CI set, engine testbench, synthesis, packing with `nextpnr-ecp5 --pack-only`, planted faults |
+| `make test` | lint, Python tests, pin check, top-level testbench CI set, build of the four-state testbench, engine testbench, synthesis, packing with `nextpnr-ecp5 --pack-only`, planted faults |
 | `make engine` | the engine testbench, eight seeds |
 | `make model` | both Murphi models (needs Debian's rumur) |
 | `make formal` | the tag pipeline, the dispatcher and the reorder buffer checked cycle by cycle at their ports against release 1.1 with the sizes cut down: proofs for the tag pipeline and the reorder buffer, a bounded run for the dispatcher (tb/formal/dispatch_equiv.sh) |
@@ -60,48 +62,56 @@ The test command is `make test`, which `.ci/run` calls.
 
 ## Status
 
-Release 1.1, with rule windows, is commit
-500b174b155ce00e508554aca3cb1ed58cc1982c. Its RTL last changed in af082e0.
-Every figure below comes from the release run of `make full` in a clean
-checkout with an empty build/ on 500b174 (runs/release-1.1.md) unless its
-source says otherwise. Release 1.0 is commit
-9c8455fb7f1fd8c5ba1f784ed44f72b21b5b3503, and its figures are kept for
-comparison in a column of their own. Later commits change the RTL for release 1.2, and figures
-that come from them name their run.
+Release 1.2 is commit 52e278ff156a999442ea3c1fd937c4ee1d75364c. It wins
+back the core clock margin of release 1.0 on the same pins, clocks and
+floorplan, refuses malformed window images at the commit with the cause in
+RULE_STATUS, and reads VERSION 1.2. Every figure below comes from the release
+run of `make full` in a clean checkout with an empty build/ on 52e278f
+(runs/release-1.2.md) unless its source says otherwise. Release 1.1 is commit
+500b174b155ce00e508554aca3cb1ed58cc1982c, and its figures, from its own
+release run (runs/release-1.1.md), are kept in a column of their own. Release
+1.0 is commit 9c8455fb7f1fd8c5ba1f784ed44f72b21b5b3503. Later commits change
+only run records and documents.
 
 ### Met
 
-| Item | Release 1.1 | Release 1.0 | Source |
+| Item | Release 1.2 | Release 1.1 | Source |
 |---|---|---|---|
-| Rule windows | offset and depth windows from rule file to verdict, in the compiler, the model and all eight engines; every release 1.0 rule file compiles to the same words 0 to 643 with no events | | doc/specification.rst (Windows), `make pytest` |
-| Window reference | the model against a direct definition of the window on Python's `re`, 2,000 random rule sets with random windows and packet splits, and hand cases | | tests/python/test_window_reference.py |
-| Window scenarios | 8 top-level scenarios (boundaries on first, last and middle bytes, carried-over contexts, consecutive events, a 644-word image after a windowed one, eviction between boundaries, commit, errors in a window, double-bit error in word 2) and the engine testbench's window cases, all passing | | `.ci/run`, `make engine` |
-| Engine growth | 241.6 LUT sites and 170.5 flip-flops an engine, against a limit of a tenth (282.6 and 213.1); no block RAM more | | flow/unit_size.py, runs/engine-ooc.md |
-| Pins, clocks, floorplan | unchanged from release 1.0: `git diff 9c8455f -- constr/ flow/floorplan.py rtl/top/clock_gen.sv` is empty | | runs/pnr-full.md (Release 1.1) |
-| Full-device place and route | all four seeds meet every clock and hold: core_clk 92.11 to 98.11 MHz against 90, sdram_clock 116.85 to 130.23 against 100, rx_sclk 165.26 to 169.92 and tx_sclk 166.83 to 170.79 against 150, reg_clk 83.89 to 95.68 against 50, 0 hold violations; every clock checked against the clock plan's table | core_clk 94.33 to 102.74, all seeds met | `make pnr`, runs/pnr-full.md (run 6) |
-| Clock crossings | every pair within its bound on every seed; tightest core_clk to tx_sclk 3.97 to 4.35 ns against 6.67 ns | 2.95 to 3.10 ns | `make pnr` (flow/crossing_check.py) |
-| Line rate, 64-byte frames, one in eight missing | 4.114 Gb/s of payload at the pins, worst latency 23.24 µs | 4.114 Gb/s, 22.67 µs | `make rates` (rate64) |
+| Core clock margin | core_clk 103.66, 97.68, 104.76 and 103.14 MHz on seeds 1 to 4, every seed at or above 94.33 MHz (the worst seed of release 1.0) | 92.11, 98.11, 94.70, 93.48 MHz | `make pnr`, runs/pnr-full.md (run 11) |
+| Full-device place and route | all four seeds meet every clock and hold: sdram_clock 124.58 to 128.06 MHz against 100, rx_sclk 162.34 to 177.68 and tx_sclk 159.59 to 170.01 against 150, reg_clk 91.03 to 99.69 against 50, 0 hold violations; every clock checked against the clock plan's table | all four seeds met; sdram_clock 116.85 to 130.23, rx_sclk 165.26 to 169.92, tx_sclk 166.83 to 170.79, reg_clk 83.89 to 95.68 | `make pnr`, runs/pnr-full.md |
+| Worst paths | the twenty worst core_clk paths of every seed listed with levels, longest hop, fan-out and cause, grouped by unit and cause; no path of the dispatcher's victim choice or eligibility, the reorder buffer, the rule image chain, the engines' context load or the receive link among them | | flow/worst_paths.py, runs/pnr-full.md (Release 1.2) |
+| Clock crossings | every pair within its bound on every seed; tightest core_clk to tx_sclk 3.28 to 3.65 ns against 6.67 ns | 3.97 to 4.35 ns | `make pnr` (flow/crossing_check.py) |
+| Pins, clocks, floorplan | unchanged from release 1.0: `git diff 9c8455f -- constr/ flow/floorplan.py rtl/top/clock_gen.sv` is empty | same | runs/pnr-full.md (Release 1.2) |
+| Dispatcher equivalence | the tag pipeline and the reorder buffer proven equal to release 1.1 at their ports by k-induction, the dispatcher equal for 28 cycles from reset, at cut-down sizes | | `make formal`, runs/dispatcher-ooc.md |
+| Dispatcher alone | 130.53, 132.82 and 128.14 MHz at a 120 MHz target, seeds 1 to 3 | 115.97 to 118.57 MHz with the same tools | runs/dispatcher-ooc.md |
+| Rule windows | offset and depth windows from rule file to verdict, in the compiler, the model and all eight engines; every release 1.0 rule file compiles to the same words 0 to 643 with no events | same | doc/specification.rst (Windows), `make pytest` |
+| Event check at commit | an event count above 32, a position of 0 or above 131,070 and positions that do not ascend are refused: nothing is broadcast, and RULE_STATUS gives each cause; the model makes the same check | an event at position 0 was taken at flow byte 131,071 | doc/interface.rst (Rule staging), tests/python/test_commit_check.py, scenarios `windows_refuse_count` and `windows_refuse_position` |
+| Window reference | the model against a direct definition of the window on Python's `re`, 2,000 random rule sets with random windows and packet splits, and hand cases | same | tests/python/test_window_reference.py |
+| Window scenarios | 11 windowed top-level scenarios (the 8 of release 1.1, a refused count, a refused position and a table of 32 events) and `reg_reset_commit_end`, in which a `reg` reset is forced one `reg` cycle before, exactly at and one cycle after the fall of `commit_busy`, each with an access in the first cycle after the reset; all passing, with the engine testbench's window cases | 8 scenarios | `.ci/run`, `make engine` |
+| Event table readback | not readable through the register port, because a read port would cost 20 LUT RAMs an engine beyond the growth limit; the scenarios check it through verdicts and stored contexts | not readable | doc/specification.rst (Windows) |
+| Engine growth | 250.5 LUT sites and 188.6 flip-flops an engine over release 1.0, against a limit of a tenth (282.6 and 213.1); no block RAM more | 241.6 and 170.5 | flow/unit_size.py, runs/engine-ooc.md |
+| Line rate, 64-byte frames, one in eight missing | 4.115 Gb/s of payload at the pins, worst latency 22.67 µs | 4.114 Gb/s, 23.24 µs | `make rates` (rate64) |
 | Line rate, 512-byte frames, every one missing | 4.726 Gb/s, 7.85 µs | 4.726 Gb/s, 7.85 µs | `make rates` (rate512) |
-| Windowed rules at line rate | 64-byte frames 4.245 and 4.243 Gb/s, 12.57 and 13.45 µs; 512-byte frames 4.726 Gb/s, 23.57 µs; seeds 1 and 2, with a commit in traffic from a rule set with windows on 13 of 16 rules to one with windows on 15; every event of both images taken, as often as the verdicts give; window state refilled from SDRAM between events in both cases (runs after the release) | | `make rates` (rate64_windows, rate512_windows and their seed 2 cases), runs/rates.md |
-| Nine heavy flows after a commit | 4.258 Gb/s, 11.53 µs | 4.260 Gb/s, 10.80 µs | `make rates` (rate_nine_flows) |
-| Verdict latency at full load | worst 58.77 µs against 100 µs at the flow limit with a commit in traffic (4.746 Gb/s); a commit holds dispatch for 8.20 µs with idle engines | 58.05 µs | `make rates` (rate_flow_limit) |
-| Field image | release 1.1 over the release 1.0 golden image rebuilt from its commit; structure check passes, 1,437,320 of 2,097,152 bytes of the slot used, compressed | | `make field-image`, runs/flash.md |
-| Top-level testbench | CI set 66 passed, 0 failed (23 model self-checks and 43 scenarios); all 49 scenarios passed in the coverage run | 58 and 41 | `.ci/run`, `make coverage` |
+| Windowed rules at line rate | 64-byte frames 4.245 and 4.243 Gb/s, 12.65 and 13.51 µs; 512-byte frames 4.726 Gb/s, 23.57 µs; traffic seeds 1 and 2; a commit in traffic switches from a rule set with windows on 13 of 16 rules to one with windows on 15, and every event of both images is taken; window state refilled from the SDRAM on events (640 frames) and between them (2,162) | 4.229 Gb/s, 15.91 µs; 4.726 Gb/s, 23.13 µs; seed 1, one image | `make rates` (rate64_windows, rate512_windows and their seed 2 cases), runs/rates.md |
+| Nine heavy flows after a commit | 4.259 Gb/s, 11.64 µs | 4.258 Gb/s, 11.53 µs | `make rates` (rate_nine_flows) |
+| Verdict latency at full load | worst 57.65 µs against 100 µs at the flow limit with a commit in traffic (4.747 Gb/s); a commit holds dispatch for 8.20 µs with idle engines | 58.77 µs | `make rates` (rate_flow_limit) |
+| Field image | release 1.2 over the release 1.0 golden image rebuilt from its commit; structure check passes, 1,441,746 of 2,097,152 bytes of the slot used, compressed | 1,437,320 bytes | `make field-image`, runs/flash.md, doc/field_image.rst |
+| Top-level testbench | CI set 70 passed, 0 failed (23 model self-checks and 47 scenarios); all 54 scenarios passed in the coverage run | 66 and 49 | `.ci/run`, `make coverage` |
 | Engine testbench | 8 of 8 seeds, with window cases and the stored word 2 checked | 8 of 8 | `make engine` |
-| Line coverage of rtl/ | 98.5 % (2,339 of 2,375 lines) against 90 %, the event unit included | 98.4 % | `make coverage` |
-| Smoke test on the synthesized netlist | 24 of 24 verdicts with the plain image and 40 of 40 with a windowed one, 80 checks passed, 0 failed | 24 of 24 verdicts | `make netlist-smoke` |
-| Four-state run | 9 of 9 verdicts equal to the model with fills, write-backs and SDRAM traffic; no unknown control output in 368,748 samples from each domain's reset release; the assertion check caught its planted failure | 337,548 samples | `make icarus`, runs/four-state.md |
-| Murphi models | both pass (52.0 s and 226.8 s) | 48.2 s and 155.6 s | `make model`, runs/model.md |
-| Rule compiler, model and flow checks | 402 tests | 244 | `make pytest` |
-| Planted faults in CI | 6 of 6 caught (3 RTL, 1 engine, 1 window event unit, 1 constraint) | 5 of 5 | `make mutants`, tests/mutants.tsv |
+| Line coverage of rtl/ | 98.6 % (2,456 of 2,491 lines) against 90 % | 98.5 % | `make coverage` |
+| Smoke test on the synthesized netlist | 24 of 24 verdicts with the plain image and 40 of 40 with a windowed one, 82 checks passed, 0 failed; the netlist model now compiles file by file, in 371 s where it took 5,101 s on the same machine | 24 and 40 of 40, about 90 minutes of compile | `make netlist-smoke`, runs/netlist-smoke.md |
+| Four-state run | 18 frames of five flows in one cache set, one frame in flight at a time but for one pair, one windowed image with no event beyond flow byte 319, and no resets, ECC errors or commits in traffic under Icarus; the run takes about 25 minutes, set by the QSPI image load. host_link_model and qspi_host's word writes do not run under Icarus, so the run has its own host. |
+| Murphi models | both pass (42.4 s and 111.6 s) | 52.0 s and 226.8 s | `make model`, runs/model.md |
+| Rule compiler, model and flow checks | 477 tests | 402 | `make pytest` |
+| Planted faults in CI | 6 of 6 caught (3 RTL, 1 engine, 1 window event unit, 1 constraint) | 6 of 6 | `make mutants`, tests/mutants.tsv |
 | Floorplan | engine and dispatcher block RAMs fixed, transmit and receive regions beside their pins | same | flow/floorplan.py, doc/floorplan.rst |
 | Link lane deskew | lanes within 4 bit times of the frame lane aligned to one word, with drift; a lane at 5 or 6 bits fails training and is reported in LINK_STATUS | same | testbench scenarios `deskew_*` |
 | Pin budgets | receive margin 0.21 ns each side of the sampling point, transmit window for the host, lane skew for training, every assumed figure marked | same | doc/link_timing.rst, doc/sdram_timing.rst |
-| Resets and first-cycle access | each domain reset alone in traffic, with an access at its port in exactly the first cycle of its clock after the reset | same | testbench scenarios `reset_*` and `resets` |
+| Resets and first-cycle access | each domain reset alone in traffic, with an access at its port in exactly the first cycle of its clock after the reset; the core reset's last flop is built once per unit and released in one cycle | same | testbench scenarios `reset_*` and `resets`, doc/clock_reset_plan.rst |
 | ECC | single-bit errors corrected and counted, double-bit errors poisoning the context, on a store, a write-back and a fill, injected through the register map | same | testbench scenarios `ecc_*`, `windows_ecc` |
-| Register map | every register checked from the interface document alone, with the longer staging range, VERSION 1.1 and the clear of the event count | same | testbench scenario `registers` |
+| Register map | every register checked from the interface document alone, with VERSION 1.2, RULE_STATUS and the clear of the event count | VERSION 1.1 | testbench scenario `registers` |
 | Pin plan | 88 ports in banks 0, 1, 2, 3, 6 and 8, every rule holds | same | `make pins`, doc/pin_bank_plan.rst |
-| Size | 28,575 LUT4, 2,393 LUT RAMs, 31,662 flip-flops, 137 of 208 block RAMs; 40,101 LUT sites against the estimate of 47,500, 45,617 COMB sites after packing | 38,011 LUT sites, 43,175 COMB | `make synth`, flow/unit_size.py, runs/pnr-full.md |
+| Size | 29,112 LUT4, 2,393 LUT RAMs, 31,915 flip-flops, 137 of 208 block RAMs; 40,774 LUT sites against the estimate of 47,500, 46,336 COMB sites after packing | 40,101 LUT sites, 45,617 COMB | `make synth`, flow/unit_size.py, runs/pnr-full.md |
 
 ### Open
 
@@ -109,15 +119,15 @@ These are the known issues. Work may land with them, and each has its reason.
 
 | Issue | Best figure and what limits it |
 |---|---|
-| Engine alone against a third of margin | the release 1.1 engine out of context reaches 112.89 and 115.61 MHz, 25 to 28 % above its 90 MHz clock, short of the third that a unit leaves for the full device (release 1.0: 120.8 to 126.2 MHz). The critical path is the unchanged state loop, whose routing grew from 7.01 to 7.38 ns with the larger engine; no path of the event unit is near it. One measurement at two targets was made and no fix was tried. The full device meets 90 MHz on every seed, with 2.3 % margin on the worst (runs/engine-ooc.md). |
-| Regions for the engines and the dispatcher | they are placed by their fixed block RAMs, not held in regions. nextpnr's static placer applies regions only when it legalises and did not finish with regions sized to the units; HeAP made no iteration in 35 minutes; regions drawn around the anchored placement split the cache arbiter, whose LUTs yosys names after engine ports, and core_clk fell to 69.5 to 84.6 MHz; with only flip-flops, LUT RAMs and carries in the regions one seed of two still missed at 85.1 MHz on the same arbiter (doc/floorplan.rst, runs/pnr-full.md, runs F1 to F8). The arbiter is not among the worst paths of release 1.1, so its request inputs were not registered. |
-| Receive link out of context | 166.7 to 197.0 MHz against 200 MHz, after the deskew; the inferred block RAM's unregistered output is the limit (runs/link-ooc.md). In the full design rx_sclk routes at 165.26 to 169.92 MHz. |
-| Estimates of units | dispatcher 5,809 LUT sites against 4,500; context cache 2,122 against 1,500 and SDRAM controller 3,188 against 2,500, both grown by about 1,900 LUT4 for the error injection on three paths. The context cache's 83 LUT sites more than in release 1.0 were not traced; its RTL did not change. The engines, at 24,544 against 30,400, are below. |
+| Engine alone against a third of margin | the engine out of context reaches 117.12 and 116.74 MHz on seeds 1 and 2 against 120 MHz (release 1.1: 112.89 and 115.61). Three attempts on the state loop, the critical path of every run, stayed within the placement's spread: a copy of the state register (116.63 and 119.27 MHz, not kept because it needs 32 flip-flops an engine of the 24 that the growth limit leaves), one write address for both table builders, and one buffer in each builder. The loop is six cells, and its routing must stay below 6.85 ns for 120 MHz (runs/engine-ooc.md). In the full synthesis the engines' own paths are 7 LUT levels or fewer, and core_clk meets 94.33 MHz on every seed. |
+| Regions for the engines and the dispatcher | they are placed by their fixed block RAMs, not held in regions. nextpnr's static placer applies regions only when it legalises and did not finish with regions sized to the units; HeAP made no iteration in 35 minutes; regions drawn around the anchored placement split the cache arbiter, whose LUTs yosys names after engine ports, and core_clk fell to 69.5 to 84.6 MHz; with only flip-flops, LUT RAMs and carries in the regions one seed of two still missed at 85.1 MHz on the same arbiter (doc/floorplan.rst, runs/pnr-full.md, runs F1 to F8). The arbiter is not among the worst paths of release 1.1 or 1.2, so its request inputs were not registered. |
+| Receive link out of context | 166.7 to 197.0 MHz against 200 MHz, after the deskew; the inferred block RAM's unregistered output is the limit (runs/link-ooc.md), and it was not run again after the receive changes of release 1.2. In the full design rx_sclk routes at 162.34 to 177.68 MHz. |
+| Estimates of units | dispatcher 5,923 LUT sites against 4,500, after 114 more for the release 1.2 timing changes; context cache 2,103 against 1,500 and SDRAM controller 3,208 against 2,500, both grown by about 1,900 LUT4 for the error injection on three paths. The engines, at 24,615 against 30,400, and the reorder buffer, at 829 against 1,800 after 355 more for its registered grant, are below. |
 | Pin timing | nextpnr does not analyse the link or SDRAM pins; the budgets are arithmetic. The data sheet figures were read as the high-speed I/O technical note quotes them for a 400 MHz edge clock and must be checked against the speed grade 8 column; every host and board figure is assumed; the delay nextpnr writes for the DELAYG lanes was not compared with the vendor tools'. |
 | Deskew against the part | the window test assumes the slip direction and the modulo-4 wrap of the project's IDDRX2F simulation model, not checked on a device. The host model does not deskew the card's lanes, and the transmit lanes are never skewed in the testbench. |
-| Window corner cases | a malformed image with an event at position 0, which the compiler never writes, is taken at flow byte 131,071 by the engines and at 2^32 - 1 by the model; an event count above 32 is not tested; a ``reg`` reset exactly as ``commit_busy`` falls is not tested (one early in the commit is); the event table is checked through verdicts and stored contexts, not read back. |
+| Window corner cases | malformed images are refused at the commit. A refusal keeps word 644, so an image in the 644-word layout staged after a refused one is refused again unless the host writes word 644 as 0 first (interface document, Rule staging). The event table is not readable through the register port. |
 | Window reference check | random patterns avoid ambiguous loops and keep offsets within about 400 bytes; one hand case reaches the event at 131,070. Eviction, commits and ECC errors with windows are covered by the testbench scenarios, not by this check. |
-| Window rate cases | seeds 1 and 2 only, and rate512_windows has the same timing on both; no flow carries window state across the commit, because the frames near it start their flows; in rate64_windows window state is refilled only from flow bytes 64 to 448. The latencies of rate64, rate_nine_flows and rate_flow_limit rose by 0.57 to 0.73 µs over release 1.0, 0.72 µs of it the longer broadcast where a commit is in the traffic; the rest was not studied. |
+| Window rate cases | traffic seeds 1 and 2 only, and rate512_windows has the same timing on both; no flow carries window state across the commit, because the frames near it start their flows. Against release 1.0, the worst latency of rate64 is the same, that of rate_nine_flows 0.84 µs longer and that of rate_flow_limit 0.40 µs shorter; the causes were not studied. |
 | Counter checks | FILLS and EVICTIONS are exact where no set holds more than four contexts and bounds elsewhere; SDRAM_REFRESHES is a bound whose interval after a reinitialization is read from the RTL. |
 | Four-state run | nine short frames in one cache set, one in flight at a time, no resets or ECC errors and no windowed image under Icarus; the run takes about 25 minutes, set by the QSPI image load. host_link_model and qspi_host's word writes do not run under Icarus, so the run has its own host. |
 | Rate cases | seed 1 only for the four cases without windows; in the nine-flow case each heavy flow runs 3.5 % above a tenth of line rate, so the latency limit does not strictly apply to it (it was met). |
@@ -127,16 +137,17 @@ These are the known issues. Work may land with them, and each has its reason.
 | Golden fallback | the flash layout and its jump table are checked (runs/flash.md), now with compressed images that the flow places itself, so the jump table is written and checked by the same script; loading compressed images and the fallback itself need hardware. |
 | Coverage of link_crc_step.sv | 0 of 8 lines. They are the body of a function that Verilator evaluates only while it elaborates the design, so no simulation can reach them (runs/coverage.md). They stay in the figure as misses. Six rtl/ files have no line points at all (package functions and continuous assignments) and are outside the figure. |
 | Dispatcher equivalence | the tag pipeline and the reorder buffer are proven equal to release 1.1 by k-induction, the whole dispatcher only by a bounded run of 28 cycles, which covers the clear after reset and a full window but no eviction; neither PDR nor a k-induction with register invariants closed on it. All three are checked at cut-down sizes (8 sets, 4 window entries, 8 reorder slots) (runs/dispatcher-ooc.md). |
-| rx_sclk on seed 4 after the dispatcher change | with the RTL of 519e181, seed 4 routes rx_sclk at 145.56 MHz against 150 (receiver `payload_index` into the enable of `spare[0]`, 5.22 ns of routing); seeds 1 to 3 meet every clock, and core_clk is 98.06 to 103.36 MHz on all four. The receiver did not change, and the path was not traced (runs/dispatcher-ooc.md). |
-| Insert grant | the dispatcher's insert grant still reaches the reset and enable pins of every window entry (70 loads, 3 LUT levels in the full synthesis); writing it flat changed neither figure. Into the wait flags it is the worst core_clk path of seed 1, 9.77 ns of 11.11 (runs/dispatcher-ooc.md). |
+| Dispatcher paths left as they were | the insert grant reaches the reset and enable pins of every window entry (71 loads, 3 LUT levels), and the commit hold reaches the window entries' resets across the die; they are the worst core_clk paths of seeds 4 and 2 (9.70 and 10.24 ns of 11.11). Writing the grant flat changed neither figure, and the hold was not changed because every seed met the target (runs/pnr-full.md, runs/dispatcher-ooc.md). |
 | Crossing check periods | flow/crossing_check.py still takes each clock's period from nextpnr's constraint; a wrong period would be caught by the clock check of flow/timing_report.py in the same step. |
 | Releases by commit | releases are named by commit, and the repository carries no tags. `make field-image` rebuilds the golden image from commit 9c8455f and accepts a tag `release-1.0` only if it points at that commit. A shallow clone lacks that commit, so the target fails there, and so does the compiler's comparison with release 1.0 in `make pytest` and `make test`, each with a message that names the commit. |
 
 CI (`.ci/run`) runs lint, the Python tests, the pin check, the testbench CI
-set, the engine testbench, synthesis, packing for the device with
-`nextpnr-ecp5 --pack-only`, and the planted faults. On commit 8e1b402, whose code is that of release 1.1, it passed in 876 s on a clean checkout with an empty HOME. Place and route,
-`make icarus`, coverage, the netlist smoke test, the rate runs and the field
-image are outside CI.
+set, the build of the four-state testbench, the engine testbench, synthesis,
+packing for the device with `nextpnr-ecp5 --pack-only`, and the planted
+faults. On 52e278f it passed in 982 s on a clean checkout with an empty HOME,
+beside the release run. Place and route, the Murphi models, the equivalence
+checks, the four-state run, coverage, the netlist smoke test, the rate runs
+and the field image are outside CI.
 
 Where a package named in the requirements was not served, nothing was needed:
 every tool used is installed on the machine, and CI installs only pytest.

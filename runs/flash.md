@@ -149,6 +149,22 @@ The jump table is now written by the same script that checks it, so the
 check no longer tests it independently of the build. That compressed images
 load from flash is taken from the configuration description and needs a card.
 
+## Release 1.2 field image
+
+The release run of 52e278f (runs/release-1.2.md) built the flash image of
+release 1.2 over the release 1.0 golden image, rebuilt in the same run from
+commit 9c8455f, whose seed 1 met every clock again (core_clk 98.42 MHz). The
+structure check passed with every item as in release 1.1:
+
+```
+ok    field image: 1441746 bytes used, 655406 bytes spare
+ok    golden image: 1393459 bytes used, 703693 bytes spare
+field_image: image structure checked
+```
+
+The field image grew by 4,426 bytes over release 1.1 and leaves 31 % of its
+slot free.
+
 ## Not checked
 
 The fallback to the golden image, the boot time and the flash timing on the board cannot be shown without the card. The check shows the layout, the decoded contents and boot addresses of both images and the jump table, not that the configuration engine acts on them. The reconfiguration order through PROGRAMN is taken from the multi-boot description and is untested. The run is out of context, so the USRMCLK path, IO buffers and global clocks are not at their final placement, and the assumed figures of the serial read budget await the integrated run. No hold figure is reported by this nextpnr run.

@@ -248,4 +248,14 @@ kk_xcheck: 641931.667 ns: FAIL: verdict 5 is 10000005 8000092b 00070000 00030048
 
 ### Not covered
 
-Apart from the one pair, a single frame is in flight, and the traffic uses one cache set, so no miss waits for a pinned line. The run sends no reset, link restart, ECC error or commit in traffic, and loads a single image. No event lies beyond byte 319. The staged image is not read back, and RULE_STATUS is not read, because the RTL of this commit has no such register. The commit of a well-formed image does not depend on an event check at the commit, but the run was not repeated on RTL that has one. The token `repeated_pair` of the nine-frame traffic is no longer in the run.
+Apart from the one pair, a single frame is in flight, and the traffic uses one cache set, so no miss waits for a pinned line. The run sends no reset, link restart, ECC error or commit in traffic, and loads a single image. No event lies beyond byte 319. The staged image is not read back, and RULE_STATUS is not read. The token `repeated_pair` of the nine-frame traffic is no longer in the run.
+
+### Release 1.2
+
+The release run of 52e278f, whose RTL checks the event section at the commit
+and has the dispatcher, reorder buffer, reset and receive link changes of
+release 1.2, repeated the run with the same vectors and passed with the same
+figures: 18 of 18 verdicts equal to the model, 12 fills and 8 write-backs,
+24 SDRAM reads and 16 writes, one job with `skip_load`, and no unknown
+control output in 385,668 samples up to 653.0 µs, in 1,655 s beside the rest
+of `make full`.

@@ -20,6 +20,11 @@ every clock and hold.
 | 4 | ed2c6ab | seeds 1, 2 and 3 met every clock and hold; seed 4 missed core_clk (88.53 MHz) and tx_sclk (148.41 MHz) | the floorplan runs F1 to F6b below, the cache arbiter's mask taken from the grant register (7d296a7), block RAM anchors and link regions (2a0ac06) |
 | 5 | 9c8455f, with the deskew, ECC injection, crossing handshake and DELAYG lanes | all four seeds meet every clock and hold | none needed |
 | 6 | af082e0, release 1.1 with the window event unit, on the floorplan, pins and clocks of release 1.0 | all four seeds meet every clock and hold | none needed; see Release 1.1 below |
+| 7 | d933b61, engine context load and rule image registers | every seed meets every clock and hold; core_clk 91.53 MHz on seed 1, from the core reset's last flop across the die | the reset's last flop built once per unit (5eba810) |
+| 8 | 5eba810 | core_clk 94.71 to 102.38 MHz; rx_sclk missed on seeds 2 and 3 (146.99, 147.47 MHz) in the descriptor take | the crossing's full flag registered (c451cea) |
+| 9 | 519e181, the dispatcher and reorder buffer changes without runs 7 and 8's fixes (runs/dispatcher-ooc.md) | core_clk 98.06 to 103.36 MHz; rx_sclk missed on seed 4 (145.56 MHz) at the spare block enables | the block start flag registered (1b0efb8) |
+| 10 | 1b0efb8 | all four seeds meet every clock and hold, core_clk 94.97 to 105.22 MHz | none needed; the release run then stopped in the four-state run, and the new dispatcher indexing was rewritten for Icarus (66d36e8) |
+| 11 | 52e278f, release 1.2, in the release run | all four seeds meet every clock and hold, core_clk 97.68 to 104.76 MHz | none needed; see Release 1.2 below |
 
 ## Timing
 
@@ -53,8 +58,25 @@ Fmax in MHz after routing, hold from nextpnr's routed analysis. Targets are
 | 6 | 2 | 98.11 | 120.98 | 165.78 | 166.83 | 89.57 | 182.38 | 0 | 1,472 |
 | 6 | 3 | 94.70 | 127.37 | 167.90 | 170.79 | 84.77 | 181.69 | 0 | 1,468 |
 | 6 | 4 | 93.48 | 130.23 | 169.92 | 168.46 | 95.68 | 180.83 | 0 | 1,318 |
+| 7 | 1 | 91.53 | 121.54 | 164.53 | 171.41 | 93.80 | 182.88 | 0 | 1,705 |
+| 7 | 2 | 96.78 | 123.90 | 171.94 | 170.07 | 92.28 | 169.09 | 0 | 1,637 |
+| 7 | 3 | 99.70 | 114.32 | 170.85 | 170.68 | 95.17 | 179.15 | 0 | 1,973 |
+| 7 | 4 | 101.12 | 120.28 | 158.81 | 159.72 | 89.30 | 187.65 | 0 | 1,643 |
+| 8 | 1 | 101.15 | 126.86 | 153.82 | 176.24 | 87.91 | 177.97 | 0 | 1,599 |
+| 8 | 2 | 94.71 | 133.30 | **146.99** | 170.04 | 90.44 | 182.72 | 0 | 1,263 |
+| 8 | 3 | 96.77 | 126.94 | **147.47** | 175.10 | 88.12 | 170.79 | 0 | 1,280 |
+| 8 | 4 | 102.38 | 118.57 | 169.89 | 160.23 | 92.02 | 169.06 | 0 | 1,380 |
+| 10 | 1 | 105.22 | 131.56 | 159.49 | 164.31 | 88.87 | 161.03 | 0 | 1,120 |
+| 10 | 2 | 94.97 | 124.29 | 169.64 | 170.39 | 90.52 | 200.92 | 0 | 992 |
+| 10 | 3 | 100.99 | 126.42 | 174.58 | 166.42 | 96.68 | 161.58 | 0 | 1,196 |
+| 10 | 4 | 95.52 | 125.08 | 168.69 | 163.03 | 95.50 | 181.23 | 0 | 1,099 |
+| 11 | 1 | 103.66 | 127.31 | 177.68 | 169.89 | 99.69 | 172.12 | 0 | 1,320 |
+| 11 | 2 | 97.68 | 124.58 | 169.72 | 159.59 | 95.95 | 163.40 | 0 | 1,337 |
+| 11 | 3 | 104.76 | 125.36 | 174.58 | 168.80 | 91.03 | 167.34 | 0 | 1,392 |
+| 11 | 4 | 103.14 | 128.06 | 162.34 | 170.01 | 95.87 | 166.09 | 0 | 1,404 |
 
-Misses are in bold. Router times vary with the load of the machine, which ran
+Run 9 was routed on its own branch, and its figures are in the dispatcher's
+out-of-context record. Misses are in bold. Router times vary with the load of the machine, which ran
 other place-and-route and Verilator jobs beside most of these runs.
 
 Run 5, as flow/timing_report.py printed it in the release run:
@@ -183,8 +205,7 @@ estimates.
 
 ## Placement
 
-runs/placement.png shows the placement of the release 1.1 run, seed 1, one
-colour a unit, with the link regions outlined: each engine in its own shade,
+The placement pictures colour one unit a colour, with the link regions outlined: each engine in its own shade,
 reds for engines 0 to 3 on the left flank and browns and oranges for engines
 4 to 7 on the right, dispatcher light blue, cache yellow, reorder buffer
 purple, payload copier cyan, context store green, ingress buffer pink, link
@@ -320,6 +341,113 @@ of release 1.0 (282.6 and 213.1); the arithmetic is in runs/engine-ooc.md.
 The context cache's 83 LUT sites and 66 flip-flops more were not traced. They
 are cells that yosys names after cache nets, and the cache's RTL did not
 change. The register port grew with the clear of the staged event count.
+
+## Release 1.2
+
+Release 1.2 wins back the core clock margin of release 1.0 on the same pins,
+I/O standards, clocks, PLL settings and floorplan:
+
+```
+$ git diff --stat 9c8455f -- constr/ rtl/top/clock_gen.sv flow/floorplan.py
+$
+```
+
+The target is core_clk at 94.33 MHz or more, the worst seed of release 1.0,
+on every seed, with every other clock and hold met as well. It was first
+reached in run 10 (1b0efb8) on all four seeds. The release run of `make full`
+from a clean checkout of 52e278f (runs/release-1.2.md) is run 11. Its RTL
+differs from run 10's only in three index expressions of the dispatcher that
+were rewritten for Icarus, but synthesis mapped the design differently, so the
+figures moved. All four seeds meet every clock and hold again:
+
+```
+committed seed met, 3 of 3 others met
+```
+
+| Clock (target) | Release 1.1 (run 6) | Release 1.2 (run 11) |
+|---|---|---|
+| core_clk (90 MHz) | 92.11, 98.11, 94.70, 93.48 | 103.66, 97.68, 104.76, 103.14 |
+| sdram_clock (100 MHz) | 116.85, 120.98, 127.37, 130.23 | 127.31, 124.58, 125.36, 128.06 |
+| rx_sclk (150 MHz) | 165.26, 165.78, 167.90, 169.92 | 177.68, 169.72, 174.58, 162.34 |
+| tx_sclk (150 MHz) | 168.69, 166.83, 170.79, 168.46 | 169.89, 159.59, 168.80, 170.01 |
+| reg_clk (50 MHz) | 83.89, 89.57, 84.77, 95.68 | 99.69, 95.95, 91.03, 95.87 |
+| hold violations | 0 | 0 |
+| tightest crossing, core_clk to tx_sclk | 3.97 to 4.35 ns of 6.67 | 3.28 to 3.65 ns of 6.67 |
+| TRELLIS_COMB after packing | 45,617 | 46,336 |
+| TRELLIS_FF | 31,543 | 31,796 |
+
+Figures are for seeds 1, 2, 3 and 4 in that order.
+
+### Worst paths
+
+flow/worst_paths.py now lists the twenty worst core_clk endpoints of every
+seed from nextpnr's SDF, with the LUT levels, the longest hop, the fan-out
+and a cause, and groups them by unit and cause (`worst_paths.txt` beside
+each seed's report). Its worst delay for every clock equals nextpnr's on
+every endpoint. Of the 80 worst paths of release 1.1 (run 6), 45 began at one
+address bit of the rule image chain (the engines' copy merged with the next
+chain stage), and the rest ended in the dispatcher's victim choice and
+eligibility, in the reorder buffer's grant-driven resets and in engine 5's
+context load. The engine work is in runs/engine-ooc.md, the dispatcher and
+reorder buffer work in runs/dispatcher-ooc.md, and each change has its row in
+the design review (CL-17 to CL-24).
+
+Each run then showed the next cause:
+
+- Run 7 (the engine changes) freed the rule image chain and the engines'
+  context load from the lists. Seed 1 fell to 91.53 MHz on a path from the
+  core reset's last synchronizer flop, which synthesis had merged with every
+  copy of the reset, through its OR with the flush (390 loads) into the
+  reorder buffer, with a 3.43 ns hop across the die.
+- Run 8 built the last flop once for each unit. core_clk rose to 94.71 MHz
+  or more on every seed, but rx_sclk missed on seeds 2 and 3. Both paths ran
+  from the descriptor crossing's synchronized read pointer through its Gray
+  compare, the take and the queue's prefetch enables into the queue's block
+  RAM enable, six LUTs. The receive RTL had not changed since release 1.1,
+  and in run 7 the same logic had passed at 158.81 MHz or more.
+- Run 9, the dispatcher and reorder buffer changes routed alone, reached
+  98.06 MHz or more on core_clk, and rx_sclk missed on seed 4 on the block
+  compare of `payload_index` into the spare block enables.
+- Run 10 has all of these fixes. Every clock and hold is met on every seed,
+  with core_clk at 94.97 and 95.52 MHz on seeds 2 and 4, 0.7 % and 1.3 %
+  above the target. On both the worst path was the commit hold (below).
+- Run 11, the release run, meets every clock and hold on every seed with
+  core_clk 3.5 % or more above the target.
+
+The worst core_clk path of each seed in run 11:
+
+| Seed | Delay (ns) | Path | Levels | Cause |
+|---|---|---|---|---|
+| 1 | 9.647 | engine 0's state vector into its match tally, a 3.29 ns hop from (36,17) to (79,40) | 6 | carry chain, fan-out across the die |
+| 2 | 10.237 | `commit_settle` through the dispatch hold and the dispatcher's pick into the reset of a window entry's `valid` | 6 | routing |
+| 3 | 9.546 | the same as seed 2 | 6 | fan-out across the die |
+| 4 | 9.696 | the tag pipeline's `clearing` through the insert grant (71 loads) into the reset of `waiting` | 5 | routing |
+
+```
+| 1 | 9.647 | 1.464 | core.engines[0].engine.automaton.state_vector_TRELLIS_FF_Q_7 | core.engines[0].engine.tally_TRELLIS_FF_Q.DI | 6 | 2.335 | 7.312 | 3.291 core.engines[0].engine.state_vector[24] | 67 | (36,17) to (79,40) | ...
+| 1 | 10.237 | 0.874 | core.commit_settle_TRELLIS_FF_Q_1 | core.dispatcher.valid_TRELLIS_FF_Q_12.LSR | 6 | 1.762 | 8.475 | 2.450 core.dispatcher.pick_LUT4_Z_C[2] | 4 | (42,41) to (25,64) | ...
+| 1 | 9.696 | 1.415 | core.dispatcher.tags.clearing_TRELLIS_FF_Q | core.dispatcher.waiting_TRELLIS_FF_Q_28.LSR | 5 | 1.582 | 8.114 | 2.159 core.dispatcher.grant_insert | 71 | (28,57) to (5,68) | ...
+```
+
+Grouped by unit, the twenty worst paths of run 11 end in the dispatcher and
+its age matrix (1, 13, 9 and 12 paths on seeds 1 to 4) and in the engines
+(19, 7, 11 and 8), mostly engine 0's tally and the state loops through the
+LUT RAM tables. Grouped by cause, they are routing and fan-out across the die
+(6, 13, 8 and 12), carry chains (11, 6, 2 and 4) and LUT RAM reads (3, 1, 9
+and 4). One path has logic levels as its cause. No path of the tag
+pipeline's victim choice, the eligibility, the reorder buffer, the rule image
+chain, the engines' context load or the receive link is among them.
+
+Two dispatcher paths that were not changed remain near the top. The commit
+hold (`commit_hold`, formed from the settle counter's compare and
+`commit_stop`) reaches the window entries across the die, and the insert
+grant reaches the reset and enable pins of every window entry. Engine 0's
+tally was placed 43 columns from its state register on seed 1. All three were
+left as they are, because every seed meets the target.
+
+### Placement
+
+runs/placement.png shows the placement of seed 1 of run 11.
 
 ## Not covered
 
