@@ -100,7 +100,7 @@ only run records and documents.
 | Engine testbench | 8 of 8 seeds, with window cases and the stored word 2 checked | 8 of 8 | `make engine` |
 | Line coverage of rtl/ | 98.6 % (2,456 of 2,491 lines) against 90 % | 98.5 % | `make coverage` |
 | Smoke test on the synthesized netlist | 24 of 24 verdicts with the plain image and 40 of 40 with a windowed one, 82 checks passed, 0 failed; the netlist model now compiles file by file, in 371 s where it took 5,101 s on the same machine | 24 and 40 of 40, about 90 minutes of compile | `make netlist-smoke`, runs/netlist-smoke.md |
-| Four-state run | 18 frames of five flows in one cache set, one frame in flight at a time but for one pair, one windowed image with no event beyond flow byte 319, and no resets, ECC errors or commits in traffic under Icarus; the run takes about 25 minutes, set by the QSPI image load. host_link_model and qspi_host's word writes do not run under Icarus, so the run has its own host. |
+| Four-state run | 18 of 18 verdicts equal to the model with a windowed image and flows across its boundaries, with 12 fills, 8 write-backs in least recently used order and SDRAM traffic; no unknown control output in 385,668 samples from each domain's reset release; the assertion check caught its planted failure | 9 of 9 verdicts, no windowed image, 368,748 samples | `make icarus`, runs/four-state.md |
 | Murphi models | both pass (42.4 s and 111.6 s) | 52.0 s and 226.8 s | `make model`, runs/model.md |
 | Rule compiler, model and flow checks | 477 tests | 402 | `make pytest` |
 | Planted faults in CI | 6 of 6 caught (3 RTL, 1 engine, 1 window event unit, 1 constraint) | 6 of 6 | `make mutants`, tests/mutants.tsv |
@@ -129,7 +129,7 @@ These are the known issues. Work may land with them, and each has its reason.
 | Window reference check | random patterns avoid ambiguous loops and keep offsets within about 400 bytes; one hand case reaches the event at 131,070. Eviction, commits and ECC errors with windows are covered by the testbench scenarios, not by this check. |
 | Window rate cases | traffic seeds 1 and 2 only, and rate512_windows has the same timing on both; no flow carries window state across the commit, because the frames near it start their flows. Against release 1.0, the worst latency of rate64 is the same, that of rate_nine_flows 0.84 µs longer and that of rate_flow_limit 0.40 µs shorter; the causes were not studied. |
 | Counter checks | FILLS and EVICTIONS are exact where no set holds more than four contexts and bounds elsewhere; SDRAM_REFRESHES is a bound whose interval after a reinitialization is read from the RTL. |
-| Four-state run | nine short frames in one cache set, one in flight at a time, no resets or ECC errors and no windowed image under Icarus; the run takes about 25 minutes, set by the QSPI image load. host_link_model and qspi_host's word writes do not run under Icarus, so the run has its own host. |
+| Four-state run | 18 frames of five flows in one cache set, one frame in flight at a time but for one pair, one windowed image with no event beyond flow byte 319, and no resets, ECC errors or commits in traffic under Icarus; the run takes about 25 minutes, set by the QSPI image load. host_link_model and qspi_host's word writes do not run under Icarus, so the run has its own host. |
 | Rate cases | seed 1 only for the four cases without windows; in the nine-flow case each heavy flow runs 3.5 % above a tenth of line rate, so the latency limit does not strictly apply to it (it was met). |
 | Engine testbench | one engine, fixed read latency, contiguous broadcasts; a rebuild that never runs shows only as a hang. |
 | Injection details | the five-cycle arming rule, a cancel while a line is written and a reset while armed rest on the RTL alone; a write-back whose acknowledge is lost to a reset is not counted. |
