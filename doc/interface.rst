@@ -535,7 +535,7 @@ Register map
    * - ``16'h0001``
      - VERSION
      - RO
-     - ``32'h0001_0003``, release 1.3
+     - ``32'h0001_0004``, release 1.4
    * - ``16'h0002``
      - STATUS
      - RO

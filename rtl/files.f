@@ -1,4 +1,5 @@
 rtl/common/kk_pkg.sv
+rtl/common/block_ram_sdp.sv
 rtl/common/sync_bit.sv
 rtl/common/reset_sync.sv
 rtl/common/async_fifo.sv
