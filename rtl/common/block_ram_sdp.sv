@@ -24,7 +24,11 @@ module block_ram_sdp #(
 
   // at 18 bits AD[13:4] is the word address and AD[1:0] are the byte enables
   logic [13:0] write_select, read_select;
-  logic [18*BANKS-1:0] written, stored;
+  logic [18*BANKS-1:0] written;
+  // the bits above WIDTH of the last bank are never read
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [18*BANKS-1:0] stored;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign write_select = {10'(write_address), 4'b0011};
   assign read_select = {10'(read_address), 4'b0000};
