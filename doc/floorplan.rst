@@ -34,14 +34,15 @@ Block RAM anchors and regions
      - Fixed block RAMs
      - Region
    * - engines 0 to 3
-     - columns 17, 19, 22 and 24 of rows 22, 46, 70 and 82, one row an engine
+     - columns 17, 19, 22, 24, 26 and 28 of rows 22, 46, 70 and 82, one row
+       an engine
      - none
    * - engines 4 to 7
-     - columns 100, 102, 105 and 107 of rows 22, 46, 70 and 82, one row an
-       engine
+     - columns 96, 98, 100, 102, 105 and 107 of rows 22, 46, 70 and 82, one
+       row an engine
      - none
    * - dispatcher
-     - columns 60, 62 and 64 of row 46 (tag store)
+     - columns 58, 60, 62, 64, 69 and 71 of row 46 (tag store)
      - none
    * - transmitter, its start-up logic and the ``tx_sclk`` control registers
      -
@@ -53,9 +54,9 @@ Block RAM anchors and regions
 Engines
 =======
 
-Each engine's four packet-buffer RAMs are fixed in the middle of its flank on
-its own block RAM row, the left flank for engines 0 to 3 and the right for 4
-to 7. The byte path from the packet buffer and the engine's state feedback,
+Each engine's six block RAMs (four for the packet buffer and two for the byte
+classes) are fixed in the middle of its flank on its own block RAM row, the
+left flank for engines 0 to 3 and the right for 4 to 7. The byte path from the packet buffer and the engine's state feedback,
 which closes through its own LUT-RAM truth tables and tally register, pull the
 engine's logic to its RAMs, so every engine sits in its own band of its flank.
 The flanks meet the centre columns, where the cache's block RAMs and port
@@ -71,13 +72,22 @@ flank (columns 2 to 62 or 64 to 124). The dispatcher takes about 500 of a
 flank's tiles where it spreads into the centre columns, so a grown engine
 still leaves the flank under half full.
 
+Release 1.4 moved the packet buffers and the tag store from the 36-bit block
+RAM form to 18-bit ports (see the specification, Block RAMs), which takes two
+more RAMs an engine and three more for the dispatcher. The new RAMs are fixed
+next to the old ones, on the side towards the centre of the die: columns 26
+and 28 on the left flank, 96 and 98 on the right, and 58, 69 and 71 around the
+dispatcher's original columns 60, 62 and 64. The rest of the floorplan did not
+change. Each engine's RAMs then span 12 columns in place of 8, which is still
+within the band of about 40 columns that an engine's logic takes.
+
 Dispatcher
 ==========
 
 The dispatcher decides every core cycle from the window, the tag pipeline and
 the busy scoreboard, and its grants fan out to every engine. Without a
 floorplan it was placed in two halves, at the top left and along the bottom,
-and the grant path crossed the whole height of the die. With its three tag
+and the grant path crossed the whole height of the die. With its tag
 RAMs fixed in row 46 in the middle of the die, 91 % of its cells fall in the
 centre columns 43 to 83 below DSP row 34, in one block between the two
 flanks.

@@ -780,11 +780,11 @@ Block RAMs
      - Block RAMs
      - Contents
    * - Engines
-     - 8 x 4 = 32
-     - packet buffer (2), byte classes with the parked table words (2)
+     - 8 x 6 = 48
+     - packet buffer (4), byte classes with the parked table words (2)
    * - Dispatcher
-     - 3
-     - tags (2), tag pins (1)
+     - 6
+     - tag store (6)
    * - Cache data
      - 64
      - 2,048 lines of two 288-bit beats
@@ -804,27 +804,55 @@ Block RAMs
      - 2
      - rule staging, 1,024 words
    * - Total
-     - 139
+     - 158
      - of 208
 
-The counts are the DP16KD cells of the synthesized netlist. Block RAMs are
-inferred from arrays in the RTL, and synthesis chooses their shape. Yosys maps
-an inferred memory to DP16KD only without the output register, which nextpnr
-times at 4.26 ns from clock to output, so a unit that needs the data sooner
-copies it into a fabric register beside the RAM.
+The counts are the DP16KD cells of the synthesized netlist. Every block RAM
+uses ports of 9 or 18 bits. The 36-bit form is not used, because yosys and
+nextpnr lower it with the halves of the read word on opposite ports (yosys
+reads bits 17 to 0 of its inferred 36-bit RAM from DOA, and nextpnr those of
+the PDPW16KD primitive from DOB), so one of the two exchanges the halves of
+every word on a device. The 9- and 18-bit forms are read alike by both tools.
+Synthesis stops with the names of the cells if its netlist holds a DP16KD with
+a data width of 36.
 
-The receive link's descriptor queue is the one exception. It instantiates four
-DP16KD with 18-bit ports, each holding 18 bits of the 58-bit descriptor in 512
-of its 1,024 words. Port A writes and port B reads through its output register
-(REGMODE_B OUTREG). The output register is used because the route from the
-unregistered output to the next flip-flop could not be kept short enough for
-rx_sclk to keep a third in hand. It takes the place of the queue's fabric
-stage, so the queue's latency is unchanged. The ports are 18 bits wide because
-yosys and nextpnr lower the 36-bit pseudo dual-port form (PDPW16KD) with the
-halves of the read word on opposite ports, and which of the two matches the
-device has not been established. Yosys gives every inferred RAM of 18 bits or
-less the same 18-bit form, so the queue's bit order does not depend on that
-question. This costs two block RAMs more than the 36-bit form.
+The cache data, ingress buffer, reorder buffer and rule staging RAMs are
+inferred from arrays, and yosys gives each a 9- or 18-bit shape. The other
+memories are instantiated, each for its own reason:
+
+* The engine's packet buffer is written by the copier into one half while the
+  engine scans the other, so it needs a write port and a read port. Its 64-bit
+  word takes four DP16KD, each holding 16 bits of it in 512 of its 1,024 words
+  (rtl/common/block_ram_sdp.sv). The 36-bit form would hold the word in two.
+* The engine's byte-class RAMs are written only during the broadcast of a
+  commit, while the engine is idle. Each holds its 32-bit words as two halves
+  of 16 bits at two addresses, one read and written through each port, so a
+  word is written or read in one cycle through both ports. This keeps one
+  DP16KD a table. Because a port cannot read and write in the same cycle, a
+  table builder pauses its reads in the cycles in which its table is written
+  (see `Rule image`_).
+* The dispatcher's tag store is read in the read stage of its pipeline while
+  the write stage writes another operation's set, so it needs a write port and
+  a read port. Its 92-bit set word (tags, states, pins and order of the four
+  ways, and the pending eviction) takes six DP16KD in place of three. A read
+  of the set written in the same cycle returns undefined data, and the
+  pipeline never uses it, because the forwarding from the last write replaces
+  it.
+* The receive link's descriptor queue holds 18 bits of its 58-bit descriptor
+  in each of four DP16KD. Port A writes and port B reads through its output
+  register (REGMODE_B OUTREG). The output register is used because the route
+  from the unregistered output to the next flip-flop could not be kept short
+  enough for rx_sclk to keep a third in hand. It takes the place of the
+  queue's fabric stage, so the queue's latency is unchanged.
+
+Yosys maps an inferred memory to DP16KD only without the output register,
+which nextpnr times at 4.26 ns from clock to output, so a unit that needs the
+data sooner copies it into a fabric register beside the RAM. The instantiated
+RAMs of the engines and the dispatcher also read without the output register,
+as their inferred forms did, so no pipeline changed its latency. The 19 block
+RAMs that the 18-bit ports cost over the 36-bit form are within the 208 of the
+device, and each unit's RAMs stay fixed beside its logic (see the floorplan
+document).
 
 Engine size
 -----------

@@ -9,8 +9,8 @@
 # die: logic columns 2 to 124, logic rows 2 to 93, block RAM rows 22, 46, 70
 # and 82, DSP rows 10, 34 and 58
 RAM_ROWS = (22, 46, 70, 82)
-LEFT_RAM_COLUMNS = (17, 19, 22, 24)
-RIGHT_RAM_COLUMNS = (100, 102, 105, 107)
+LEFT_RAM_COLUMNS = (17, 19, 22, 24, 26, 28)
+RIGHT_RAM_COLUMNS = (96, 98, 100, 102, 105, 107)
 
 regions = {}
 anchors = {}
@@ -21,7 +21,7 @@ for index in range(8):
     anchors["core.engines[%d].engine." % index] = [(column, RAM_ROWS[index % 4]) for column in columns]
 
 # dispatcher tag store in the middle of the die
-anchors["core.dispatcher."] = [(60, 46), (62, 46), (64, 46)]
+anchors["core.dispatcher."] = [(58, 46), (60, 46), (62, 46), (64, 46), (69, 46), (71, 46)]
 
 # link logic beside its pins
 regions["transmit"] = ((108, 27, 124, 57), ["link.transmitter.", "link.tx_"])
