@@ -522,10 +522,10 @@ case $mode in
     # shellcheck disable=SC2086
     PYTHONPATH=$root/sw python3 "$root/tb/engine/engine_vectors.py" --out "$engine/vectors" $seeds \
       >"$logs/engine.vectors.log" 2>&1 || { cat "$logs/engine.vectors.log"; abort "engine_vectors.py failed"; }
-    sources=$(grep -E '^rtl/(common/kk_pkg|engine/)' "$root/rtl/files.f" | sed "s|^|$root/|")
+    sources=$(grep -E '^rtl/(common/(kk_pkg|block_ram_sdp)|engine/)' "$root/rtl/files.f" | sed "s|^|$root/|")
     [ "$(wc -w <<<"$sources")" -ge 5 ] || abort "rtl/files.f lists no engine sources"
     # shellcheck disable=SC2086
-    if ! "${verilate[@]}" --top-module engine_tb -Mdir "$engine/obj" $sources "$root/sim/prims/TRELLIS_DPR16X4.sv" \
+    if ! "${verilate[@]}" --top-module engine_tb -Mdir "$engine/obj" $sources "$root/sim/prims/TRELLIS_DPR16X4.sv" "$root/sim/prims/DP16KD.sv" \
         "$root/tb/engine/engine_tb.sv" -o engine_tb >"$logs/engine.build.log" 2>&1; then
       grep -m 20 "%Error" "$logs/engine.build.log"
       abort "engine_tb does not build, see $logs/engine.build.log"
