@@ -290,16 +290,25 @@ module engine
     else if (advance)
       for (int stage = 1; stage < 6; stage++) token[stage] <= token[stage-1];
 
-  // packet buffer
-  logic [63:0] packet [512];
+  // packet buffer, at the 72 bits of its four banks so that the shared
+  // module leaves no read bit open
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [71:0] packet_word;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [63:0] packet_dword;
   logic [7:0] packet_byte;
 
-  always_ff @(posedge clk)
-    if (pbuf_write_enable) packet[pbuf_write_address] <= pbuf_write_data;
+  block_ram_sdp #(.WIDTH(72), .ADDRESS_BITS(9)) packet (
+    .clk,
+    .write_enable (pbuf_write_enable),
+    .write_address (pbuf_write_address),
+    .write_data ({8'd0, pbuf_write_data}),
+    .read_enable (advance),
+    .read_address ({token[0].half, token[0].offset[10:3]}),
+    .read_data (packet_word)
+  );
 
-  always_ff @(posedge clk)
-    if (advance) packet_dword <= packet[{token[0].half, token[0].offset[10:3]}];
+  assign packet_dword = packet_word[63:0];
 
   always_ff @(posedge clk)
     if (advance) packet_byte <= packet_dword[8 * (7 - token[1].offset[2:0]) +: 8];
@@ -563,6 +572,20 @@ module engine
       if (!reset && token[stage].valid && token[stage].start && slot_loads[token[stage].half])
         assert (load_busy && load_ready && load_half == token[stage].half && !cache_read_valid)
         else $error("engine %0d: start register not held for the start token at stage %0d", INDEX, stage);
+
+  // a written class RAM port holds its read word instead of reading, so the
+  // image is broadcast only while no scan is in the pipeline
+  logic scanning;
+
+  always_comb begin
+    scanning = feeding;
+    for (int stage = 0; stage < 6; stage++) scanning |= token[stage].valid;
+  end
+
+  always_ff @(posedge clk)
+    if (!reset && config_write_q && config_address_q < 10'd640)
+      assert (!scanning)
+      else $error("engine %0d: byte-class RAM written with a scan in the pipeline", INDEX);
 
   // the gated start state enters the loop with no step term of its own
   always_ff @(posedge clk)

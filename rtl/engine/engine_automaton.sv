@@ -50,8 +50,6 @@ module engine_automaton
   logic table_word;
   logic low_write, high_write;
   logic [8:0] write_row, low_row, high_row;
-  logic [31:0] class_low [512];
-  logic [31:0] class_high [512];
   logic [31:0] low_word, high_word;
   logic [6:0] enable_index, trigger_index;
   logic enable_done, trigger_done;
@@ -63,24 +61,33 @@ module engine_automaton
   assign high_write = config_write && !config_address[9] && config_address[0]
     || table_word && config_address[6];
 
-  always_ff @(posedge clk)
-    if (low_write) class_low[write_row] <= config_data;
-
-  always_ff @(posedge clk)
-    if (high_write) class_high[write_row] <= config_data;
-
   // the builders own the read ports until the tables are complete, and no
   // job is started before that
   assign low_row = enable_done ? {1'b0, byte_value} : {2'b10, enable_index};
   assign high_row = trigger_done ? {1'b0, byte_value} : {2'b10, trigger_index};
 
   // the class words are a pipeline stage between the byte and the hit, so
-  // they hold while the pipeline stalls; a builder reads on every cycle
-  always_ff @(posedge clk)
-    if (advance || !enable_done) low_word <= class_low[low_row];
+  // they hold while the pipeline stalls. a builder reads in every cycle that
+  // its table is not written
+  engine_class_ram class_low (
+    .clk,
+    .write_enable (low_write),
+    .write_row,
+    .write_data (config_data),
+    .read_enable (advance || !enable_done),
+    .read_row (low_row),
+    .read_data (low_word)
+  );
 
-  always_ff @(posedge clk)
-    if (advance || !trigger_done) high_word <= class_high[high_row];
+  engine_class_ram class_high (
+    .clk,
+    .write_enable (high_write),
+    .write_row,
+    .write_data (config_data),
+    .read_enable (advance || !trigger_done),
+    .read_row (high_row),
+    .read_data (high_word)
+  );
 
   logic hit_valid;
   logic [POSITIONS-1:0] hit;
@@ -104,6 +111,7 @@ module engine_automaton
     .reset,
     .word_write (table_word),
     .word_index (config_address[6:0]),
+    .read_hold (low_write),
     .read_index (enable_index),
     .read_data (low_word),
     .write_enable (enable_write),
@@ -117,6 +125,7 @@ module engine_automaton
     .reset,
     .word_write (table_word),
     .word_index (config_address[6:0]),
+    .read_hold (high_write),
     .read_index (trigger_index),
     .read_data (high_word),
     .write_enable (trigger_write),
@@ -213,5 +222,23 @@ module engine_automaton
     for (int s = 0; s < STATES; s++)
       if (early[s]) state_vector[s] <= 1'b1;
       else if (load || step) state_vector[s] <= triggered[s];
+
+`ifndef SYNTHESIS
+  // a written port reads nothing, so a builder's read must not land from one
+  logic low_written, high_written;
+
+  always_ff @(posedge clk) begin
+    low_written <= low_write;
+    high_written <= high_write;
+  end
+
+  always_ff @(posedge clk)
+    if (!reset) begin
+      assert (!(enable_build.read_landing && low_written))
+      else $error("%m: enable builder read the low class RAM in a cycle it was written");
+      assert (!(trigger_build.read_landing && high_written))
+      else $error("%m: trigger builder read the high class RAM in a cycle it was written");
+    end
+`endif
 
 endmodule

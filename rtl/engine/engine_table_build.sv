@@ -11,6 +11,9 @@ module engine_table_build #(
   input  logic word_write,
   input  logic [6:0] word_index,
 
+  // the table's RAM is written in this cycle and cannot be read
+  input  logic read_hold,
+
   output logic [6:0] read_index,
   input  logic [31:0] read_data,
 
@@ -60,18 +63,20 @@ module engine_table_build #(
       if (block_written) limit <= BLOCK_BITS'(offset[6:WORD_BITS]) + 1'b1;
 
       if (read_active) begin
-        read_word <= read_word + 1'b1;
-        if (read_word == WORD_BITS'(WORDS - 1)) begin
-          read_active <= 1'b0;
-          read_block <= read_block + 1'b1;
+        if (!read_hold) begin
+          read_word <= read_word + 1'b1;
+          if (read_word == WORD_BITS'(WORDS - 1)) begin
+            read_active <= 1'b0;
+            read_block <= read_block + 1'b1;
+          end
         end
       end else if (!read_landing && !collect_full && read_block < limit) begin
         read_active <= 1'b1;
         read_word <= '0;
       end
 
-      read_landing <= read_active;
-      read_last <= read_active && read_word == WORD_BITS'(WORDS - 1);
+      read_landing <= read_active && !read_hold;
+      read_last <= read_active && !read_hold && read_word == WORD_BITS'(WORDS - 1);
       if (read_landing) collect <= {read_data, collect[32*WORDS-1:32]};
       if (read_landing && read_last) collect_full <= 1'b1;
 

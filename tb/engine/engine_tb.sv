@@ -717,6 +717,18 @@ module engine_tb;
   int position_blocks = POSITIONS / 4;
   int state_blocks = STATES / 4;
 
+  // a class RAM holds bits 15:0 of row r in 18-bit word r and bits 31:16 in
+  // word 512 + r, each word as two 9-bit bytes of the block RAM model
+  function automatic logic [31:0] class_word(bit high, int row);
+    logic [8:0] bytes [4];
+    for (int part = 0; part < 4; part++) begin
+      int address = 2 * (row + 512 * (part / 2)) + part % 2;
+      bytes[part] = high ? dut.automaton.class_high.memory.memory[address]
+                         : dut.automaton.class_low.memory.memory[address];
+    end
+    return {bytes[3][6:0], bytes[2], bytes[1][6:0], bytes[0]};
+  endfunction
+
   always @(posedge clk)
     if (table_check) begin
       count_table_checks++;
@@ -724,11 +736,10 @@ module engine_tb;
       if (dut.automaton.sticky !== word_of(642)) fail("sticky differs from the image");
       if (dut.automaton.init !== word_of(643)) fail("init differs from the image");
       for (int b = 0; b < class_rows; b++) begin
-        if (dut.automaton.class_low[b] !== word_of(2 * b))
-          fail($sformatf("class[%0d][31:0] is %h, image word %h", b, dut.automaton.class_low[b], word_of(2 * b)));
-        if (dut.automaton.class_high[b] !== word_of(2 * b + 1))
-          fail($sformatf("class[%0d][63:32] is %h, image word %h", b, dut.automaton.class_high[b],
-                         word_of(2 * b + 1)));
+        if (class_word(0, b) !== word_of(2 * b))
+          fail($sformatf("class[%0d][31:0] is %h, image word %h", b, class_word(0, b), word_of(2 * b)));
+        if (class_word(1, b) !== word_of(2 * b + 1))
+          fail($sformatf("class[%0d][63:32] is %h, image word %h", b, class_word(1, b), word_of(2 * b + 1)));
       end
     end
 
