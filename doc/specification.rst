@@ -236,12 +236,19 @@ itself: words 512 to 639 are written into the unused upper halves of the
 byte-class RAMs as they arrive, and two builders read them back a block at a
 time and write the tables. Word 512 starts a new build of the enable tables
 and word 576 one of the trigger tables, and the last word of a block releases
-that block, so words 512 to 639 must arrive in ascending order. The builds
-take 266 cycles from word 512, which is inside the 512 cycles of the byte
-classes that follow, so the tables are complete when the broadcast ends. The
-engine starts no scan until both builds have finished, and accepts, copies
-and loads jobs meanwhile. A ``core`` reset rebuilds both tables from the
-parked words in the same 266 cycles, inside the 512 cycles of the tag clear.
+that block, so words 512 to 639 must arrive in ascending order. A byte-class
+RAM is written and read through the same ports, so a builder reads only in
+cycles in which its RAM is not written. The low RAM takes words 512 to 575 and
+the even words below 512, and the high RAM words 576 to 639 and the odd words
+below 512. The enable builder therefore reads nothing in the first 64 cycles
+of the broadcast and the trigger builder nothing in the first 128, and both
+read in every other cycle once the byte classes arrive. Counted from the cycle
+in which word 512 is at the engine's input, the trigger tables are complete
+after 275 cycles and the enable tables after 329. Both lie inside the 709
+cycles of the broadcast, so the tables are complete when the broadcast ends. The engine starts no scan until
+both builds have finished, and accepts, copies and loads jobs meanwhile. A
+``core`` reset writes nothing into the RAMs and rebuilds both tables from the
+parked words in 266 cycles, inside the 512 cycles of the tag clear.
 
 Windows
 -------

@@ -159,3 +159,40 @@ load always return in consecutive cycles, because the cache never separates
 them, so an engine that relied on that would not be caught. The limits depend on
 the testbench's own stall caps (8 paused copy cycles, 200 held verdict
 cycles), which trim the tails of the stall draws of the earlier testbench.
+
+## Block RAMs on 18-bit ports
+
+The engine's byte-class RAMs are now DP16KD instances (`engine_class_ram`)
+and its packet buffer a `block_ram_sdp`, so the testbench is built with the
+DP16KD model of sim/prims and the shared RAM module, and the table check reads
+the byte classes from the model's memory. A class RAM holds bits 15:0 of row
+`r` in its 18-bit word `r` and bits 31:16 in word `512 + r`, each word as two
+9-bit bytes of the model, and the check compares both halves with the image
+words as before. The stimulus, the limits and the planted stalls are
+unchanged.
+
+`TB_JOBS=8 tb/run.sh engine` on commit b89d41f passed 8 of 8 seeds and both
+planted stalls (10 passed, 0 failed) in 34 s. Jobs, verdicts, loads and the
+longest wait of every seed are those of the results table above, because the
+engine's cycle behaviour during a scan is unchanged. The build times changed,
+because a builder now reads only in cycles in which its RAM is not written.
+
+| Figure, every seed | Before | Now |
+|---|---|---|
+| Tables complete after word 512, contiguous broadcast | 270 cycles | 329 cycles |
+| Tables complete after word 639, at most | 143 cycles | 202 cycles |
+| Rebuild after a core reset | 265 cycles | 265 cycles |
+
+A run of the same testbench with a print of each builder's done flag, in a
+copy outside the repository, gave 275 cycles from word 512 for the trigger
+tables and 141 cycles from a reset for the trigger rebuild. The enable tables
+are the later of the two in both cases.
+
+The two simulation checks added with the RAMs were each seen to fire on a
+fault planted in a copy of the tree:
+
+| Planted fault | Check | First message |
+|---|---|---|
+| the broadcast does not wait for the drain | class RAM written with a scan in the pipeline | seeds 2 to 8, for example "engine 0: byte-class RAM written with a scan in the pipeline" at 592,290 ns on seed 2. Seed 1 stopped first on its verdict limit, waiting for the table rebuild |
+| `read_hold` of the enable builder tied to 0 | builder read in a cycle its RAM is written | "enable builder read the low class RAM in a cycle it was written" at 149 ns, every seed |
+| `read_hold` of the trigger builder tied to 0 | as above | "trigger builder read the high class RAM in a cycle it was written" at 897 ns, every seed |
