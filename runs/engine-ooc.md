@@ -296,3 +296,108 @@ attempt 1 (116.63 and 119.27 MHz), and the committed engine gives 117.12 and
 region of about 20 by 20 tiles that the 256 truth tables and their ORs need,
 so the three attempts aimed at the placement, and none of them moved the loop
 by more than the spread.
+
+## Block RAMs on 18-bit ports
+
+Yosys inferred the packet buffer (512 x 64) and the two byte-class RAMs
+(512 x 32 each) as DP16KD with both ports 36 bits wide. Yosys reads bits 17:0
+of that form from DOA, while nextpnr's lowering of PDPW16KD reads them from
+DOB, so one of the two tools swaps the halves of the read word on the device.
+Every engine RAM now has ports of 18 bits. The packet buffer is a
+`block_ram_sdp` of four banks, written through port A and read through port B
+with `advance` as the read enable. Each byte-class RAM is one DP16KD
+(`engine_class_ram`) that holds bits 15:0 of a word on port A at word
+{0, row} and bits 31:16 on port B at word {1, row}. A write takes both ports
+for its cycle, so a table builder now reads only in cycles in which its RAM
+is not written, and the specification (Rule image) gives the longer build.
+
+The engine was timed alone at 9b8ab6d and at b89d41f with the commands of the
+release 1.1 section and `--freq 120`, seeds 1 and 2 side by side. For b89d41f,
+`read_slang` also reads `sim/prims/DP16KD.sv` and `rtl/common/block_ram_sdp.sv`,
+because the engine now instantiates the cell and the installed black-box file
+does not declare it. The placements of the two seeds were repeated with
+`--detailed-timing-report --sdf --write` for `flow/worst_paths.py --clock clk
+--paths 400`, and gave the same figures.
+
+| Engine | LUT4 | LUT RAM | Carry | FF | DP16KD | Seed 1 (MHz) | Seed 2 (MHz) |
+|---|---|---|---|---|---|---|---|
+| 9b8ab6d, inferred RAMs at 36 bits | 1,818 | 276 | 66 | 2,446 | 4 | 117.12 | 116.74 |
+| b89d41f, 18-bit ports | 1,723 | 276 | 66 | 2,198 | 6 | 117.43 | 120.38 |
+
+In the netlist of b89d41f all six DP16KD have DATA_WIDTH_A and DATA_WIDTH_B of
+18 and REGMODE NOREG. The four of 9b8ab6d are all at 36.
+
+The engine lost 95 LUT4 and 248 flip-flops. The RTL of the inferred RAMs
+returns the old word when a read meets a write to the same address, and yosys
+built that out of registers of the write data and address, a match flag and a
+mux on every read bit (the flip-flops named after `pbuf_write_data` and the
+RAM outputs in the old netlist). The new RAMs carry no such logic. The packet
+buffer is never read at the word being written, because the copier fills a
+half that no scan reads, and a class RAM port never reads and writes in one
+cycle.
+
+The critical path of all four runs is the state loop, with six cells and
+1.48 ns of logic. Its routing is 7.04 ns on seed 1 and 6.83 ns on seed 2 of
+b89d41f, so seed 2 meets 120 MHz:
+
+```
+Info:   clk-to-q  0.40  0.40 Source automaton.state_vector_TRELLIS_FF_Q_6.Q
+Info:    routing  1.43  1.83 Net state_vector[25] (50,47) -> (49,57)
+Info:    routing  1.35  4.39 Net automaton.enable_high[17] (48,59) -> (46,48)
+Info:    routing  1.11  8.01 Net automaton.trigger_quarter[69] (44,44) -> (53,48)
+Info: 1.48 ns logic, 6.83 ns routing
+Info: Max frequency for clock 'clk': 120.38 MHz (PASS at 120.00 MHz)
+```
+
+The change does not touch the loop, and a few MHz is within the spread of the
+placement (section Engine alone against 120 MHz), so the gain on seed 2 is not
+to be counted on.
+
+Neither the packet-buffer read nor the class-RAM address became the worst
+path. The worst path through each RAM, from the 400 worst endpoints:
+
+| Path | 9b8ab6d seed 1 | 9b8ab6d seed 2 | b89d41f seed 1 | b89d41f seed 2 |
+|---|---|---|---|---|
+| packet buffer to `packet_byte` | 7.71 ns, 4 LUTs | 7.63 ns, 4 LUTs | 6.82 ns, 3 LUTs | 7.15 ns, 3 LUTs |
+| class RAM to `hit` or a builder | 6.64 ns, 1 LUT | 6.72 ns, 1 LUT | 5.86 ns, none | 5.96 ns, none |
+| into a class RAM's address or enable | under 5.15 ns | under 5.07 ns | 4.92 ns, 3 LUTs | 5.87 ns, 4 LUTs |
+
+Both reads start at the 4.26 ns clock-to-output of a DP16KD without its
+output register, and both lost the mux of the old-word logic. The class RAM's
+address now passes the mux between the write row and the read row. Its worst
+path, from `config_write_q` through the decode of the low RAM's write into
+ADA8, has 2.46 ns of slack at 120 MHz, so no register stage was added.
+
+### Size
+
+`flow/synth.sh` was run on 9b8ab6d and b89d41f, and `flow/unit_size.py`
+counted the engines of each netlist.
+
+| Full synthesis, scan engines | LUT sites | Flip-flops | Block RAMs | Per engine, sites | Per engine, flip-flops |
+|---|---|---|---|---|---|
+| release 1.0 | 22,611 | 17,051 | 32 | 2,826.4 | 2,131.4 |
+| 9b8ab6d | 24,636 | 18,560 | 32 | 3,079.5 (+253.1) | 2,320.0 (+188.6) |
+| b89d41f | 23,738 | 17,376 | 48 | 2,967.3 (+140.9) | 2,172.0 (+40.6) |
+
+The engines have 13,832 LUT4 against 14,730, so an engine is 112 LUT4 and
+148 flip-flops smaller than at 9b8ab6d and has two block RAMs more. The growth over release 1.0 stays inside the tenth of the
+specification (282 sites and 213 flip-flops). The ingress unit also lost 72
+flip-flops, which were the old-word registers of the engines' packet buffers
+named after the copier's write nets. The engines' 48 block RAMs exceed the
+estimate of 32 in the unit table, and the design as a whole now counts 155
+block RAMs against 148.
+
+### Not run
+
+The full device was not placed with the new engines. `flow/floorplan.py`
+fixes four block RAMs an engine on anchor sites, and nextpnr with that
+pre-place script on the netlist of b89d41f stopped before placement:
+
+```
+floorplan: more block RAMs under core.engines[3].engine. than anchor sites
+```
+
+The block RAM table of the specification (Block RAMs) still gives four an
+engine. The timing of the new engines on the full die, with the packet-buffer
+read and the class-RAM address among the engine's other paths, is therefore
+not known.
