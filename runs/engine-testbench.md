@@ -196,3 +196,12 @@ fault planted in a copy of the tree:
 | the broadcast does not wait for the drain | class RAM written with a scan in the pipeline | seeds 2 to 8, for example "engine 0: byte-class RAM written with a scan in the pipeline" at 592,290 ns on seed 2. Seed 1 stopped first on its verdict limit, waiting for the table rebuild |
 | `read_hold` of the enable builder tied to 0 | builder read in a cycle its RAM is written | "enable builder read the low class RAM in a cycle it was written" at 149 ns, every seed |
 | `read_hold` of the trigger builder tied to 0 | as above | "trigger builder read the high class RAM in a cycle it was written" at 897 ns, every seed |
+
+The design as a whole was also simulated on commit b89d41f. `TB_JOBS=6
+tb/run.sh ci` passed 99 of 99 (the self-checks, 52 scenarios and the two
+planted dispatcher faults), and no log of it holds a message of the two new
+checks. `make netlist-smoke` passed both scenarios on the synthesized netlist
+with the DP16KD model, and `make icarus` passed its four-state run (18
+verdicts checked after the image commit, 1,142 s). The engine rows 6 and 7
+of tests/mutants.tsv, run with row 4 by `flow/mutants.py run` on a table of
+those three rows, were caught by `tb/run.sh engine`.
