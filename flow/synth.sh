@@ -23,3 +23,6 @@ yosys -q -l "$out/yosys.log" -p "
   write_json $out/kk_top.json
   tee -q -o $out/stat.txt stat
 "
+
+# block RAM form
+python3 flow/block_ram_check.py "$out/kk_top.json"
