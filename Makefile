@@ -54,15 +54,17 @@ model:
 formal:
 	tb/formal/dispatch_equiv.sh -j 3 tags_prove tags_cover dispatcher_bmc dispatcher_cover reorder_prove reorder_cover
 
-# a seed that misses timing fails its own stage but is still reported; the
-# release rule is that the committed seed, the first of SEEDS, and at least
-# one other meet every clock and hold
+# a seed that misses timing fails its own stage but is still reported. The
+# release rule is that every seed meets every clock and hold, with core_clk at
+# CORE_FLOOR_MHZ or more, the worst seed of release 1.0.
+CORE_FLOOR_MHZ ?= 94.33
+
 pnr: synth
 	printf '%s\n' $(SEEDS) | xargs -P 4 -I{} $(CACHED) pnr-seed{} \
 	  --inputs build/synth/current/kk_top.json constr/kk_top.lpf flow/pnr.sh flow/timing_report.py \
 	    flow/crossing_check.py flow/worst_paths.py flow/placement_picture.py flow/floorplan.py --tools nextpnr-ecp5 ecppack \
 	  -- flow/pnr.sh build/synth/current/kk_top.json {} full; \
-	$(PYTHON) flow/timing_report.py --mode release $(foreach seed,$(SEEDS),build/pnr-seed$(seed)/current) && \
+	$(PYTHON) flow/timing_report.py --mode release --core-floor $(CORE_FLOOR_MHZ) $(foreach seed,$(SEEDS),build/pnr-seed$(seed)/current) && \
 	$(PYTHON) flow/crossing_check.py $(foreach seed,$(SEEDS),build/pnr-seed$(seed)/current/report.json) && \
 	test -s build/pnr-seed$(firstword $(SEEDS))/current/kk_top.bit
 

@@ -6,7 +6,8 @@ clock of the plan, or a target that differs from the plan fails the run in
 every mode. A log that lacks the derived constraints or the routed timing
 section, or has a line of either that does not parse, is an error, never a
 pass. In full mode a clock below its target or any hold violation fails the
-run.
+run. In release mode every run must meet every clock and hold, and core_clk
+must reach the floor given by --core-floor on every run.
 """
 import argparse
 import re
@@ -228,16 +229,18 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--mode", choices=["ci", "full", "release"], default="full")
     parser.add_argument("--plan", default=PLAN)
+    parser.add_argument("--core-floor", type=float, help="core_clk Fmax in MHz that every run must reach")
     parser.add_argument("runs", nargs="+")
     args = parser.parse_args()
+    if args.mode == "release" and args.core_floor is None:
+        fail("release mode needs --core-floor")
     plan = plan_clocks(args.plan)
     missing = sorted(set(CONSTRAINED_NETS.values()) - set(plan))
     if missing:
         fail(f"{args.plan} lacks the clocks {', '.join(missing)}")
 
-    # in release mode the first run is the committed seed, which must meet
-    # every clock and hold, as must at least one of the others
     met = []
+    core = []
     problems = []
     for run_path in args.runs:
         constraints, pll_inputs, clocks, idle, hold, utilisation = parse(run_path)
@@ -263,6 +266,7 @@ def main():
                 print(f"{cell}: {used} of {available}")
         problems += run_problems
         met.append(not run_problems and hold == 0 and all(verdict == "PASS" for _, _, verdict in clocks.values()))
+        core += [(achieved, run_path) for net, (achieved, _, _) in clocks.items() if ROUTED_NETS.get(net) == "core_clk"]
 
     # a clock that differs from the plan fails every mode, ci included
     if problems:
@@ -270,9 +274,14 @@ def main():
     if args.mode == "full" and not all(met):
         fail("timing not met")
     if args.mode == "release":
-        others = sum(met[1:])
-        print(f"committed seed {'met' if met[0] else 'not met'}, {others} of {len(met) - 1} others met")
-        if not met[0] or others == 0:
+        print(f"{sum(met)} of {len(met)} runs meet every clock and hold")
+        if len(core) != len(args.runs):
+            fail("a run has no routed core_clk figure")
+        worst, worst_run = min(core)
+        below = [run_path for achieved, run_path in core if achieved < args.core_floor]
+        print(f"core_clk worst {worst:.2f} MHz ({worst_run}) against the floor of {args.core_floor:g} MHz, "
+              f"{len(below)} of {len(core)} runs below it")
+        if not all(met) or below:
             fail("the release rule is not met")
 
 

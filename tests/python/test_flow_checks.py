@@ -190,10 +190,35 @@ def test_crossing_check_needs_its_sections(tmp_path):
         assert run("crossing_check.py", target).returncode != 0
 
 
+def release(*runs, floor="94.33"):
+    return run("timing_report.py", "--mode", "release", "--core-floor", floor, *runs)
+
+
 def test_timing_report_release_rule(tmp_path):
-    committed = write_log(tmp_path / "committed")
+    met = [write_log(tmp_path / f"seed{seed}") for seed in (1, 2, 3)]
     missed = write_log(tmp_path / "missed", "88.00", "FAIL")
-    other = write_log(tmp_path / "other")
-    assert run("timing_report.py", "--mode", "release", committed, missed, other).returncode == 0
-    assert run("timing_report.py", "--mode", "release", committed, missed, missed).returncode != 0
-    assert run("timing_report.py", "--mode", "release", missed, other, other).returncode != 0
+    hold = write_log(tmp_path / "hold", hold="Info: 3 Hold/min time violations (showing 10 worst paths):")
+    result = release(*met)
+    assert result.returncode == 0, result.stderr
+    assert "3 of 3 runs meet every clock and hold" in result.stdout
+    assert "core_clk worst 95.44 MHz" in result.stdout
+    assert release(met[0], missed, met[1]).returncode != 0
+    assert release(missed, met[0], met[1]).returncode != 0
+    assert release(met[0], met[1], hold).returncode != 0
+
+
+# 94.00 MHz passes 90 MHz but not the floor
+def test_timing_report_release_floor(tmp_path):
+    met = write_log(tmp_path / "met")
+    slow = write_log(tmp_path / "slow", "94.00")
+    assert release(met, slow).returncode != 0
+    assert "1 of 2 runs below it" in release(met, slow).stdout
+    assert release(met, slow, floor="94").returncode == 0
+    assert release(met, floor="95.45").returncode != 0
+    assert release(met, floor="95.44").returncode == 0
+
+
+def test_timing_report_release_needs_the_floor(tmp_path):
+    result = run("timing_report.py", "--mode", "release", write_log(tmp_path / "met"))
+    assert result.returncode != 0
+    assert "needs --core-floor" in result.stderr
