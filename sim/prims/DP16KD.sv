@@ -1,12 +1,12 @@
 `timescale 1ns / 1ps
 
 // The installed library has DP16KD only as an empty black box. This model
-// covers 9 or 18 bits on either port, with byte enables on AD[1:0] at 18, the
-// output register of such a port, and the 36-bit pseudo dual port as yosys
-// lowers it: writes through port A with byte enables on ADA[3:0], reads
-// through port B, bits 17:0 on DOA and 35:18 on DOB. Any other setting stops
-// elaboration. Synthesis reads the file as the declaration of the cell
-// because of the black-box attribute, which simulators ignore.
+// covers 9 or 18 bits on either port, with byte enables on AD[1:0] at 18, and
+// the output register of such a port. Any other setting stops elaboration,
+// the 36-bit pseudo dual port included, because yosys and nextpnr place its
+// read halves on opposite ports and no memory of the design uses it.
+// Synthesis reads the file as the declaration of the cell because of the
+// black-box attribute, which simulators ignore.
 (* blackbox *)
 module DP16KD #(
   parameter DATA_WIDTH_A = 18,
@@ -106,8 +106,7 @@ module DP16KD #(
       CSDECODE_A != "0b000" || CSDECODE_B != "0b000" || CLKAMUX != "CLKA" || CLKBMUX != "CLKB" ||
       !(WRITEMODE_A == "NORMAL" || WRITEMODE_A == "WRITETHROUGH" || WRITEMODE_A == "READBEFOREWRITE") ||
       !(WRITEMODE_B == "NORMAL" || WRITEMODE_B == "WRITETHROUGH" || WRITEMODE_B == "READBEFOREWRITE") ||
-      !(DATA_WIDTH_A == 36 ? DATA_WIDTH_B == 36 && REGMODE_A == "NOREG" && REGMODE_B == "NOREG" :
-        (DATA_WIDTH_A == 9 || DATA_WIDTH_A == 18) && (DATA_WIDTH_B == 9 || DATA_WIDTH_B == 18)) ||
+      !(DATA_WIDTH_A == 9 || DATA_WIDTH_A == 18) || !(DATA_WIDTH_B == 9 || DATA_WIDTH_B == 18) ||
       (INITVAL_00 | INITVAL_01 | INITVAL_02 | INITVAL_03 | INITVAL_04 | INITVAL_05 | INITVAL_06 | INITVAL_07 |
        INITVAL_08 | INITVAL_09 | INITVAL_0A | INITVAL_0B | INITVAL_0C | INITVAL_0D | INITVAL_0E | INITVAL_0F |
        INITVAL_10 | INITVAL_11 | INITVAL_12 | INITVAL_13 | INITVAL_14 | INITVAL_15 | INITVAL_16 | INITVAL_17 |
@@ -123,7 +122,6 @@ module DP16KD #(
     initial $fatal(1, "DP16KD %m: a setting outside the modelled set");
   end
 
-  wire wide = DATA_WIDTH_A == 36;
   wire outreg_a = REGMODE_A == "OUTREG";
   wire outreg_b = REGMODE_B == "OUTREG";
 
@@ -154,23 +152,18 @@ module DP16KD #(
 
   // array latches and output registers
   logic [17:0] latch_a = 18'd0, latch_b = 18'd0, register_a = 18'd0, register_b = 18'd0;
-  logic [35:0] latch_wide = 36'd0;
 
   // port A
   always @(posedge CLKA) begin
     if (CEA && !(RSTA && RESETMODE == "SYNC")) begin
-      if (wide) begin
-        for (int lane = 0; lane < 4; lane++)
-          if (address_a[lane])
-            memory[{address_a[13:5], 2'(lane)}] = lane < 2 ? data_a[9 * lane +: 9] : data_b[9 * (lane - 2) +: 9];
-      end else if (WEA) begin
+      if (WEA) begin
         if (WRITEMODE_A == "READBEFOREWRITE") latch_a <= read_port(DATA_WIDTH_A, address_a);
         write_port(DATA_WIDTH_A, address_a, data_a);
         if (WRITEMODE_A == "WRITETHROUGH") latch_a <= read_port(DATA_WIDTH_A, address_a);
       end else begin
         latch_a <= read_port(DATA_WIDTH_A, address_a);
       end
-    end else if (CEA && RSTA && !wide) begin
+    end else if (CEA && RSTA) begin
       latch_a <= 18'd0;
     end
 
@@ -181,10 +174,7 @@ module DP16KD #(
   // port B
   always @(posedge CLKB) begin
     if (CEB && !(RSTB && RESETMODE == "SYNC")) begin
-      if (wide) begin
-        latch_wide <= {memory[{address_b[13:5], 2'd3}], memory[{address_b[13:5], 2'd2}],
-                       memory[{address_b[13:5], 2'd1}], memory[{address_b[13:5], 2'd0}]};
-      end else if (WEB) begin
+      if (WEB) begin
         if (WRITEMODE_B == "READBEFOREWRITE") latch_b <= read_port(DATA_WIDTH_B, address_b);
         write_port(DATA_WIDTH_B, address_b, data_b);
         if (WRITEMODE_B == "WRITETHROUGH") latch_b <= read_port(DATA_WIDTH_B, address_b);
@@ -193,7 +183,6 @@ module DP16KD #(
       end
     end else if (CEB && RSTB) begin
       latch_b <= 18'd0;
-      latch_wide <= 36'd0;
     end
 
     if (OCEB) register_b <= latch_b;
@@ -201,9 +190,9 @@ module DP16KD #(
   end
 
   // outputs; an asynchronous reset clears them at once
-  wire [17:0] held_a = wide ? latch_wide[17:0] : outreg_a ? register_a : latch_a;
-  wire [17:0] held_b = wide ? latch_wide[35:18] : outreg_b ? register_b : latch_b;
-  wire [17:0] shown_a = RESETMODE == "ASYNC" && (wide ? RSTB : RSTA) ? 18'd0 : held_a;
+  wire [17:0] held_a = outreg_a ? register_a : latch_a;
+  wire [17:0] held_b = outreg_b ? register_b : latch_b;
+  wire [17:0] shown_a = RESETMODE == "ASYNC" && RSTA ? 18'd0 : held_a;
   wire [17:0] shown_b = RESETMODE == "ASYNC" && RSTB ? 18'd0 : held_b;
 
   assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = shown_a;
