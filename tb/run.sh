@@ -83,6 +83,29 @@ check_proof() {
   fi
 }
 
+# the block RAM check with the first two banks of the wrapper swapped on the
+# write side must fail
+swapped_banks_check() {
+  local name=block_ram_sdp_swapped
+  mkdir -p "$build/$name"
+  sed 's/assign bank_in = written\[18\*bank +: 18\];/assign bank_in = written[18*(bank < 2 ? 1 - bank : bank) +: 18];/' \
+    "$root/rtl/common/block_ram_sdp.sv" >"$build/$name/block_ram_sdp.sv"
+  if cmp -s "$root/rtl/common/block_ram_sdp.sv" "$build/$name/block_ram_sdp.sv"; then
+    echo "FAIL $name: the bank swap did not apply to rtl/common/block_ram_sdp.sv"
+    failed=$((failed + 1))
+  elif ! "${verilate[@]}" --top-module block_ram_sdp_check -Mdir "$build/$name/obj" "$build/$name/block_ram_sdp.sv" \
+      "$root/sim/prims/DP16KD.sv" "$root/tb/unit/block_ram_sdp_check.sv" -o "$name" >"$logs/$name.build.log" 2>&1; then
+    echo "FAIL $name: build, see $logs/$name.build.log"
+    failed=$((failed + 1))
+  elif timeout 300 "$build/$name/obj/$name" >"$logs/$name.log" 2>&1 || ! grep -q "^block_ram_sdp_check : FAILED" "$logs/$name.log"; then
+    echo "FAIL $name: the swapped banks passed, see $logs/$name.log"
+    failed=$((failed + 1))
+  else
+    echo "pass $name fails as it must ($(grep -m 1 "width" "$logs/$name.log" | sed 's/^ *//'))"
+    passed=$((passed + 1))
+  fi
+}
+
 self_checks() {
   check_model sdram_check sdram_check "$root/tb/models/sdram_model.sv" "$root/tb/selftest/sdram_check.sv"
   for variant in power init mode trcd twr trp tras trfc refresh; do expect_failure sdram_check $variant; done
@@ -107,6 +130,10 @@ self_checks() {
 
   check_model async_fifo_check async_fifo_check "$root/rtl/common/async_fifo.sv" "$root/tb/unit/async_fifo_check.sv"
   check_proof async_fifo_flush 2
+
+  check_model block_ram_sdp_check block_ram_sdp_check "$root/rtl/common/block_ram_sdp.sv" "$root/sim/prims/DP16KD.sv" \
+    "$root/tb/unit/block_ram_sdp_check.sv"
+  swapped_banks_check
 }
 
 # scenario lines: name, vectors, set, limit in seconds, plusargs
