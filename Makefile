@@ -89,10 +89,23 @@ GOLDEN_TAG := release-1.0
 golden-image:
 	flow/golden_image.sh $(GOLDEN_COMMIT) build/golden-image $(GOLDEN_TAG)
 
-# flash image with the committed seed as field image over the golden image
+# Flash image with the committed seed as field image. Its golden image is
+# release 1.0, the shipping image, or with GOLDEN=current the committed seed
+# again, for cards not yet shipped. Both are packed from the text
+# configuration, so that the golden copy gets next boot address 0.
+GOLDEN ?= release-1.0
+FIELD_CONFIG = build/pnr-seed$(firstword $(SEEDS))/current/kk_top.config
+
+ifeq ($(GOLDEN),current)
+field-image: pnr
+	flow/field_image.sh build $(FIELD_CONFIG) $(FIELD_CONFIG) build/field-image-current
+else ifeq ($(GOLDEN),release-1.0)
 field-image: golden-image pnr
-	flow/field_image.sh build build/golden-image/kk_top.config \
-	  build/pnr-seed$(firstword $(SEEDS))/current/kk_top.config build/field-image
+	flow/field_image.sh build build/golden-image/kk_top.config $(FIELD_CONFIG) build/field-image
+else
+field-image:
+	@echo "GOLDEN is $(GOLDEN), neither release-1.0 nor current" >&2; exit 1
+endif
 
 full: model formal pnr coverage netlist-smoke rates icarus field-image dispatcher-full
 
