@@ -62,9 +62,10 @@ Five pytest cases over hand-made netlists (`tests/python/test_block_ram_check.py
 cover the narrow pass, a 36-bit cell on either port, integer parameters, a
 PDPW16KD and unreadable input.
 
-The branch's own `make synth` was not run, because the engines and the
-dispatcher of this branch still infer the 36-bit form, so it fails until
-their move to `block_ram_sdp` lands.
+`make synth` on this branch (9b8ab6d and the flow changes above) fails in
+the same way on the same 35 cells in 1 min 58 s, because its engines and
+dispatcher still infer the 36-bit form. Every target that needs synthesis,
+`make test` included, fails until their move to `block_ram_sdp` lands.
 
 ## Block RAM model
 
@@ -213,9 +214,9 @@ address, and it also passed as the golden input.
 
 ## Not run or not checked
 
-- `make pnr`, `make field-image` and `make golden-image` on this branch,
-  because its synthesis refuses the engines' and the dispatcher's 36-bit
-  RAMs until they move to `block_ram_sdp`. The release rule and the new-card
+- `make pnr`, `make field-image`, `make golden-image`, `make pack` and
+  `make test` on this branch, because its synthesis refuses the engines' and
+  the dispatcher's 36-bit RAMs until they move to `block_ram_sdp`. The release rule and the new-card
   image were run on cached reports and configurations of another commit, as
   described above. `make -n field-image GOLDEN=current` shows the command.
 - The release 1.3 runs named by its release record, which are not in the
