@@ -214,9 +214,12 @@ address, and it also passed as the golden input.
 
 ## Not run or not checked
 
-- `make pnr`, `make field-image`, `make golden-image`, `make pack` and
-  `make test` on this branch, because its synthesis refuses the engines' and
-  the dispatcher's 36-bit RAMs until they move to `block_ram_sdp`. The release rule and the new-card
+- `make pnr`, `make field-image`, `make pack` and `make test` on this
+  branch, because its synthesis refuses the engines' and the dispatcher's
+  36-bit RAMs until they move to `block_ram_sdp`.
+- `make golden-image`, which is unchanged and builds release 1.0 with that
+  commit's own `flow/synth.sh`, so the new check does not stop it. Its place
+  and route was not repeated. The release rule and the new-card
   image were run on cached reports and configurations of another commit, as
   described above. `make -n field-image GOLDEN=current` shows the command.
 - The release 1.3 runs named by its release record, which are not in the
