@@ -54,15 +54,17 @@ model:
 formal:
 	tb/formal/dispatch_equiv.sh -j 3 tags_prove tags_cover dispatcher_bmc dispatcher_cover reorder_prove reorder_cover
 
-# a seed that misses timing fails its own stage but is still reported; the
-# release rule is that the committed seed, the first of SEEDS, and at least
-# one other meet every clock and hold
+# a seed that misses timing fails its own stage but is still reported. The
+# release rule is that every seed meets every clock and hold, with core_clk at
+# CORE_FLOOR_MHZ or more, the worst seed of release 1.0.
+CORE_FLOOR_MHZ ?= 94.33
+
 pnr: synth
 	printf '%s\n' $(SEEDS) | xargs -P 4 -I{} $(CACHED) pnr-seed{} \
 	  --inputs build/synth/current/kk_top.json constr/kk_top.lpf flow/pnr.sh flow/timing_report.py \
 	    flow/crossing_check.py flow/worst_paths.py flow/placement_picture.py flow/floorplan.py --tools nextpnr-ecp5 ecppack \
 	  -- flow/pnr.sh build/synth/current/kk_top.json {} full; \
-	$(PYTHON) flow/timing_report.py --mode release $(foreach seed,$(SEEDS),build/pnr-seed$(seed)/current) && \
+	$(PYTHON) flow/timing_report.py --mode release --core-floor $(CORE_FLOOR_MHZ) $(foreach seed,$(SEEDS),build/pnr-seed$(seed)/current) && \
 	$(PYTHON) flow/crossing_check.py $(foreach seed,$(SEEDS),build/pnr-seed$(seed)/current/report.json) && \
 	test -s build/pnr-seed$(firstword $(SEEDS))/current/kk_top.bit
 
@@ -87,10 +89,23 @@ GOLDEN_TAG := release-1.0
 golden-image:
 	flow/golden_image.sh $(GOLDEN_COMMIT) build/golden-image $(GOLDEN_TAG)
 
-# flash image with the committed seed as field image over the golden image
+# Flash image with the committed seed as field image. Its golden image is
+# release 1.0, the shipping image, or with GOLDEN=current the committed seed
+# again, for cards not yet shipped. Both are packed from the text
+# configuration, so that the golden copy gets next boot address 0.
+GOLDEN ?= release-1.0
+FIELD_CONFIG = build/pnr-seed$(firstword $(SEEDS))/current/kk_top.config
+
+ifeq ($(GOLDEN),current)
+field-image: pnr
+	flow/field_image.sh build $(FIELD_CONFIG) $(FIELD_CONFIG) build/field-image-current
+else ifeq ($(GOLDEN),release-1.0)
 field-image: golden-image pnr
-	flow/field_image.sh build build/golden-image/kk_top.config \
-	  build/pnr-seed$(firstword $(SEEDS))/current/kk_top.config build/field-image
+	flow/field_image.sh build build/golden-image/kk_top.config $(FIELD_CONFIG) build/field-image
+else
+field-image:
+	@echo "GOLDEN is $(GOLDEN), neither release-1.0 nor current" >&2; exit 1
+endif
 
 full: model formal pnr coverage netlist-smoke rates icarus field-image dispatcher-full
 
