@@ -38,7 +38,7 @@ icarus-build:
 	tb/run_icarus.sh build
 
 synth:
-	$(CACHED) synth --inputs rtl/files.f $(RTL_FILES) sim/prims/TRELLIS_DPR16X4.sv sim/prims/DP16KD.sv flow/synth.sh --tools yosys -- flow/synth.sh
+	$(CACHED) synth --inputs rtl/files.f $(RTL_FILES) sim/prims/TRELLIS_DPR16X4.sv sim/prims/DP16KD.sv flow/synth.sh flow/block_ram_check.py --tools yosys -- flow/synth.sh
 
 pack: synth
 	$(CACHED) pack --inputs build/synth/current/kk_top.json constr/kk_top.lpf flow/pack.sh --tools nextpnr-ecp5 -- flow/pack.sh build/synth/current/kk_top.json

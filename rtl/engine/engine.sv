@@ -293,22 +293,19 @@ module engine
   // packet buffer, at the 72 bits of its four banks so that the shared
   // module leaves no read bit open
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [71:0] packet_word;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [63:0] packet_dword;
   logic [7:0] packet_byte;
 
-  block_ram_sdp #(.WIDTH(72), .ADDRESS_BITS(9)) packet (
+  block_ram_sdp #(.WIDTH(64), .ADDRESS_BITS(9)) packet (
     .clk,
     .write_enable (pbuf_write_enable),
     .write_address (pbuf_write_address),
-    .write_data ({8'd0, pbuf_write_data}),
+    .write_data (pbuf_write_data),
     .read_enable (advance),
     .read_address ({token[0].half, token[0].offset[10:3]}),
-    .read_data (packet_word)
+    .read_data (packet_dword)
   );
-
-  assign packet_dword = packet_word[63:0];
 
   always_ff @(posedge clk)
     if (advance) packet_byte <= packet_dword[8 * (7 - token[1].offset[2:0]) +: 8];
@@ -561,6 +558,12 @@ module engine
   assign idle = slot_valid == '0 && finish_state == FINISH_EMPTY && !port_busy;
 
 `ifndef SYNTHESIS
+  // the block RAM returns undefined data for a word read while it is written
+  always_ff @(posedge clk)
+    if (!reset && advance && token[0].valid && pbuf_write_enable)
+      assert (pbuf_write_address != {token[0].half, token[0].offset[10:3]})
+      else $error("engine %0d: packet word %0d read while the copier writes it", INDEX, pbuf_write_address);
+
   always_ff @(posedge clk)
     if (!reset && finish_tally_load)
       assert (finish_state == FINISH_STORE)
