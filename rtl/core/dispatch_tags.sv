@@ -15,23 +15,44 @@ module dispatch_tags
   output result_t result
 );
 
-  // tag and pin rams
-  logic [TAG_WORD_BITS-1:0] tag_ram [SETS];
-  logic [WAYS*PIN_BITS-1:0] pin_ram [SETS];
+  // tag store
   logic [TAG_WORD_BITS-1:0] tag_read;
   logic [WAYS*PIN_BITS-1:0] pin_read;
   logic [SET_BITS-1:0] read_set, write_set;
   logic [$bits(set_t)-1:0] write_value;
   logic write_enable;
 
-  always_ff @(posedge clk) begin
-    if (write_enable) begin
-      tag_ram[write_set] <= write_value[TAG_WORD_BITS-1:0];
-      pin_ram[write_set] <= write_value[$bits(set_t)-1:TAG_WORD_BITS];
-    end
-    tag_read <= tag_ram[read_set];
-    pin_read <= pin_ram[read_set];
+  // The last place of the order is not stored, so that a set fits five 18-bit banks.
+  // The order is a permutation of the ways, so that place is the exclusive or of the
+  // other places and of every way number.
+  localparam int LAST_PLACE = WAYS * $bits(way_entry_t) + 2 * (WAYS - 1);
+
+  logic [$bits(set_t)-3:0] stored_write, stored_read;
+  logic [1:0] last_place;
+
+  assign stored_write = {write_value[$bits(set_t)-1:LAST_PLACE+2], write_value[LAST_PLACE-1:0]};
+
+  block_ram_sdp #(
+    .WIDTH($bits(set_t) - 2),
+    .ADDRESS_BITS(SET_BITS)
+  ) store (
+    .clk(clk),
+    .write_enable(write_enable),
+    .write_address(write_set),
+    .write_data(stored_write),
+    .read_enable(1'b1),
+    .read_address(read_set),
+    .read_data(stored_read)
+  );
+
+  always_comb begin
+    last_place = '0;
+    for (int w = 0; w < WAYS; w++) last_place ^= 2'(w);
+    for (int position = 0; position < WAYS - 1; position++)
+      last_place ^= stored_read[WAYS * $bits(way_entry_t) + 2 * position +: 2];
   end
+
+  assign {pin_read, tag_read} = {stored_read[$bits(set_t)-3:LAST_PLACE], last_place, stored_read[LAST_PLACE-1:0]};
 
   // clear after reset
   logic clearing;
@@ -60,6 +81,11 @@ module dispatch_tags
   // operation enters at most every other cycle, so the ready depends on registers only
   // and no two operations are ever in adjacent stages. The ram read then misses at most
   // the operation in the decide stage and the last write.
+  //
+  // A read of the set being written returns undefined data. No operation is read during
+  // the clear, and the operation written while another is read is the last write when
+  // that one reaches the memory stage, because the decide stage is empty beside it, so
+  // forwarding always replaces such a read.
   logic r_valid, m_valid, c_valid, d_valid, w_valid, last_valid;
   op_t r_op, m_op, c_op, d_op;
   set_t d_value, w_value, last_value, last_next, newest, decided;
@@ -327,6 +353,26 @@ module dispatch_tags
     if (!reset)
       assert (!(r_valid && m_valid) && !(m_valid && c_valid) && !(c_valid && d_valid) && !(d_valid && w_valid))
       else $error("operations in adjacent stages");
+
+  always_ff @(posedge clk) begin
+    logic [1:0] derived;
+    derived = '0;
+    for (int w = 0; w < WAYS; w++) derived ^= 2'(w);
+    for (int position = 0; position < WAYS - 1; position++)
+      derived ^= write_value[WAYS * $bits(way_entry_t) + 2 * position +: 2];
+    if (!reset && write_enable)
+      assert (write_value[LAST_PLACE +: 2] == derived)
+      else $error("set %0d written with an order that cannot be restored", write_set);
+  end
+
+  logic read_collided;
+
+  always_ff @(posedge clk) read_collided <= write_enable && write_set == read_set;
+
+  always_ff @(posedge clk)
+    if (!reset && m_valid)
+      assert (!read_collided || forward_decided || forward_last)
+      else $error("set %0d read while written and not forwarded", m_op.set);
 
   always_ff @(posedge clk)
     if (!reset && d_valid)
