@@ -47,7 +47,8 @@ for unit in dispatch_tags dispatcher reorder_buffer; do
   git show "$reference:rtl/core/$unit.sv" | sed -E "s/\b$unit\b/${unit}_reference/g" >"$out/${unit}_reference.sv"
 done
 
+cp rtl/common/block_ram_sdp.sv "$out/"
 cp tb/formal/dispatch_equiv.sby tb/formal/dispatch_tags_equiv.sv tb/formal/dispatcher_equiv.sv \
-  tb/formal/reorder_equiv.sv "$out/"
+  tb/formal/reorder_equiv.sv tb/formal/dp16kd_model.sv "$out/"
 cd "$out"
 sby -f dispatch_equiv.sby "$@"

@@ -72,6 +72,39 @@ module dispatch_tags_equiv
     return WAYS'(1) << way;
   endfunction
 
+  // The block RAM holds a set at word s of each bank, without the last place of
+  // the order, which is restored as the read does it.
+  localparam int BANKS = ($bits(set_t) - 2 + 17) / 18;
+  localparam int LAST_PLACE = WAYS * $bits(way_entry_t) + 2 * (WAYS - 1);
+
+  logic [SETS-1:0][18*BANKS-1:0] banked;
+  set_t [SETS-1:0] updated_sets;
+
+  for (genvar s = 0; s < SETS; s++) begin : sets
+    logic [$bits(set_t)-3:0] kept;
+    logic [1:0] last_place;
+
+    for (genvar b = 0; b < BANKS; b++) begin : banks
+      assign banked[s][18*b +: 18] = {updated.store.banks[b].memory.high[s], updated.store.banks[b].memory.low[s]};
+    end
+
+    assign kept = banked[s][$bits(set_t)-3:0];
+
+    always_comb begin
+      last_place = '0;
+      for (int w = 0; w < WAYS; w++) last_place ^= 2'(w);
+      for (int position = 0; position < WAYS - 1; position++)
+        last_place ^= kept[LAST_PLACE - 2 * (WAYS - 1 - position) +: 2];
+    end
+
+    assign updated_sets[s] = {kept[$bits(set_t)-3:LAST_PLACE], last_place, kept[LAST_PLACE-1:0]};
+  end
+
+  // a read of the set written in the same cycle is never used
+  logic read_collided = 1'b0;
+
+  always_ff @(posedge clk) read_collided <= updated.write_enable && updated.write_set == updated.read_set;
+
   always_comb
     if (started) begin
       assert (updated.clearing == reference.clearing);
@@ -120,11 +153,13 @@ module dispatch_tags_equiv
         assert (permutation(reference.last_value.order));
       end
 
+      if (updated.m_valid) assert (!read_collided || updated.forward_decided || updated.forward_last);
+
       for (int s = 0; s < SETS; s++)
         if (cleared_once || reference.clearing && SET_BITS'(s) < reference.clear_set) begin
           set_t stored;
           stored = set_t'({reference.pin_ram[s], reference.tag_ram[s]});
-          assert (updated.tag_ram[s] == reference.tag_ram[s] && updated.pin_ram[s] == reference.pin_ram[s]);
+          assert (updated_sets[s] == stored);
           assert (permutation(stored.order));
         end
     end
