@@ -22,9 +22,9 @@ module dispatch_tags
   logic [$bits(set_t)-1:0] write_value;
   logic write_enable;
 
-  // The last place of the order is not stored, so that a set fits five 18-bit banks.
-  // The order is a permutation of the ways, so that place is the exclusive or of the
-  // other places and of every way number.
+  // The last place of the order is not stored, which fits a set into five 18-bit banks.
+  // It is restored as the exclusive or of the other places and of every way number,
+  // because the order is a permutation of the ways.
   localparam int LAST_PLACE = WAYS * $bits(way_entry_t) + 2 * (WAYS - 1);
 
   logic [$bits(set_t)-3:0] stored_write, stored_read;

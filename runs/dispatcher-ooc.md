@@ -295,3 +295,105 @@ and the field image were not run. The insert grant into the
 window entries (CL-21) is not fixed: writing it flat changed nothing, and a
 trial that formed the wait flag as plain data still gave it a synchronous
 reset in synthesis.
+
+## Tag store on 18-bit ports
+
+Yosys mapped the tag and pin arrays of the tag pipeline to three DP16KD with
+both ports 36 bits wide. Yosys reads bits 17:0 of that form from DOA while
+nextpnr's lowering of PDPW16KD reads them from DOB, so one of the two tools
+swaps the halves of every word on the device. Both arrays are now one
+`block_ram_sdp` with 18-bit banks, written by the write stage and the clear
+and read every cycle by the read stage, with the same latency as before.
+
+A set is 92 bits, which would take six banks. The last place of the LRU order
+is not stored, because the order is a permutation of the four ways and that
+place is the exclusive or of the other three. The stored word is then 90 bits,
+exactly five banks. A simulation assertion checks every written order against
+this rule.
+
+A read of the set written in the same cycle returns undefined data. No
+operation is read during the clear, and the operation in the write stage
+while another is read has become the last write when that one reaches the
+memory stage, with the decide stage empty, so forwarding replaces the read.
+The previous arrays relied on yosys to emulate read-before-write, which cost
+a 92-bit data register and an address compare after the RAM. Now the case is
+covered by a simulation assertion and by an assertion proven in `make formal`.
+
+The dispatcher alone was synthesized and placed as below, on 9b8ab6d (before)
+and f2d96ed (after), seeds 1 to 3 side by side. The after run also reads
+`sim/prims/DP16KD.sv` and `rtl/common/block_ram_sdp.sv` with
+`--empty-blackboxes` ahead of the other files.
+
+```
+yosys -p "read_slang rtl/common/kk_pkg.sv rtl/core/dispatch_pkg.sv rtl/core/dispatch_tags.sv \
+  rtl/core/dispatch_age.sv rtl/core/dispatch_replay.sv rtl/core/dispatcher.sv --top dispatcher; \
+  synth_ecp5 -top dispatcher -json dispatcher.json"
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 120 --seed N \
+  --json dispatcher.json --report reportN.json
+```
+
+| | Before | After |
+|---|---|---|
+| LUT4 | 5,985 | 5,953 |
+| TRELLIS_FF | 4,805 | 4,610 |
+| DP16KD | 3, 36-bit ports | 5, 18-bit ports |
+| seed 1 (MHz) | 132.10 | 129.03 |
+| seed 2 (MHz) | 126.17 | 131.70 |
+| seed 3 (MHz) | 119.79, fails | 126.49 |
+
+```
+ERROR: Max frequency for clock 'clk': 119.79 MHz (FAIL at 120.00 MHz)
+Info: Max frequency for clock 'clk': 126.49 MHz (PASS at 120.00 MHz)
+```
+
+Before, the worst paths were the eligibility loop through the pick (seed 1),
+the clear flag of the tag pipeline through `op_ready` and the insert grant
+into the reset of `waiting` (seed 2), and the free-slot choice into
+`insert_slot` (seed 3, 2.80 ns logic and 5.55 ns routing). After, they are the
+decide stage of the tag pipeline into `newest` (seed 1, 1.68 ns logic and
+6.07 ns routing), the retry choice into `retry_slot` (seed 2) and the RAM
+output through the restored last place into `newest` (seed 3):
+
+```
+Info:   clk-to-q  4.26  4.26 Source tags.store.banks[2].memory.DOB15
+Info:      setup  0.00  7.91 Source tags.newest_TRELLIS_FF_Q_10.M
+Info: 4.75 ns logic, 3.16 ns routing
+```
+
+The last path is new. The restored place adds one LUT between the RAM output,
+whose clock-to-output is 4.26 ns without the output register, and the memory
+stage's selection. A trial that selected the forwarded value first and the RAM
+word last gave 125.50, 116.20 and 122.97 MHz with 6,007 LUT4s, and it was not
+kept. The output register of the DP16KD would remove the path but moves the
+read a cycle later, which the pipeline does not allow.
+
+`make formal` now reads `block_ram_sdp` with a DP16KD model of its 18-bit form
+(`tb/formal/dp16kd_model.sv`), because read_slang elaborates the simulation
+model's array, which two processes write, as flip-flops with two drivers. In
+that model a read of the word being written returns the old word, as the
+previous arrays did. The set equality of the tag pipeline's induction is
+written against the model's words with the last place restored. On ec6717b
+`make formal` passed at unchanged depths in 5 minutes 36 seconds with three
+jobs, with the covers reached at steps 24, 21 and 13 as before. Two planted
+faults in a copy were caught: forwarding of the last write only while it is
+in the write stage failed the new assertion at step 15 of `tags_bmc` and the
+induction of `tags_prove`, and a restored place built from two places instead
+of three failed the induction on `tag_read`.
+
+`make dispatcher` does not build on f2d96ed, because `tb/dispatcher/run.sh`
+compiles only the packages and the `dispatch_*` files of `rtl/files.f`, and
+the tag pipeline now also needs `rtl/common/block_ram_sdp.sv` and
+`sim/prims/DP16KD.sv`. With the two files added in a copy of the script, its
+eight short runs passed with no assertion message. In copies of the RTL, the
+forwarding fault above and a clear that writes the last place of the order
+as way 0 each failed a run on the new simulation assertions:
+
+```
+%Error: dispatch_tags.sv:375: Assertion failed in dispatcher_tb.dut.tags: set 402 read while written and not forwarded
+%Error: dispatch_tags.sv:366: Assertion failed in dispatcher_tb.dut.tags.unnamedblk22: set 1 written with an order that cannot be restored
+```
+
+On the same RTL, `TB_JOBS=6 tb/run.sh ci` passed with 99 passed and 0 failed,
+`make icarus-build` and `flow/lint.sh` passed, and `make synth` of the whole
+design gave 141 DP16KD, of which the dispatcher's five have 18-bit ports. The
+32 DP16KD with 36-bit ports left in that netlist are four in each engine.
