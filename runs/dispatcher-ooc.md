@@ -397,3 +397,31 @@ On the same RTL, `TB_JOBS=6 tb/run.sh ci` passed with 99 passed and 0 failed,
 `make icarus-build` and `flow/lint.sh` passed, and `make synth` of the whole
 design gave 141 DP16KD, of which the dispatcher's five have 18-bit ports. The
 32 DP16KD with 36-bit ports left in that netlist are four in each engine.
+
+### Whole design
+
+`flow/floorplan.py` anchors the dispatcher's block RAMs at three sites of row
+46, so the floorplan script now stops `make pnr`:
+
+```
+floorplan: more block RAMs under core.dispatcher. than anchor sites
+```
+
+In a copy with two more sites in that row, at columns 58 and 69, the
+`make synth` netlist of the RTL of c9d1b6e was placed and routed with
+`flow/pnr.sh <netlist> <seed> full`, seeds 1 and 2 side by side. Both met
+every clock and hold, with every crossing within its bound.
+
+| Clock | Seed 1 (MHz) | Seed 2 (MHz) |
+|---|---|---|
+| core_clk (90 MHz) | 100.44 | 106.80 |
+| sdram_clock (100 MHz) | 126.52 | 121.15 |
+| rx_sclk (150 MHz) | 160.38 | 167.11 |
+| tx_sclk (150 MHz) | 169.64 | 169.58 |
+| reg_clk (50 MHz) | 97.41 | 98.47 |
+| hold violations | 0 | 0 |
+
+No path from the tag store is among the twenty worst core_clk paths on
+either seed. On seed 1 three are in the dispatcher (the free-slot choice into
+`insert_slot`, slack 1.53 ns, and two reset fan-outs into the window), and on
+seed 2 none. Seeds 3 and 4 were not run.
