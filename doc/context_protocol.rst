@@ -29,8 +29,11 @@ read and written together as a single 92-bit value.
    * - 91:68
      - pin count of way ``w`` in bits ``68 + 6w + 5 : 68 + 6w``
 
-Bits 67:0 are held in the two tag RAMs and bits 91:68 in one RAM of the
-dispatcher. A line is ``{set, way}``, so line ``l`` is way ``l[1:0]`` of set
+The set word is held in the tag store, five block RAMs of 18-bit ports. The
+store keeps 90 of the 92 bits and leaves out the last place of the LRU order
+(bits 55:54), which the dispatcher restores on every read as the exclusive or
+of the other three places and the four way numbers, because the order is
+always a permutation of the ways. A line is ``{set, way}``, so line ``l`` is way ``l[1:0]`` of set
 ``l[10:2]``.
 
 .. list-table::

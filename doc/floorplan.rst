@@ -42,7 +42,7 @@ Block RAM anchors and regions
        row an engine
      - none
    * - dispatcher
-     - columns 58, 60, 62, 64, 69 and 71 of row 46 (tag store)
+     - columns 58, 60, 62, 64 and 69 of row 46 (tag store)
      - none
    * - transmitter, its start-up logic and the ``tx_sclk`` control registers
      -
@@ -74,10 +74,10 @@ still leaves the flank under half full.
 
 Release 1.4 moved the packet buffers and the tag store from the 36-bit block
 RAM form to 18-bit ports (see the specification, Block RAMs), which takes two
-more RAMs an engine and three more for the dispatcher. The new RAMs are fixed
+more RAMs an engine and two more for the dispatcher. The new RAMs are fixed
 next to the old ones, on the side towards the centre of the die: columns 26
-and 28 on the left flank, 96 and 98 on the right, and 58, 69 and 71 around the
-dispatcher's original columns 60, 62 and 64. The rest of the floorplan did not
+and 28 on the left flank, 96 and 98 on the right, and 58 and 69 on either
+side of the dispatcher's original columns 60, 62 and 64. The rest of the floorplan did not
 change. Each engine's RAMs then span 12 columns in place of 8, which is still
 within the band of about 40 columns that an engine's logic takes.
 

@@ -790,8 +790,8 @@ Block RAMs
      - 8 x 6 = 48
      - packet buffer (4), byte classes with the parked table words (2)
    * - Dispatcher
-     - 6
-     - tag store (6)
+     - 5
+     - tag store (5)
    * - Cache data
      - 64
      - 2,048 lines of two 288-bit beats
@@ -811,7 +811,7 @@ Block RAMs
      - 2
      - rule staging, 1,024 words
    * - Total
-     - 158
+     - 157
      - of 208
 
 The counts are the DP16KD cells of the synthesized netlist. Every block RAM
@@ -831,6 +831,8 @@ memories are instantiated, each for its own reason:
   engine scans the other, so it needs a write port and a read port. Its 64-bit
   word takes four DP16KD, each holding 16 bits of it in 512 of its 1,024 words
   (rtl/common/block_ram_sdp.sv). The 36-bit form would hold the word in two.
+  A word read in the cycle it is written returns undefined data, which never
+  happens, because the copier writes only a half that holds no scan.
 * The engine's byte-class RAMs are written only during the broadcast of a
   commit, while the engine is idle. Each holds its 32-bit words as two halves
   of 16 bits at two addresses, one read and written through each port, so a
@@ -841,10 +843,12 @@ memories are instantiated, each for its own reason:
 * The dispatcher's tag store is read in the read stage of its pipeline while
   the write stage writes another operation's set, so it needs a write port and
   a read port. Its 92-bit set word (tags, states, pins and order of the four
-  ways, and the pending eviction) takes six DP16KD in place of three. A read
-  of the set written in the same cycle returns undefined data, and the
-  pipeline never uses it, because the forwarding from the last write replaces
-  it.
+  ways, and the pending fill) would take six DP16KD. The store leaves out the
+  last place of the order, which is restored on every read from the other
+  three because the order is a permutation of the ways, and the remaining 90
+  bits take five DP16KD in place of three. A read of the set written in the
+  same cycle returns undefined data, and the pipeline never uses it, because
+  the forwarding from the last write replaces it.
 * The receive link's descriptor queue holds 18 bits of its 58-bit descriptor
   in each of four DP16KD. Port A writes and port B reads through its output
   register (REGMODE_B OUTREG). The output register is used because the route
@@ -856,7 +860,7 @@ Yosys maps an inferred memory to DP16KD only without the output register,
 which nextpnr times at 4.26 ns from clock to output, so a unit that needs the
 data sooner copies it into a fabric register beside the RAM. The instantiated
 RAMs of the engines and the dispatcher also read without the output register,
-as their inferred forms did, so no pipeline changed its latency. The 19 block
+as their inferred forms did, so no pipeline changed its latency. The 18 block
 RAMs that the 18-bit ports cost over the 36-bit form are within the 208 of the
 device, and each unit's RAMs stay fixed beside its logic (see the floorplan
 document).

@@ -21,7 +21,7 @@ for index in range(8):
     anchors["core.engines[%d].engine." % index] = [(column, RAM_ROWS[index % 4]) for column in columns]
 
 # dispatcher tag store in the middle of the die
-anchors["core.dispatcher."] = [(58, 46), (60, 46), (62, 46), (64, 46), (69, 46), (71, 46)]
+anchors["core.dispatcher."] = [(58, 46), (60, 46), (62, 46), (64, 46), (69, 46)]
 
 # link logic beside its pins
 regions["transmit"] = ((108, 27, 124, 57), ["link.transmitter.", "link.tx_"])

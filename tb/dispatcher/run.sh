@@ -42,14 +42,14 @@ esac
 
 monitor=$root/tb/checks/dispatch_rules_monitor.sv
 [ -f "$monitor" ] || abort "$monitor is missing"
-sources=$(grep -E '^rtl/(common/kk_pkg|core/dispatch)' "$root/rtl/files.f" | sed "s|^|$root/|")
-[ "$(wc -w <<<"$sources")" -ge 6 ] || abort "rtl/files.f lists no dispatcher sources"
+sources=$(grep -E '^rtl/(common/(kk_pkg|block_ram_sdp)|core/dispatch)' "$root/rtl/files.f" | sed "s|^|$root/|")
+[ "$(wc -w <<<"$sources")" -ge 7 ] || abort "rtl/files.f lists no dispatcher sources"
 
 rm -rf "$build/obj" "$build/results"
 mkdir -p "$build/results"
 # shellcheck disable=SC2086
 if ! verilator --binary --timing --timescale 1ns/1ps -j "$jobs" -Wno-fatal --top-module dispatcher_tb \
-    -Mdir "$build/obj" $sources "$monitor" "$root/tb/dispatcher/dispatcher_tb.sv" -o dispatcher_tb \
+    -Mdir "$build/obj" $sources "$root/sim/prims/DP16KD.sv" "$monitor" "$root/tb/dispatcher/dispatcher_tb.sv" -o dispatcher_tb \
     >"$logs/build.log" 2>&1; then
   grep -m 20 "%Error" "$logs/build.log"
   abort "dispatcher_tb does not build, see $logs/build.log"
