@@ -3,9 +3,8 @@
 module dispatcher_tb;
   import kk_pkg::*;
 
-  // the two crowded sets
-  localparam logic [8:0] SET_A = 9'd37;
-  localparam logic [8:0] SET_B = 9'd402;
+  // crowded sets, the first two in every run
+  localparam logic [8:0] CROWDED_SETS [8] = '{9'd37, 9'd402, 9'd118, 9'd255, 9'd0, 9'd511, 9'd300, 9'd61};
 
   // core sequencing, as kk_core and rule_commit count it
   localparam int FLUSH_CYCLES = 16;
@@ -119,6 +118,18 @@ module dispatcher_tb;
     .verdict
   );
 
+  // tag pipeline against the cache rules
+  tag_reference tags (
+    .clk,
+    .reset,
+    .op_valid(dut.op_valid),
+    .op_ready(dut.op_ready),
+    .op(dut.op),
+    .replay_room(dut.replay_room),
+    .result_valid(dut.tag_result_valid),
+    .result(dut.tag_result)
+  );
+
   // results
   int errors = 0;
 
@@ -134,6 +145,9 @@ module dispatcher_tb;
   // run settings
   int seed;
   int context_count;
+  int set_count;
+  int link_restart_total;
+  int restart_from;
   int packet_total;
   int cycle_limit;
   int context_list[$];
@@ -220,6 +234,40 @@ module dispatcher_tb;
   int count_reissued = 0;
   int count_first_cycle = 0;
   int count_restarted_status = 0;
+  int count_link_restarts = 0;
+  int count_stops = 0;
+  int count_one_cycle_stops = 0;
+  int count_bound_stops = 0;
+  int count_bound_one_cycle_stops = 0;
+  int count_short_commits = 0;
+  int count_release_before_take = 0;
+  int count_release_no_half = 0;
+  int count_release_tracked_full = 0;
+
+  // hazards seen inside the dispatcher: a bound entry ready at a dispatch stop,
+  // and a binding ended in the pick cycle of its entry, held for the take
+  logic [ENGINES-1:0] binding_before [WINDOW];
+
+  function automatic bit bound_entry_ready();
+    for (int i = 0; i < WINDOW; i++)
+      if (dut.valid[i] && dut.state[i] == dispatch_pkg::ENTRY_READY && dut.resolved[i] && !dut.waiting[i]
+          && dut.binding[i] != '0)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  always @(posedge clk) begin
+    if (!reset && dut.take)
+      for (int i = 0; i < WINDOW; i++)
+        if (dut.picked[i] && dut.skip_binding[i] != '0 && binding_before[i] == '0) begin
+          int e;
+          count_release_before_take++;
+          e = int'(dut.least_picked);
+          if ((half_busy[e] | dut.reserved[e]) == 2'b11) count_release_no_half++;
+          else if (dut.tracked_count[e] == 3'd4) count_release_tracked_full++;
+        end
+    for (int i = 0; i < WINDOW; i++) binding_before[i] = dut.binding[i];
+  end
   int last_progress = 0;
 
   // stress settings, redrawn every few thousand cycles
@@ -237,6 +285,7 @@ module dispatcher_tb;
   int mover_min = 20;
   int mover_max = 60;
   int response_hold_max = 0;
+  int stop_interval = 0;
   int next_redraw = 0;
 
   function automatic void redraw();
@@ -254,18 +303,23 @@ module dispatcher_tb;
     mover_min = pick(8, 30);
     mover_max = mover_min + (pick(0, 3) == 0 ? pick(100, 300) : pick(0, 40));
     response_hold_max = pick(0, 1) == 0 ? 0 : pick(1, 15);
+    stop_interval = pick(0, 2) == 0 ? 0 : pick(20, 400);
     next_redraw = cycle + pick(500, 6000);
   endfunction
 
   // core sequencing
-  typedef enum int {RUN_RESET, RUN_GAP, RUN_FLUSH, RUN_CLEAR, RUN_START, RUN_ON} run_state_t;
-  typedef enum int {COMMIT_NONE, COMMIT_SETTLE, COMMIT_DRAIN, COMMIT_BROADCAST, COMMIT_HOLD} commit_state_t;
+  typedef enum int {RUN_RESET, RUN_GAP, RUN_DRAIN, RUN_FLUSH, RUN_CLEAR, RUN_START, RUN_ON} run_state_t;
+  typedef enum int {COMMIT_NONE, COMMIT_STOP, COMMIT_SETTLE, COMMIT_DRAIN, COMMIT_BROADCAST, COMMIT_HOLD} commit_state_t;
 
   run_state_t run_state = RUN_RESET;
   commit_state_t commit_state = COMMIT_NONE;
   int run_until = 0;
   int commit_until = 0;
   int next_commit = 0;
+  int commit_broadcast = 0;
+  int commit_hold = 0;
+  int link_restart_at[$];
+  int drain_from = 0;
   int sdram_reset_at = 0;
   int core_reset_at = 0;
   int sdram_armed_at = -1;
@@ -720,9 +774,13 @@ module dispatcher_tb;
     $display("dispatcher_tb: sdram reset at cycle %0d with %0d requests unanswered", cycle, unanswered.size());
   endfunction
 
-  // a core reset clears every unit of the core and the context store's core side
-  function automatic void core_reset();
-    count_core_resets++;
+  // A core reset clears every unit of the core and the context store's core side.
+  // The flush of a link restart clears the same units except the engines, which
+  // the drain has left idle, and the cache port A, whose store dones still queued
+  // are lost with the dispatcher's own.
+  function automatic void end_epoch(bit link_restart);
+    if (link_restart) count_link_restarts++;
+    else count_core_resets++;
     mover_abandon();
     holding = 1'b0;
     response_slot = SLOT_EMPTY;
@@ -731,7 +789,7 @@ module dispatcher_tb;
     restart_from_sdram = 1'b0;
     unanswered.delete();
     reissue.delete();
-    reset_engines();
+    if (!link_restart) reset_engines();
     store_dones.delete();
     copier_busy = 1'b0;
     copy_dones.delete();
@@ -749,15 +807,19 @@ module dispatcher_tb;
     foreach (flow_jobs[context_number]) flow_jobs[context_number] = 0;
     for (int line = 0; line < LINES; line++) line_data[line] = '{default: 0};
     foreach (truth[context_number]) truth[context_number] = sdram[context_number];
-    $display("dispatcher_tb: core reset at cycle %0d, %0d descriptors ended", cycle, count_ended);
+    if (link_restart) $display("dispatcher_tb: link restart flush at cycle %0d, %0d descriptors ended", cycle, count_ended);
+    else $display("dispatcher_tb: core reset at cycle %0d, %0d descriptors ended", cycle, count_ended);
 
     // The receive side numbers frames from zero after the link restart. One
     // descriptor is offered through the reset and the clear, to be taken in
     // the first cycle of ready.
     epoch++;
     next_sequence = 0;
-    make_offer();
-    offer_across_reset = 1'b1;
+    if (accepted < packet_total) begin
+      make_offer();
+      offer_across_reset = 1'b1;
+    end else
+      offer_valid = 1'b0;
   endfunction
 
   // what a stall waits for
@@ -809,6 +871,12 @@ module dispatcher_tb;
     $display("dispatcher_tb: %0d loads, %0d verdicts released, %0d restarted, %0d commits, %0d sdram resets (%0d requests sent again), %0d core resets (%0d descriptors ended, %0d jobs lost in engines), %0d first-cycle accesses, %0d cycles",
              count_loads, count_released, count_restarted_status, count_commits, count_sdram_resets, count_reissued,
              count_core_resets, count_ended, count_lost_jobs, count_first_cycle, cycle);
+    $display("dispatcher_tb: events: %0d link restarts, %0d short commits, %0d stops (%0d of one cycle), %0d stops with a bound entry ready (%0d of one cycle), %0d bindings ended before the take (%0d with the least loaded engine full, %0d with its tracked list full)",
+             count_link_restarts, count_short_commits, count_stops, count_one_cycle_stops, count_bound_stops,
+             count_bound_one_cycle_stops, count_release_before_take, count_release_no_half, count_release_tracked_full);
+    $display("tag reference: %0d operations, %0d ready hits, %0d FILL_PENDING hits, %0d pending tag hits, %0d EVICTING hits, %0d allocations, %0d retries, %0d mismatches",
+             tags.operations, tags.ready_hits, tags.fill_pending_hits, tags.pending_tag_hits, tags.evicting_hits,
+             tags.allocations, tags.retries, tags.mismatches);
     if (rules.dispatches() != count_jobs)
       fail($sformatf("the monitor counted %0d dispatches, the engines took %0d jobs", rules.dispatches(), count_jobs));
     if (rules.loads() != count_loads)
@@ -816,14 +884,15 @@ module dispatcher_tb;
     if (rules.skipped_loads() != count_skips)
       fail($sformatf("the monitor counted %0d skipped loads, the engines took %0d", rules.skipped_loads(), count_skips));
     rules.report();
-    if (errors == 0 && rules.violations() == 0) $display("dispatcher_tb : passed");
-    else $display("dispatcher_tb : FAILED, %0d errors, %0d rule violations", errors, rules.violations());
+    if (errors == 0 && rules.violations() == 0 && tags.mismatches == 0) $display("dispatcher_tb : passed");
+    else $display("dispatcher_tb : FAILED, %0d errors, %0d rule violations, %0d tag mismatches", errors,
+                  rules.violations(), tags.mismatches);
     $finish;
   endtask
 
   function automatic bit run_complete();
     if (accepted < packet_total || offer_valid || outstanding != 0) return 1'b0;
-    if (count_sdram_resets == 0 || count_core_resets == 0) return 1'b0;
+    if (count_sdram_resets == 0 || count_core_resets == 0 || link_restart_at.size() != 0) return 1'b0;
     if (run_state != RUN_ON || commit_state != COMMIT_NONE || !engines_idle()) return 1'b0;
     return store_dones.size() == 0 && !copier_busy && copy_dones.size() == 0 && unanswered.size() == 0
       && !awaiting_restart;
@@ -832,6 +901,9 @@ module dispatcher_tb;
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("contexts=%d", context_count)) context_count = 12;
+    if (!$value$plusargs("sets=%d", set_count)) set_count = 2;
+    if (!$value$plusargs("link_restarts=%d", link_restart_total)) link_restart_total = 1;
+    if (!$value$plusargs("restart_from=%d", restart_from)) restart_from = 10;
     if (!$value$plusargs("packets=%d", packet_total)) packet_total = 3000;
     void'($urandom(seed));
     cycle_limit = 150 * packet_total + 100000;
@@ -839,10 +911,15 @@ module dispatcher_tb;
       $display("dispatcher_tb : FAILED, context count %0d outside 1 to 200", context_count);
       $finish;
     end
+    if (set_count < 1 || set_count > 8 || restart_from < 0 || restart_from > 90) begin
+      $display("dispatcher_tb : FAILED, %0d sets or restarts from %0d %% outside 1 to 8 and 0 to 90", set_count,
+               restart_from);
+      $finish;
+    end
     for (int index = 0; index < context_count; index++) begin
       logic [8:0] set, tag;
-      set = index % 2 == 0 ? SET_A : SET_B;
-      tag = 9'(3 + 5 * (index / 2));
+      set = CROWDED_SETS[index % set_count];
+      tag = 9'(3 + 5 * (index / set_count));
       context_list.push_back(int'({tag, set ^ tag}));
       truth[context_list[index]] = initial_token(context_list[index]);
       flow_jobs[context_list[index]] = 0;
@@ -853,12 +930,15 @@ module dispatcher_tb;
     redraw();
     next_commit = pick(packet_total / 10, packet_total / 4);
     sdram_reset_at = packet_total * pick(25, 40) / 100;
-    core_reset_at = packet_total * pick(55, 75) / 100;
+    core_reset_at = packet_total * pick(restart_from > 55 ? restart_from : 55, 75) / 100;
+    for (int index = 0; index < link_restart_total; index++)
+      link_restart_at.push_back(packet_total * pick(restart_from, 95) / 100);
+    link_restart_at.sort();
     run_until = pick(4, 12);
     make_offer();
     offer_across_reset = 1'b1;
-    $display("dispatcher_tb: seed %0d, %0d contexts in sets %0d and %0d, %0d packets", seed, context_count, SET_A,
-             SET_B, packet_total);
+    $display("dispatcher_tb: seed %0d, %0d contexts in %0d sets, %0d packets, %0d link restarts", seed, context_count,
+             set_count, packet_total, link_restart_total);
   end
 
   always @(posedge clk) begin
@@ -1099,6 +1179,14 @@ module dispatcher_tb;
           run_state = RUN_FLUSH;
           run_until = cycle + FLUSH_CYCLES;
         end
+      // A job taken in the last cycle before the stop is offered two cycles
+      // later, so the drain looks at the engines from the third cycle on.
+      RUN_DRAIN:
+        if (cycle >= drain_from + 3 && engines_idle() && job_valid == '0) begin
+          end_epoch(1'b1);
+          run_state = RUN_FLUSH;
+          run_until = cycle + FLUSH_CYCLES;
+        end
       RUN_FLUSH:
         if (cycle >= run_until) begin
           run_state = RUN_CLEAR;
@@ -1119,25 +1207,49 @@ module dispatcher_tb;
 
     if (run_state == RUN_ON)
       case (commit_state)
+        // Half of the commits are shorter than the core's, with the settle
+        // wait cut to the two cycles of a taken job's offer.
         COMMIT_NONE:
           if (accepted >= next_commit && accepted < packet_total) begin
             commit_state = COMMIT_SETTLE;
-            commit_until = cycle + COMMIT_SETTLE_CYCLES;
             next_commit = accepted + pick(packet_total / 8, packet_total / 3);
+            if (pick(0, 1) == 0) begin
+              commit_until = cycle + COMMIT_SETTLE_CYCLES;
+              commit_broadcast = COMMIT_BROADCAST_CYCLES;
+              commit_hold = COMMIT_HOLD_CYCLES;
+            end else begin
+              count_short_commits++;
+              commit_until = cycle + pick(2, 8);
+              commit_broadcast = pick(0, 20);
+              commit_hold = pick(0, 4);
+            end
+          end else if (stop_interval != 0 && pick(1, stop_interval) == 1) begin
+            int length;
+            length = pick(0, 1) == 0 ? 1 : pick(2, 8);
+            commit_state = COMMIT_STOP;
+            commit_until = cycle + length;
+            count_stops++;
+            if (length == 1) count_one_cycle_stops++;
+            if (bound_entry_ready()) begin
+              count_bound_stops++;
+              if (length == 1) count_bound_one_cycle_stops++;
+            end
           end
+        COMMIT_STOP:
+          if (cycle >= commit_until) commit_state = COMMIT_NONE;
         COMMIT_SETTLE:
           if (cycle >= commit_until) commit_state = COMMIT_DRAIN;
         COMMIT_DRAIN:
-          if (engines_idle()) begin
+          if (engines_idle() && job_valid == '0) begin
             commit_state = COMMIT_BROADCAST;
-            commit_until = cycle + COMMIT_BROADCAST_CYCLES;
+            commit_until = cycle + commit_broadcast;
           end
         COMMIT_BROADCAST:
           if (cycle >= commit_until) begin
             generation++;
             count_commits++;
             commit_state = COMMIT_HOLD;
-            commit_until = cycle + COMMIT_HOLD_CYCLES;
+            commit_until = cycle + commit_hold;
           end
         COMMIT_HOLD:
           if (cycle >= commit_until) commit_state = COMMIT_NONE;
@@ -1157,10 +1269,15 @@ module dispatcher_tb;
       if (count_core_resets == 0 && accepted >= core_reset_at && !awaiting_restart) begin
         if (core_armed_at < 0) core_armed_at = cycle;
         if ((mover_busy && mover_current.kind == MOVER_FILL) || cycle - core_armed_at > 3000) begin
-          core_reset();
+          end_epoch(1'b0);
           run_state = RUN_RESET;
           run_until = cycle + pick(2, 20);
         end
+      end
+      if (run_state == RUN_ON && link_restart_at.size() != 0 && accepted >= link_restart_at[0]) begin
+        void'(link_restart_at.pop_front());
+        run_state = RUN_DRAIN;
+        drain_from = cycle;
       end
     end
 

@@ -49,7 +49,8 @@ rm -rf "$build/obj" "$build/results"
 mkdir -p "$build/results"
 # shellcheck disable=SC2086
 if ! verilator --binary --timing --timescale 1ns/1ps -j "$jobs" -Wno-fatal --top-module dispatcher_tb \
-    -Mdir "$build/obj" $sources "$monitor" "$root/tb/dispatcher/dispatcher_tb.sv" -o dispatcher_tb \
+    -Mdir "$build/obj" $sources "$monitor" "$root/tb/dispatcher/tag_reference.sv" "$root/tb/dispatcher/dispatcher_tb.sv" \
+    -o dispatcher_tb \
     >"$logs/build.log" 2>&1; then
   grep -m 20 "%Error" "$logs/build.log"
   abort "dispatcher_tb does not build, see $logs/build.log"
