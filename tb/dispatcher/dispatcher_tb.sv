@@ -286,6 +286,9 @@ module dispatcher_tb;
   int mover_max = 60;
   int response_hold_max = 0;
   int stop_interval = 0;
+  int slow_engine = -1;
+  int slow_delay = 0;
+  int follow_percent = 0;
   int next_redraw = 0;
 
   function automatic void redraw();
@@ -304,6 +307,13 @@ module dispatcher_tb;
     mover_max = mover_min + (pick(0, 3) == 0 ? pick(100, 300) : pick(0, 40));
     response_hold_max = pick(0, 1) == 0 ? 0 : pick(1, 15);
     stop_interval = pick(0, 2) == 0 ? 0 : pick(20, 400);
+
+    // A low-numbered engine whose store dones come late is often the least
+    // loaded engine with a full tracked list.
+    slow_engine = pick(0, 1) == 0 ? pick(0, 2) : -1;
+    slow_delay = pick(300, 1000);
+    follow_percent = pick(0, 1) == 0 ? 0 : pick(50, 100);
+    if (follow_percent != 0 && pick(0, 1) == 0) offer_gap_max = pick(20, 80);
     next_redraw = cycle + pick(500, 6000);
   endfunction
 
@@ -335,10 +345,12 @@ module dispatcher_tb;
   int recent[$];
   int accepted = 0;
 
-  function automatic void make_offer();
+  function automatic void make_offer(int follow = -1);
     int index;
     offer = '0;
-    if (recent.size() != 0 && pick(1, 100) <= repeat_percent)
+    if (follow >= 0)
+      offer.context_number = CONTEXT_BITS'(follow);
+    else if (recent.size() != 0 && pick(1, 100) <= repeat_percent)
       offer.context_number = CONTEXT_BITS'(recent[pick(0, recent.size() - 1)]);
     else
       offer.context_number = CONTEXT_BITS'(context_list[pick(0, context_count - 1)]);
@@ -607,7 +619,8 @@ module dispatcher_tb;
 
   store_done_t store_dones[$];
   int store_done_context;
-  int last_store_due = 0;
+  int last_store_due [ENGINES] = '{default: 0};
+  int last_store_issue = 0;
 
   // payload copier
   bit copier_busy = 1'b0;
@@ -944,6 +957,7 @@ module dispatcher_tb;
   always @(posedge clk) begin
     logic [ENGINES-1:0] next_load_valid;
     logic next_store_done_valid;
+    int next_store;
     bit model_reset, flush_reset;
 
     next_load_valid = '0;
@@ -965,14 +979,40 @@ module dispatcher_tb;
 
     // descriptors
     if (!reset && descriptor_valid && descriptor_ready) take_offer();
+
+    // In a follow phase the next packet of a flow is offered two or three cycles
+    // ahead of the store done of the flow's last job, so that its lookup enters
+    // the tag pipeline just ahead of the store done and the binding it takes
+    // ends in its first cycle of eligibility.
+    if (!offer_valid && accepted < packet_total && run_state == RUN_ON && follow_percent != 0)
+      foreach (store_dones[k]) begin
+        int context_number;
+        context_number = store_dones[k].token.context_number;
+        if (store_dones[k].due - cycle inside {[2:3]} && flow_jobs[context_number] == 1
+            && flow_queue[context_number].size() == 0 && pick(1, 100) <= follow_percent) begin
+          make_offer(context_number);
+          break;
+        end
+      end
     if (!offer_valid && accepted < packet_total && cycle >= next_offer_at && run_state == RUN_ON) make_offer();
 
     // store dones, written to the line as the pulse rises and ending the job
     // at the edge that takes the pulse, ahead of the jobs of that edge
     if (store_done_valid && !reset) flow_jobs[store_done_context]--;
-    if (!flush_reset && store_dones.size() != 0 && store_dones[0].due <= cycle) begin
+    // in order for each engine, and at least two cycles apart
+    next_store = -1;
+    if (!flush_reset && cycle >= last_store_issue + STORE_DONE_SPACING)
+      for (int k = 0; k < store_dones.size() && next_store < 0; k++)
+        if (store_dones[k].due <= cycle) begin
+          next_store = k;
+          for (int j = 0; j < k; j++)
+            if (store_dones[j].engine == store_dones[k].engine) next_store = -1;
+        end
+    if (next_store >= 0) begin
       store_done_t done;
-      done = store_dones.pop_front();
+      done = store_dones[next_store];
+      store_dones.delete(next_store);
+      last_store_issue = cycle;
       line_data[done.line] = done.token;
       store_done_context = done.token.context_number;
       next_store_done_valid = 1'b1;
@@ -1060,9 +1100,9 @@ module dispatcher_tb;
           end else begin
             int due;
             finish[e] = FINISH_VERDICT;
-            due = cycle + STORE_DONE_LATENCY + pick(0, store_delay_max);
-            if (due < last_store_due + STORE_DONE_SPACING) due = last_store_due + STORE_DONE_SPACING;
-            last_store_due = due;
+            due = cycle + STORE_DONE_LATENCY + pick(0, store_delay_max) + (e == slow_engine ? slow_delay : 0);
+            if (due < last_store_due[e]) due = last_store_due[e];
+            last_store_due[e] = due;
             store_dones.push_back('{e, finish_line[e], finish_token[e], due});
           end
           port_request[e] = PORT_NONE;
@@ -1270,6 +1310,8 @@ module dispatcher_tb;
         if (core_armed_at < 0) core_armed_at = cycle;
         if ((mover_busy && mover_current.kind == MOVER_FILL) || cycle - core_armed_at > 3000) begin
           end_epoch(1'b0);
+          count_loads -= $countones(next_load_valid);
+          next_load_valid = '0;
           run_state = RUN_RESET;
           run_until = cycle + pick(2, 20);
         end

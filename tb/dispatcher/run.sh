@@ -68,14 +68,20 @@ for index in "${!rows[@]}"; do
     seconds=$(awk -v start="$start" -v end="$(date +%s.%N)" 'BEGIN { printf "%.1f", end - start }')
     counts=$(grep -m 1 -E '^dispatcher_tb: [0-9]+ packets, ' "$log" | sed 's/^dispatcher_tb: //')
     rules=$(grep -m 1 -E '^dispatch rules: [0-9]+ dispatches, .* [0-9]+ violations$' "$log")
-    if [ $status = 0 ] && grep -q "^dispatcher_tb : passed" "$log" && ! grep -q -E "%Error|VIOLATION" "$log" \
-        && [ -n "$counts" ] && [ -n "$rules" ]; then
+    events=$(grep -m 1 -E '^dispatcher_tb: events: ' "$log" | sed 's/^dispatcher_tb: //')
+    tags=$(grep -m 1 -E '^tag reference: [0-9]+ operations, .* [0-9]+ mismatches$' "$log")
+    if [ $status = 0 ] && grep -q "^dispatcher_tb : passed" "$log" && ! grep -q -E "%Error|VIOLATION|^FAIL" "$log" \
+        && [ -n "$counts" ] && [ -n "$rules" ] && [ -n "$events" ] && [ -n "$tags" ]; then
       echo "pass $name: $counts; $rules; $seconds s"
+      echo "    $events"
+      echo "    $tags"
     else
       [ $status = 124 ] && echo "FAIL $name: timed out after $limit s, see $log" \
         || echo "FAIL $name (exit $status, $seconds s), see $log"
       [ -z "$counts" ] && echo "    no count line"
       [ -z "$rules" ] && echo "    no dispatch rules line"
+      [ -z "$events" ] && echo "    no events line"
+      [ -z "$tags" ] && echo "    no tag reference line"
       grep -m 8 -E "FAIL|%Error|VIOLATION" "$log" | sed 's/^/    /'
     fi
   ) >"$build/results/$index" &
