@@ -235,6 +235,7 @@ module dispatcher_tb;
   int count_first_cycle = 0;
   int count_restarted_status = 0;
   int count_link_restarts = 0;
+  int count_sequence_wraps = 0;
   int count_stops = 0;
   int count_one_cycle_stops = 0;
   int count_bound_stops = 0;
@@ -357,6 +358,7 @@ module dispatcher_tb;
     recent.push_back(int'(offer.context_number));
     if (recent.size() > 3) void'(recent.pop_front());
     offer.sequence_number = 16'(next_sequence);
+    if (offer.sequence_number == 0 && next_sequence != 0) count_sequence_wraps++;
     offer.frame_error = pick(1, 100) <= error_percent;
     offer.flow_start = pick(1, 100) <= 3;
     index = pick(1, 100);
@@ -884,8 +886,8 @@ module dispatcher_tb;
     $display("dispatcher_tb: %0d loads, %0d verdicts released, %0d restarted, %0d commits, %0d sdram resets (%0d requests sent again), %0d core resets (%0d descriptors ended, %0d jobs lost in engines), %0d first-cycle accesses, %0d cycles",
              count_loads, count_released, count_restarted_status, count_commits, count_sdram_resets, count_reissued,
              count_core_resets, count_ended, count_lost_jobs, count_first_cycle, cycle);
-    $display("dispatcher_tb: events: %0d link restarts, %0d short commits, %0d stops (%0d of one cycle), %0d stops with a bound entry ready (%0d of one cycle), %0d bindings ended before the take (%0d with the least loaded engine full, %0d with its tracked list full)",
-             count_link_restarts, count_short_commits, count_stops, count_one_cycle_stops, count_bound_stops,
+    $display("dispatcher_tb: events: %0d link restarts, %0d sequence wraps, %0d short commits, %0d stops (%0d of one cycle), %0d stops with a bound entry ready (%0d of one cycle), %0d bindings ended before the take (%0d with the least loaded engine full, %0d with its tracked list full)",
+             count_link_restarts, count_sequence_wraps, count_short_commits, count_stops, count_one_cycle_stops, count_bound_stops,
              count_bound_one_cycle_stops, count_release_before_take, count_release_no_half, count_release_tracked_full);
     $display("tag reference: %0d operations, %0d ready hits, %0d FILL_PENDING hits, %0d pending tag hits, %0d EVICTING hits, %0d allocations, %0d retries, %0d mismatches",
              tags.operations, tags.ready_hits, tags.fill_pending_hits, tags.pending_tag_hits, tags.evicting_hits,

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: tb/dispatcher/run.sh short | full | mutant | one SEED CONTEXTS [PACKETS]
+# usage: tb/dispatcher/run.sh short | full | mutant | one SEED CONTEXTS [PACKETS [SETS [LINK_RESTARTS [RESTART_FROM]]]]
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -20,19 +20,24 @@ for tool in verilator timeout awk; do
 done
 jobs=${TB_JOBS:-$(nproc)}
 
-# rows are seed, contexts and packets
+# rows are seed, contexts, packets, crowded sets, link restarts and the
+# percentage of the packets before which no link restart or core reset comes
 case "$mode" in
   short | mutant)
-    rows=("1 2 4000" "2 5 4000" "3 12 4000" "4 24 4000" "5 40 4000" "6 12 4000" "7 40 4000" "8 24 4000")
+    rows=("1 2 4000 2 1 10" "2 5 4000 2 1 10" "3 12 4000 2 1 10" "4 24 4000 2 1 10" "5 40 4000 2 1 10"
+          "6 12 4000 4 2 10" "7 40 4000 8 1 10" "8 24 4000 3 2 10")
     limit=300
     ;;
   full)
-    rows=("1 2 20000" "1 5 20000" "1 12 20000" "1 24 20000" "1 40 20000")
+    # the last row's first epoch holds more than 65,536 packets, so its
+    # sequence numbers wrap
+    rows=("1 2 20000 2 2 10" "1 5 20000 2 2 10" "1 12 20000 2 2 10" "1 24 20000 2 2 10" "1 40 20000 2 2 10"
+          "2 12 20000 4 3 10" "2 40 20000 8 3 10" "3 24 150000 3 2 50")
     limit=1800
     ;;
   one)
     [ $# -ge 2 ] || abort "one needs a seed and a context count"
-    rows=("$1 $2 ${3:-4000}")
+    rows=("$1 $2 ${3:-4000} ${4:-2} ${5:-1} ${6:-10}")
     limit=1800
     ;;
   *)
@@ -57,13 +62,13 @@ if ! verilator --binary --timing --timescale 1ns/1ps -j "$jobs" -Wno-fatal --top
 fi
 
 for index in "${!rows[@]}"; do
-  read -r seed contexts packets <<<"${rows[$index]}"
+  read -r seed contexts packets sets restarts restart_from <<<"${rows[$index]}"
   (
-    name="seed$seed.contexts$contexts.packets$packets"
+    name="seed$seed.contexts$contexts.packets$packets.sets$sets"
     log=$logs/$name.log
     start=$(date +%s.%N)
     timeout "$limit" "$build/obj/dispatcher_tb" +seed="$seed" +contexts="$contexts" +packets="$packets" \
-      +verilator+error+limit+1000 >"$log" 2>&1
+      +sets="$sets" +link_restarts="$restarts" +restart_from="$restart_from" +verilator+error+limit+1000 >"$log" 2>&1
     status=$?
     seconds=$(awk -v start="$start" -v end="$(date +%s.%N)" 'BEGIN { printf "%.1f", end - start }')
     counts=$(grep -m 1 -E '^dispatcher_tb: [0-9]+ packets, ' "$log" | sed 's/^dispatcher_tb: //')
