@@ -75,7 +75,7 @@ netlist-smoke: synth
 rates:
 	tb/run.sh rates
 
-# the dispatcher alone, 20,000 packets on each context count of its run record
+# the dispatcher alone, the long rows of its run record
 dispatcher-full:
 	tb/dispatcher/run.sh full
 
