@@ -1,15 +1,13 @@
 #!/usr/bin/env bash
 # usage: tb/dispatcher/faults.sh [NAME...]
-# Plants each hand-made fault of the dispatcher unit record in its own copy of
-# the tracked tree and runs the short set there. Fails unless every fault fails
-# at least one run, or if a fault's text is not found exactly once.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$root/build/dispatcher/faults
 mkdir -p "$out"
 
-# name, file, original text, faulty text
+# name, file, original line, faulty line; a fault is caught when at least one
+# run of the short set fails in its copy
 faults=(
   "mc3_eligible_kept|rtl/core/dispatcher.sv|        && dispatch_enable && !dispatch_valid && !pick && !pick_pending|        && !dispatch_valid && !pick && !pick_pending"
   "mc4_skip_ok_kept|rtl/core/dispatcher.sv|        if (!dispatch_enable) skip_ok[e] <= 1'b0;|        if (1'b0) skip_ok[e] <= 1'b0;"

@@ -1,8 +1,5 @@
 `timescale 1ns / 1ps
 
-// Every operation that enters the tag pipeline is applied, in order, to a plain
-// copy of the sets kept by the cache rules of the specification, and each write
-// stage result is compared with it.
 module tag_reference
   import kk_pkg::*, dispatch_pkg::*;
 (
@@ -74,6 +71,8 @@ module tag_reference
                expected.entry_state, expected.line, expected.push, result.entry_state, result.line, result.push);
   endfunction
 
+  // Operations are applied in the order they entered, so the copy needs none of
+  // the pipeline's forwarding.
   function automatic void apply(op_t operation, bit room);
     result_t expected;
     int set, hit_way, victim;

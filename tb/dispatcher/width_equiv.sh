@@ -1,9 +1,5 @@
 #!/bin/sh
 # usage: tb/dispatcher/width_equiv.sh [invariant] [miter]
-# Planted-fault row 9 widens the dispatch register's engine field to four bits.
-# The invariant task proves that the added bit is zero whenever the register
-# holds a dispatch, and the miter compares every port of the widened and the
-# unchanged dispatcher cycle by cycle from reset.
 set -eu
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$root/build/dispatcher/width_equiv
@@ -29,7 +25,9 @@ done
 sed -E 's/\bdispatcher\b/dispatcher_reference/g' rtl/core/dispatcher.sv >"$out/dispatcher_reference.sv"
 cp tb/formal/dispatcher_equiv.sv tb/dispatcher/width_equiv.sby "$out/"
 
-# the fault, and the invariant in the widened copy only
+# Planted-fault row 9 widens the dispatch register's engine field to four bits.
+# The invariant is added to the widened copy only, and the miter compares it
+# with the unchanged dispatcher port by port.
 [ "$(grep -cxF '  logic [2:0] dispatch_engine;' rtl/core/dispatcher.sv)" = 1 ] \
   || { echo "width_equiv: the line of row 9 is not found exactly once" >&2; exit 1; }
 sed -e 's/^  logic \[2:0\] dispatch_engine;$/  logic [3:0] dispatch_engine;/' -e '$d' rtl/core/dispatcher.sv >"$out/dispatcher.sv"
