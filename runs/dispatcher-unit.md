@@ -169,9 +169,12 @@ MC-3 is caught only by stops of one cycle, because in a longer stop `skip_ok` ha
 before the last eligibility of the stop is registered. With TB-2 the job goes unbound to the least
 loaded engine, whose tracked list is full, and is pushed onto it as a fifth entry. The runs that
 failed are those in which this case was reached. With the `FILL_PENDING` fault the earlier record
-reasoned that the entry waits behind the one that started the fill. Two runs of the short set also
-gave a job naming a line that holds a fill (rule 5), so that does not hold in every case. The path
-was not traced.
+reasoned that the entry waits behind the one that started the fill. That holds only if the fill was
+started by an older entry of the flow. Retries are taken in turn, so a younger entry of the flow can
+make the miss. In run 4 of the short set entry 23 (sequence number 446), waiting behind entry 17
+(sequence number 440) of the same context, missed on its retry and took line 149. Entry 17 then hit
+the `FILL_PENDING` way on its own retry, was taken as ready and dispatched before the fill done, which
+rule 5 reports (a job naming a line that holds a fill).
 
 Row 9 of the planted-fault table, drawn with `python3 flow/mutants.py draw tests/mutants.tsv --kind
 dispatcher --seed 9` before any run of it, widens `dispatch_engine` in `rtl/core/dispatcher.sv` from
