@@ -77,6 +77,11 @@ module kk_core
   assign engines_idle = &engine_idle;
   assign sequencer_reset = reset[ENGINES];
 
+  // a job taken in the last cycle of dispatch reaches its engine two cycles
+  // later and pulls engines_idle low a cycle after that, so the drain counts
+  // out the same settle wait as a commit before it trusts engines_idle
+  localparam logic [3:0] DRAIN_SETTLE = 4'd8;
+
   always_ff @(posedge clk)
     if (sequencer_reset) begin
       restart_state <= DRAIN;
@@ -84,7 +89,8 @@ module kk_core
     end else begin
       case (restart_state)
         DRAIN:
-          if (engines_idle) begin
+          if (flush_count != DRAIN_SETTLE) flush_count <= flush_count + 1'b1;
+          else if (engines_idle) begin
             restart_state <= FLUSH;
             flush_count <= '0;
           end
@@ -99,7 +105,10 @@ module kk_core
         DONE:
           if (!link_restart) restart_state <= RUN;
         RUN:
-          if (link_restart) restart_state <= DRAIN;
+          if (link_restart) begin
+            restart_state <= DRAIN;
+            flush_count <= '0;
+          end
         default:
           restart_state <= DRAIN;
       endcase
@@ -351,5 +360,13 @@ module kk_core
     .release_ready(release_ready),
     .slots_released(slots_released)
   );
+
+`ifndef SYNTHESIS
+  // the units that take jobs are flushed from the cycle after FLUSH is entered
+  always_ff @(posedge clk)
+    if (sequencer_reset_seen && !sequencer_reset && (restart_state == FLUSH || restart_state == REBUILD))
+      assert (!(|(job_valid & job_ready)) && !(copy_job_valid && copy_job_ready))
+      else $error("kk_core: a job reached an engine or the copier after the drain of a restart");
+`endif
 
 endmodule
