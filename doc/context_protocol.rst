@@ -430,9 +430,12 @@ Counterexamples
 ===============
 
 Each row is a case that a model or a unit simulation of the dispatcher
-produced, the fix now in the design, and the testbench case that repeats it on
-the RTL. The fault
-switch of the model restores the unfixed behaviour.
+produced, the fix now in the design, and the situation that repeats it on the
+RTL, under a name for reference. The names are not cases of the testbenches.
+The dispatcher testbench reaches the situations of MC-3, MC-4 and TB-2 in its
+short runs, and tb/dispatcher/faults.sh removes each of those fixes in a copy
+of the design and requires the short runs to fail. The fault switch of the
+model restores the unfixed behaviour.
 
 .. list-table::
    :header-rows: 1
@@ -440,7 +443,7 @@ switch of the model restores the unfixed behaviour.
    * - Name
      - Case
      - Fix
-     - Testbench case
+     - Situation
    * - MC-1
      - An SDRAM reset flushes a ``FILL``. The core sends a new request after the flush and before ``RESTARTED``, then re-issues the list, so the mover fills one line twice and the second ``FILL_DONE`` has no request (``REQUEST_GAP``).
      - ``request_ready`` stays low until ``restarted`` (context store), and no request is offered in the cycle of ``restarted``.

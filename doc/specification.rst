@@ -628,10 +628,12 @@ TRAIN, and the QSPI target ignores a transaction that starts during its reset.
        its contents and a running commit completes in the core domain.
 
 A link restart in the core domain is a drain followed by a flush. Dispatch
-stops, every engine finishes its queued jobs and its stores, then the
-dispatcher, copier, reorder buffer, cache port A and the core side of the
-context store are reset for 16 cycles, the ingress free list is rebuilt, the
-generation advances, and the core reports the restart done to the link.
+stops, and after eight cycles, in which a job taken in the last cycle of
+dispatch reaches its engine, every engine finishes its queued jobs and its
+stores. Then the dispatcher, copier, reorder buffer, cache port A and the core
+side of the context store are reset for 16 cycles, the ingress free list is
+rebuilt, the generation advances, and the core reports the restart done to the
+link.
 
 Budgets
 =======
