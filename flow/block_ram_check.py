@@ -3,11 +3,13 @@
 
 yosys reads bits 17:0 of a 36-bit DP16KD from DOA, and nextpnr's lowering of
 PDPW16KD reads them from DOB, so on a device one tool swaps the halves of the
-word. Every block RAM of the design must use ports of 18 bits or less, and a
-PDPW16KD, which exists only in the 36-bit form, is refused as well.
+word. Every DP16KD of the design must use ports of 18 bits or less. A PDPW16KD,
+whose only lowering is nextpnr's, is accepted only where its name matches the
+pattern given with --allow-pdpw16kd.
 """
 import argparse
 import json
+import re
 import sys
 from pathlib import Path
 
@@ -32,7 +34,9 @@ def width(value):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
+    parser.add_argument("--allow-pdpw16kd", default=None, help="regular expression for PDPW16KD cell names")
     args = parser.parse_args()
+    allowed = re.compile(args.allow_pdpw16kd) if args.allow_pdpw16kd else None
 
     path = Path(args.netlist)
     if not path.is_file():
@@ -45,11 +49,15 @@ def main():
     # cells of every module with a body; library black boxes have none
     refused = []
     narrow = 0
+    pseudo = 0
     for module_name, module in modules.items():
         for cell_name, cell in module.get("cells", {}).items():
             kind = cell.get("type")
             if kind == "PDPW16KD":
-                refused.append(f"{module_name}: {cell_name}: PDPW16KD")
+                if allowed and allowed.search(cell_name):
+                    pseudo += 1
+                else:
+                    refused.append(f"{module_name}: {cell_name}: PDPW16KD")
             elif kind == "DP16KD":
                 parameters = cell.get("parameters", {})
                 widths = {port: width(parameters.get(f"DATA_WIDTH_{port}", 18)) for port in "AB"}
@@ -65,7 +73,8 @@ def main():
 
     for line in refused:
         print(line)
-    print(f"block_ram_check: {narrow} DP16KD of 18 bits or less, {len(refused)} of the 36-bit form")
+    print(f"block_ram_check: {narrow} DP16KD of 18 bits or less, {pseudo} PDPW16KD where allowed, "
+          f"{len(refused)} refused")
     if refused:
         fail(f"{len(refused)} block RAMs in the 36-bit form, listed above; use ports of 18 bits or less "
              "(rtl/common/block_ram_sdp.sv)")

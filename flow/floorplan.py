@@ -9,8 +9,8 @@
 # die: logic columns 2 to 124, logic rows 2 to 93, block RAM rows 22, 46, 70
 # and 82, DSP rows 10, 34 and 58
 RAM_ROWS = (22, 46, 70, 82)
-LEFT_RAM_COLUMNS = (17, 19, 22, 24, 26, 28)
-RIGHT_RAM_COLUMNS = (96, 98, 100, 102, 105, 107)
+LEFT_RAM_COLUMNS = (17, 19, 22, 24)
+RIGHT_RAM_COLUMNS = (100, 102, 105, 107)
 
 regions = {}
 anchors = {}

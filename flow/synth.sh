@@ -24,5 +24,5 @@ yosys -q -l "$out/yosys.log" -p "
   tee -q -o $out/stat.txt stat
 "
 
-# block RAM form
-python3 flow/block_ram_check.py "$out/kk_top.json"
+# block RAM form; the packet buffers are the one place for PDPW16KD
+python3 flow/block_ram_check.py "$out/kk_top.json" --allow-pdpw16kd '\.engine\.packet\.banks\[[01]\]\.memory$'

@@ -24,6 +24,7 @@ rtl/core/dispatch_replay.sv
 rtl/core/dispatcher.sv
 rtl/engine/engine_table.sv
 rtl/engine/engine_class_ram.sv
+rtl/engine/engine_packet_ram.sv
 rtl/engine/engine_table_build.sv
 rtl/engine/engine_automaton.sv
 rtl/engine/engine_events.sv

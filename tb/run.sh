@@ -94,7 +94,8 @@ swapped_banks_check() {
     echo "FAIL $name: the bank swap did not apply to rtl/common/block_ram_sdp.sv"
     failed=$((failed + 1))
   elif ! "${verilate[@]}" --top-module block_ram_sdp_check -Mdir "$build/$name/obj" "$build/$name/block_ram_sdp.sv" \
-      "$root/sim/prims/DP16KD.sv" "$root/tb/unit/block_ram_sdp_check.sv" -o "$name" >"$logs/$name.build.log" 2>&1; then
+      "$root/sim/prims/DP16KD.sv" "$root/rtl/engine/engine_packet_ram.sv" "$root/sim/prims/PDPW16KD.sv" \
+      "$root/tb/unit/block_ram_sdp_check.sv" -o "$name" >"$logs/$name.build.log" 2>&1; then
     echo "FAIL $name: build, see $logs/$name.build.log"
     failed=$((failed + 1))
   elif timeout 300 "$build/$name/obj/$name" >"$logs/$name.log" 2>&1 || ! grep -q "^block_ram_sdp_check : FAILED" "$logs/$name.log"; then
@@ -132,7 +133,7 @@ self_checks() {
   check_proof async_fifo_flush 2
 
   check_model block_ram_sdp_check block_ram_sdp_check "$root/rtl/common/block_ram_sdp.sv" "$root/sim/prims/DP16KD.sv" \
-    "$root/tb/unit/block_ram_sdp_check.sv"
+    "$root/rtl/engine/engine_packet_ram.sv" "$root/sim/prims/PDPW16KD.sv" "$root/tb/unit/block_ram_sdp_check.sv"
   swapped_banks_check
 }
 
@@ -553,7 +554,7 @@ case $mode in
     [ "$(wc -w <<<"$sources")" -ge 5 ] || abort "rtl/files.f lists no engine sources"
     # shellcheck disable=SC2086
     if ! "${verilate[@]}" --top-module engine_tb -Mdir "$engine/obj" $sources "$root/sim/prims/TRELLIS_DPR16X4.sv" "$root/sim/prims/DP16KD.sv" \
-        "$root/tb/engine/engine_tb.sv" -o engine_tb >"$logs/engine.build.log" 2>&1; then
+        "$root/sim/prims/PDPW16KD.sv" "$root/tb/engine/engine_tb.sv" -o engine_tb >"$logs/engine.build.log" 2>&1; then
       grep -m 20 "%Error" "$logs/engine.build.log"
       abort "engine_tb does not build, see $logs/engine.build.log"
     fi

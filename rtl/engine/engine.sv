@@ -297,7 +297,7 @@ module engine
   logic [63:0] packet_dword;
   logic [7:0] packet_byte;
 
-  block_ram_sdp #(.WIDTH(64), .ADDRESS_BITS(9)) packet (
+  engine_packet_ram packet (
     .clk,
     .write_enable (pbuf_write_enable),
     .write_address (pbuf_write_address),

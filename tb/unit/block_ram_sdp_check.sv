@@ -1,6 +1,7 @@
 module block_ram_sdp_lane #(
   parameter int WIDTH = 64,
-  parameter int ADDRESS_BITS = 9
+  parameter int ADDRESS_BITS = 9,
+  parameter bit PACKET = 1'b0
 ) (
   input logic clk,
   input int cycles,
@@ -15,11 +16,16 @@ module block_ram_sdp_lane #(
   logic [WIDTH-1:0] write_data = '0;
   logic [WIDTH-1:0] read_data;
 
-  block_ram_sdp #(.WIDTH(WIDTH), .ADDRESS_BITS(ADDRESS_BITS)) dut (.*);
+  // the engine's packet buffer, on PDPW16KD, is checked the same way
+  if (PACKET) begin : packet
+    engine_packet_ram dut (.*);
+  end else begin : wrapper
+    block_ram_sdp #(.WIDTH(WIDTH), .ADDRESS_BITS(ADDRESS_BITS)) dut (.*);
+  end
 
   task automatic fail(input string message);
     failures++;
-    if (failures <= 8) $display("%t: width %0d: %s", $time, WIDTH, message);
+    if (failures <= 8) $display("%t: width %0d%s: %s", $time, WIDTH, PACKET ? " packet" : "", message);
   endtask
 
   function automatic logic [WIDTH-1:0] random_word();
@@ -100,8 +106,8 @@ module block_ram_sdp_lane #(
     write_enable = 1'b0;
     read_enable = 1'b0;
     @(negedge clk);
-    $display("block_ram_sdp_check: width %0d, %0d words: %0d writes, %0d reads, %0d cycles held, %0d of them over a write to the held word",
-             WIDTH, WORDS, writes, reads, held, held_over_write);
+    $display("block_ram_sdp_check: width %0d%s, %0d words: %0d writes, %0d reads, %0d cycles held, %0d of them over a write to the held word",
+             WIDTH, PACKET ? " packet" : "", WORDS, writes, reads, held, held_over_write);
     if (reads < cycles / 4 || held < cycles / 50 || held_over_write == 0) fail("too little traffic to judge");
     done = 1'b1;
   end
@@ -116,8 +122,8 @@ module block_ram_sdp_check;
   logic clk = 1'b0;
   int cycles = 100_000;
   int seed = 1;
-  bit done [3];
-  int failures [3];
+  bit done [4];
+  int failures [4];
 
   always #5 clk = !clk;
 
@@ -130,9 +136,10 @@ module block_ram_sdp_check;
   block_ram_sdp_lane #(.WIDTH(16), .ADDRESS_BITS(10)) narrow (.clk, .cycles, .done(done[0]), .failures(failures[0]));
   block_ram_sdp_lane #(.WIDTH(64), .ADDRESS_BITS(9)) middle (.clk, .cycles, .done(done[1]), .failures(failures[1]));
   block_ram_sdp_lane #(.WIDTH(88), .ADDRESS_BITS(6)) wide (.clk, .cycles, .done(done[2]), .failures(failures[2]));
+  block_ram_sdp_lane #(.WIDTH(64), .ADDRESS_BITS(9), .PACKET(1'b1)) packet (.clk, .cycles, .done(done[3]), .failures(failures[3]));
 
   initial begin
-    wait (done[0] && done[1] && done[2]);
+    wait (done[0] && done[1] && done[2] && done[3]);
     if (failures.sum() == 0) $display("block_ram_sdp_check : passed");
     else begin
       $display("block_ram_sdp_check : FAILED, %0d errors", failures.sum());
