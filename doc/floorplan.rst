@@ -34,12 +34,11 @@ Block RAM anchors and regions
      - Fixed block RAMs
      - Region
    * - engines 0 to 3
-     - columns 17, 19, 22, 24, 26 and 28 of rows 22, 46, 70 and 82, one row
-       an engine
+     - columns 17, 19, 22 and 24 of rows 22, 46, 70 and 82, one row an engine
      - none
    * - engines 4 to 7
-     - columns 96, 98, 100, 102, 105 and 107 of rows 22, 46, 70 and 82, one
-       row an engine
+     - columns 100, 102, 105 and 107 of rows 22, 46, 70 and 82, one row an
+       engine
      - none
    * - dispatcher
      - columns 58, 60, 62, 64 and 69 of row 46 (tag store)
@@ -54,7 +53,7 @@ Block RAM anchors and regions
 Engines
 =======
 
-Each engine's six block RAMs (four for the packet buffer and two for the byte
+Each engine's four block RAMs (two for the packet buffer and two for the byte
 classes) are fixed in the middle of its flank on its own block RAM row, the
 left flank for engines 0 to 3 and the right for 4 to 7. The byte path from the packet buffer and the engine's state feedback,
 which closes through its own LUT-RAM truth tables and tally register, pull the
@@ -72,14 +71,12 @@ flank (columns 2 to 62 or 64 to 124). The dispatcher takes about 500 of a
 flank's tiles where it spreads into the centre columns, so a grown engine
 still leaves the flank under half full.
 
-Release 1.4 moved the packet buffers and the tag store from the 36-bit block
-RAM form to 18-bit ports (see the specification, Block RAMs), which takes two
-more RAMs an engine and two more for the dispatcher. The new RAMs are fixed
-next to the old ones, on the side towards the centre of the die: columns 26
-and 28 on the left flank, 96 and 98 on the right, and 58 and 69 on either
-side of the dispatcher's original columns 60, 62 and 64. The rest of the floorplan did not
-change. Each engine's RAMs then span 12 columns in place of 8, which is still
-within the band of about 40 columns that an engine's logic takes.
+Release 1.4 moved the tag store from the 36-bit block RAM form to 18-bit
+ports (see the specification, Block RAMs), which takes five RAMs in place of
+three. The two new RAMs are fixed on either side of the original three, in
+columns 58 and 69 of the same row, so the store reaches from column 58 to 69
+in place of 60 to 64, still in the middle of the dispatcher's block. The rest
+of the floorplan is that of release 1.0.
 
 Dispatcher
 ==========

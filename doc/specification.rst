@@ -789,8 +789,8 @@ Block RAMs
      - Block RAMs
      - Contents
    * - Engines
-     - 8 x 6 = 48
-     - packet buffer (4), byte classes with the parked table words (2)
+     - 8 x 4 = 32
+     - packet buffer (2), byte classes with the parked table words (2)
    * - Dispatcher
      - 5
      - tag store (5)
@@ -813,28 +813,33 @@ Block RAMs
      - 2
      - rule staging, 1,024 words
    * - Total
-     - 157
+     - 141
      - of 208
 
-The counts are the DP16KD cells of the synthesized netlist. Every block RAM
-uses ports of 9 or 18 bits. The 36-bit form is not used, because yosys and
-nextpnr lower it with the halves of the read word on opposite ports (yosys
-reads bits 17 to 0 of its inferred 36-bit RAM from DOA, and nextpnr those of
-the PDPW16KD primitive from DOB), so one of the two exchanges the halves of
-every word on a device. The 9- and 18-bit forms are read alike by both tools.
-Synthesis stops with the names of the cells if its netlist holds a DP16KD with
-a data width of 36.
+The counts are the block RAM cells of the synthesized netlist: 16 PDPW16KD,
+two in each engine, and 125 DP16KD. Every DP16KD uses ports of 9 or 18 bits.
+Its 36-bit form is not used, because yosys and nextpnr lower it with the
+halves of the read word on opposite ports (yosys reads bits 17 to 0 of its
+inferred 36-bit RAM from DOA, and nextpnr those of the PDPW16KD primitive from
+DOB), so one of the two exchanges the halves of every word on a device. The 9-
+and 18-bit forms are read alike by both tools. Synthesis stops with the names
+of the cells if its netlist holds a DP16KD with a data width of 36, or a
+PDPW16KD outside the engines' packet buffers.
 
 The cache data, ingress buffer, reorder buffer and rule staging RAMs are
 inferred from arrays, and yosys gives each a 9- or 18-bit shape. The other
 memories are instantiated, each for its own reason:
 
 * The engine's packet buffer is written by the copier into one half while the
-  engine scans the other, so it needs a write port and a read port. Its 64-bit
-  word takes four DP16KD, each holding 16 bits of it in 512 of its 1,024 words
-  (rtl/common/block_ram_sdp.sv). The 36-bit form would hold the word in two.
-  A word read in the cycle it is written returns undefined data, which never
-  happens, because the copier writes only a half that holds no scan.
+  engine scans the other, so it needs a write port and a read port, and its
+  64-bit word is written in one cycle. With 18-bit ports that takes four
+  DP16KD, and an engine may not grow by a block RAM over release 1.0 (see
+  Engine size). The buffer is therefore two instantiated PDPW16KD, the 36-bit
+  pseudo dual port, which write DI[35:0] and read DO[35:0] and are lowered to
+  the device by nextpnr alone. Its bit order depends on that lowering, which
+  has not been compared with the vendor's tools or a device. A word read in
+  the cycle it is written returns undefined data, which never happens, because
+  the copier writes only a half that holds no scan.
 * The engine's byte-class RAMs are written only during the broadcast of a
   commit, while the engine is idle. Each holds its 32-bit words as two halves
   of 16 bits at two addresses, one read and written through each port, so a
@@ -862,10 +867,9 @@ Yosys maps an inferred memory to DP16KD only without the output register,
 which nextpnr times at 4.26 ns from clock to output, so a unit that needs the
 data sooner copies it into a fabric register beside the RAM. The instantiated
 RAMs of the engines and the dispatcher also read without the output register,
-as their inferred forms did, so no pipeline changed its latency. The 18 block
-RAMs that the 18-bit ports cost over the 36-bit form are within the 208 of the
-device, and each unit's RAMs stay fixed beside its logic (see the floorplan
-document).
+as their inferred forms did, so no pipeline changed its latency. The tag store
+takes two block RAMs more than its 36-bit form, and its RAMs stay fixed beside
+the dispatcher's logic (see the floorplan document).
 
 Engine size
 -----------
