@@ -52,10 +52,11 @@ def main():
         totals["sites"] += sites
         totals["lut_estimate"] += lut_estimate
         totals["ram_estimate"] += ram_estimate
+        # the packet buffers' PDPW16KD are block RAMs like the DP16KD
         print(f"| {unit} | {cells['LUT4']:,} | {cells['TRELLIS_DPR16X4']:,} | {cells['CCU2C']:,} | {sites:,} "
-              f"| {lut_estimate:,} | {cells['TRELLIS_FF']:,} | {cells['DP16KD']} | {ram_estimate} |")
+              f"| {lut_estimate:,} | {cells['TRELLIS_FF']:,} | {cells['DP16KD'] + cells['PDPW16KD']} | {ram_estimate} |")
     print(f"| Total | {totals['LUT4']:,} | {totals['TRELLIS_DPR16X4']:,} | {totals['CCU2C']:,} | {totals['sites']:,} "
-          f"| {totals['lut_estimate']:,} | {totals['TRELLIS_FF']:,} | {totals['DP16KD']} | {totals['ram_estimate']} |")
+          f"| {totals['lut_estimate']:,} | {totals['TRELLIS_FF']:,} | {totals['DP16KD'] + totals['PDPW16KD']} | {totals['ram_estimate']} |")
 
 
 if __name__ == "__main__":
