@@ -191,7 +191,22 @@ the dispatcher's formal equivalence run (8 sets, a window of 4).
 | miter | abc bmc3, depth 30 | every port of the widened and the unchanged dispatcher equal in every cycle from reset | no difference | 1,428 |
 
 With the take writing a one into the added bit, the invariant task fails. The row is marked
-equivalent in the table. The table asks for another row in its place, which was not drawn.
+equivalent in the table, and row 10 was drawn in its place with seed 10, before any run of it. The
+invariant was proven again, in 1.6 s, on the dispatcher with the tag store of release 1.4 (commit
+317e868), and the miter was run again on it too (see below).
+
+Row 10 widens `store_count`, the count of the store done queue, from 3 to 4 bits. It survived
+`tb/dispatcher/run.sh mutant` (`flow/mutants.py run` on a table of rows 4, 6, 7 and 10, commit
+d4c7698). The count is read only in two compares with constants below 8 (`store_count != '0` and
+the overflow assertion's `store_count == 3'(STORE_QUEUE)`), and it cannot go below zero, because a
+pop needs a count above zero. Where the queue never overflows, which the dispatcher asserts in every
+simulation, the count stays within 0 to 4, its fourth bit is never set, and its lower bits follow
+the unchanged count. `tb/dispatcher/store_count_equiv.sh` proves that bound by k-induction on the
+widened copy, at the sizes above, under the assumption that no store done arrives at a full queue,
+in 1.3 s. With a store done counted twice in the copy the task fails (induction, status UNKNOWN,
+return code 4). The row is marked equivalent, and row 11 was drawn with seed 11: `&&` turned into
+`||` in `if (error_verdict_valid && error_verdict_ready) error_verdict_done <= 1'b1;`. It was caught
+by `tb/dispatcher/run.sh mutant` on the first run.
 
 The faults below were planted by hand earlier, with the testbench and monitor of commit 041a0b5,
 and are not rows of the table. They were not run again.
