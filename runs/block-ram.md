@@ -67,6 +67,22 @@ the same way on the same 35 cells in 1 min 58 s, because its engines and
 dispatcher still infer the 36-bit form. Every target that needs synthesis,
 `make test` included, fails until their move to `block_ram_sdp` lands.
 
+## PDPW16KD at the packet buffers
+
+The engines' packet buffers could not keep to 18-bit ports, because four
+DP16KD an engine break the specification's rule that an engine takes no
+block RAM beyond release 1.0's four. They are two instantiated PDPW16KD an
+engine (commit e15335e), the one place where the 36-bit form is used, and its
+bit order depends on nextpnr's lowering alone. `flow/block_ram_check.py`
+therefore takes `--allow-pdpw16kd` with a pattern for the cell names, and
+`flow/synth.sh` allows only `\.engine\.packet\.banks\[[01]\]\.memory$`. A
+PDPW16KD elsewhere is refused like a 36-bit DP16KD, and a pytest case covers
+both. `make synth` on e15335e:
+
+```
+block_ram_check: 125 DP16KD of 18 bits or less, 16 PDPW16KD where allowed, 0 refused
+```
+
 ## Block RAM model
 
 `sim/prims/DP16KD.sv` no longer models the 36-bit pseudo dual port. A data
@@ -226,6 +242,6 @@ address, and it also passed as the golden input.
   cache.
 - The bit order of any 36-bit block RAM on a device, and the fallback to
   either golden image, which need a card.
-- The `synth` target of the Makefile does not list `flow/block_ram_check.py`
-  among its inputs, so a change to the check alone reuses an earlier
-  synthesis result.
+- The `synth` target of the Makefile did not list `flow/block_ram_check.py`
+  among its inputs, so a change to the check alone reused an earlier
+  synthesis result. It is listed from commit 7f78b30 on.

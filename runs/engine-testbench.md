@@ -205,3 +205,23 @@ with the DP16KD model, and `make icarus` passed its four-state run (18
 verdicts checked after the image commit, 1,142 s). The engine rows 6 and 7
 of tests/mutants.tsv, run with row 4 by `flow/mutants.py run` on a table of
 those three rows, were caught by `tb/run.sh engine`.
+
+### Packet buffer on PDPW16KD
+
+An engine may take no block RAM beyond the four of release 1.0, so the packet
+buffer moved from four 18-bit banks to two instantiated PDPW16KD
+(`engine_packet_ram`, commit e15335e), and the testbench is also built with
+`sim/prims/PDPW16KD.sv`. `TB_JOBS=8 tb/run.sh engine` on e15335e passed 8 of 8
+seeds and both planted stalls, and `TB_JOBS=8 tb/run.sh ci` passed 101 of 101.
+The wrapper's unit check (`block_ram_sdp_check`) runs the packet buffer against
+a plain array as a fourth lane.
+
+A read of the packet word that the copier writes in the same cycle returns
+undefined data from either block RAM form, which the inferred RAM had hidden
+with its old-word logic. An assertion in the engine now fails the run if a
+valid token reads the word being written. In a copy of the tree in which a
+scan could start before its copy ended (the `slot_copied` term taken out of
+`slot_ready`), it fired on all 8 seeds, for example "engine 0: packet word 256
+read while the copier writes it" at 17,452 ns. With the read address moved
+to the other half in a copy, the runs failed on wrong verdict data, but the
+assertion, which checks the token's own address, did not fire.
