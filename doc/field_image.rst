@@ -341,14 +341,16 @@ RAMs and the dispatcher's tag and pin RAMs as DP16KD cells with 36-bit ports,
 descriptor queue is inferred the same way. yosys reads bits 17:0 of such a
 cell from DOA, while nextpnr lowers it as a PDPW16KD and reads them
 from DOB, so one of the two tools exchanges the halves of every word read on
-a device. Release 1.4 builds every block RAM from ports of 18 bits or less,
-and its synthesis refuses a netlist that still holds a 36-bit DP16KD or a
-PDPW16KD.
+a device. Release 1.4 builds every DP16KD from ports of 18 bits or less, and
+its synthesis refuses a netlist that still holds a 36-bit DP16KD. The
+engines' packet buffers are instantiated PDPW16KD, because an engine may take
+no more block RAMs than in release 1.0, and their bit order rests on
+nextpnr's lowering alone. Synthesis refuses a PDPW16KD anywhere else.
 
 The release 1.0 golden image is rebuilt from its own commit and keeps the
-36-bit form. A card whose golden image is release 1.0 therefore falls back to
-an image that depends on the bit order of those RAMs on the device, which has
-not been shown. Its golden slot can be rewritten only through JTAG or by an
+inferred 36-bit form. A card whose golden image is release 1.0 therefore
+falls back to an image that depends on the bit order of those RAMs on the
+device, on which the two tools disagree, and which has not been shown. Its golden slot can be rewritten only through JTAG or by an
 external programmer (see `Golden-region protection`_). Cards that have not
 shipped are given release 1.4 in both slots (see `Flash image for new
 cards`_).
