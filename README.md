@@ -129,10 +129,10 @@ These are the known issues. Work may land with them, and each has its reason.
 
 | Issue | Best figure and what limits it |
 |---|---|
-| Engine alone against a third of margin | the engine out of context reaches 117.12 and 116.74 MHz on seeds 1 and 2 against 120 MHz (release 1.1: 112.89 and 115.61). Three attempts on the state loop, the critical path of every run, stayed within the placement's spread: a copy of the state register (116.63 and 119.27 MHz, not kept because it needs 32 flip-flops an engine of the 24 that the growth limit leaves), one write address for both table builders, and one buffer in each builder. The loop is six cells, and its routing must stay below 6.85 ns for 120 MHz (runs/engine-ooc.md). In the full synthesis the engines' own paths are 7 LUT levels or fewer, and core_clk meets 94.33 MHz on every seed. |
+| Engine alone against a third of margin | the engine out of context reaches 115.26 and 116.99 MHz on seeds 1 and 2 against 120 MHz with the block RAMs of release 1.4 (e15335e), and 117.12 and 116.74 MHz before them (release 1.1: 112.89 and 115.61). Three attempts on the state loop, the critical path of every run, stayed within the placement's spread: a copy of the state register (116.63 and 119.27 MHz, not kept because it needs 32 flip-flops an engine of the 24 that the growth limit leaves), one write address for both table builders, and one buffer in each builder. The loop is six cells, and its routing must stay below 6.85 ns for 120 MHz (runs/engine-ooc.md). In the full synthesis the engines' own paths are 7 LUT levels or fewer, and core_clk meets 94.33 MHz on every seed. |
 | Regions for the engines and the dispatcher | they are placed by their fixed block RAMs, not held in regions. nextpnr's static placer applies regions only when it legalises and did not finish with regions sized to the units; HeAP made no iteration in 35 minutes; regions drawn around the anchored placement split the cache arbiter, whose LUTs yosys names after engine ports, and core_clk fell to 69.5 to 84.6 MHz; with only flip-flops, LUT RAMs and carries in the regions one seed of two still missed at 85.1 MHz on the same arbiter (doc/floorplan.rst, runs/pnr-full.md, runs F1 to F8). The arbiter is not among the worst paths of release 1.1 or 1.2, so its request inputs were not registered. |
 | Transmit link out of context | the link timed alone meets 200 MHz on rx_sclk on every seed, but tx_sclk misses on one seed of four: 186.57 MHz on seed 4 of ae1606e, on the CRC slot's word (the CRC register's step, the last word's term and two selects into `word`, five LUTs), and 190.59 MHz on seed 3 of 7081a4a, on the verdict crossing's empty compare into `head_valid`'s enable. Release 1.2 reached 210.17 to 215.52 MHz. Taking the CRC slot's word from the CRC register a cycle later met 200 MHz on tx_sclk on every seed, but rx_sclk then fell to 195.89 MHz on seed 3 on the descriptor queue's pointer compare, and it was not kept. In the full design tx_sclk routes at 169.06 to 183.35 MHz against 150 (runs/link-ooc.md). |
-| Estimates of units | dispatcher 5,909 LUT sites against 4,500, after 114 more for the release 1.2 timing changes; context cache 2,136 against 1,500 and SDRAM controller 3,202 against 2,500, both grown by about 1,900 LUT4 for the error injection on three paths. The engines, at 24,581 against 30,400, and the reorder buffer, at 836 against 1,800, are below. |
+| Estimates of units | in the synthesis of release 1.4 (`flow/unit_size.py`): dispatcher 5,862 LUT sites against 4,500, after 114 more for the release 1.2 timing changes, and 5 block RAMs against 4 for its tag store on 18-bit ports; context cache 2,131 against 1,500 and SDRAM controller 3,226 against 2,500, both grown by about 1,900 LUT4 for the error injection on three paths. The engines, at 23,731 against 30,400, and the reorder buffer, at 837 against 1,800, are below. 141 block RAMs in all against the estimate of 148. |
 | Pin timing | nextpnr does not analyse the link or SDRAM pins; the budgets are arithmetic. The data sheet figures were read as the high-speed I/O technical note quotes them for a 400 MHz edge clock and must be checked against the speed grade 8 column; every host and board figure is assumed; the delay nextpnr writes for the DELAYG lanes was not compared with the vendor tools'. |
 | Deskew against the part | the window test assumes the slip direction and the modulo-4 wrap of the project's IDDRX2F simulation model, not checked on a device. The host model aligns the card's transmit lanes by searching the bits of each lane, not by the bit slips that the interface document also allows, and a lane that moves by whole bits while the link is up, or lies beyond 28 bit times, was not run. Sub-bit offsets only show that the deskew ignores them, because the models sample at one ideal point (runs/link-deskew.md). |
 | Window corner cases | malformed images are refused at the commit. A refusal keeps word 644, so an image in the 644-word layout staged after a refused one is refused again unless the host writes word 644 as 0 first (interface document, Rule staging). The event table is not readable through the register port. |
@@ -148,11 +148,13 @@ These are the known issues. Work may land with them, and each has its reason.
 | Coverage of link_crc_step.sv | 0 of 8 lines. They are the body of a function that Verilator evaluates only while it elaborates the design, so no simulation can reach them (runs/coverage.md). They stay in the figure as misses. Six rtl/ files have no line points at all (package functions and continuous assignments) and are outside the figure. |
 | Dispatcher equivalence | the tag pipeline and the reorder buffer are proven equal to release 1.1 by k-induction, the whole dispatcher only by a bounded run of 28 cycles, which covers the clear after reset and a full window but no eviction; neither PDR nor a k-induction with register invariants closed on it. All three are checked at cut-down sizes (8 sets, 4 window entries, 8 reorder slots) (runs/dispatcher-ooc.md). |
 | Dispatcher paths left as they were | the insert grant reaches the reset and enable pins of every window entry (71 loads, 3 LUT levels) and stays among the worst core_clk paths (9.82 ns of 11.11 on seed 1 of the release run). Writing the grant flat changed no figure. The commit hold, which fell below the target on one seed before release 1.3, now reaches the dispatcher through one LUT (runs/pnr-full.md, runs/dispatcher-ooc.md). |
-| Release rule of `make pnr` | the target passes when seed 1 and one other seed meet every clock and hold, and it does not check core_clk against 94.33 MHz; that every seed meets both was read from its report for release 1.3 (runs/pnr-full.md). |
 | Crossing check periods | flow/crossing_check.py still takes each clock's period from nextpnr's constraint; a wrong period would be caught by the clock check of flow/timing_report.py in the same step. |
 | Dispatch rule monitor outside RTL runs | the monitor probes RTL signal names, which the synthesized netlist does not keep, so it is left out of the netlist smoke test (`NETLIST`); the four-state run under Icarus has a top of its own (tb/kk_xcheck.sv) without it. Both runs still compare every verdict with the model. |
-| Dispatcher testbench gaps | a link restart, whose drain and flush differ from a core reset, is not modelled; commits always stop dispatch as long as in the core, so the protections against a shorter stop are not exercised; only two of the 512 sets are used, and the sequence numbers wrap in none of the runs of `make dispatcher` or `make dispatcher-full`; the engine model starts a scan only after the previous one ends; four faults planted by hand were not caught and were not shown to be equivalent (runs/dispatcher-unit.md). |
-| 36-bit block RAMs | yosys lowers its inferred 36-bit RAMs with read bits 17:0 on DOA, while nextpnr lowers the PDPW16KD primitive with them on DOB, so one of the two returns the halves of each word exchanged on a device, and which one was not found out. The 35 inferred 36-bit RAMs (the engines' packet buffers and byte-class RAMs, the dispatcher's tag and pin RAMs) follow yosys's lowering; the receive queue uses 18-bit ports and depends on neither. The 18-bit pin roles and the output register are modelled in sim/prims/DP16KD.sv from the installed yosys library, not from the vendor's documentation or a device (runs/link-ooc.md). |
+| Dispatcher testbench gaps | short dispatch stops, short commits and store dones out of order across engines come from the dispatcher's interface, not from the core; the least loaded engine with no free half at a take whose binding has ended is not reached, and the record argues that the engines make it unreachable, so TB-2 is caught only through a full tracked list, in 4 of the 8 short runs; at most 8 of the 512 sets are used; sequence numbers wrap in one row of `make dispatcher-full` and in none of `make dispatcher`; the tag reference takes the replay room from the dispatcher itself; planted-fault rows 9 and 10 are shown equivalent at the sizes of the formal run (8 sets, a window of 4), row 10 under the queue's own no-overflow assertion as an assumption (runs/dispatcher-unit.md). |
+| Packet buffers on PDPW16KD | every DP16KD has ports of 18 bits or less, but the engines' packet buffers are 16 instantiated PDPW16KD, because an engine may take no block RAM beyond release 1.0's four and 18-bit ports would need four for the buffer alone. Their bit order rests on nextpnr's lowering of PDPW16KD, which reads bits 17:0 from DOB, and was not compared with the vendor's tools or a device. Synthesis refuses a PDPW16KD anywhere else (doc/specification.rst, Block RAMs). |
+| Golden image of release 1.0 | the release 1.0 image, rebuilt from its commit as the golden image of `make field-image`, keeps 37 inferred 36-bit RAMs, on whose bit order yosys and nextpnr disagree, so a card whose golden image is release 1.0 falls back to an image with that dependency. `make field-image GOLDEN=current` builds a flash image with release 1.4 in both slots for cards not yet shipped (doc/field_image.rst). |
+| Block RAM models | the 18-bit DP16KD pin roles, the output register and the PDPW16KD ports are modelled in sim/prims from the installed yosys library and nextpnr's behaviour, not from the vendor's documentation or a device. Both models return the old word where a port reads the word written in the same cycle, which is undefined on the device; the engine asserts that no packet word is read as it is written, and the tag pipeline's use of such a read is excluded by a simulation assertion and a proof at cut-down size. The formal runs use a model of their own, tb/formal/dp16kd_model.sv, for the 18-bit form only. |
+| Link restart drain | before release 1.4 the restart sequencer ended its drain on idle engines from the first cycle of the stop, so a job taken in the last enabled cycle could reach its engine, and its copy job the copier, after the flush had begun, which would leave the engine waiting for ever. Found by reading the RTL against the dispatcher testbench's restart model; the drain now waits eight cycles first. No top-level run hit the window before the fix, and the new assertion that nothing is taken during the flush was seen to fire only with the drain removed in a copy (75c8a37). |
 | Netlist block RAM model | the netlist smoke test relies on Verilator keeping the first of two modules of one name, so sim/prims/DP16KD.sv is read ahead of the installed black box; tb/run.sh checks Verilator's warning that names the dropped file and fails without it. |
 | Releases by commit | releases are named by commit, and the repository carries no tags. `make field-image` rebuilds the golden image from commit 9c8455f and accepts a tag `release-1.0` only if it points at that commit. A shallow clone lacks that commit, so the target fails there, and so does the compiler's comparison with release 1.0 in `make pytest` and `make test`, each with a message that names the commit. |
 
