@@ -536,6 +536,64 @@ not changed.
 
 runs/placement.png shows the placement of seed 1 of run 15.
 
+## Release 1.4
+
+Release 1.4 moves every block RAM off the inferred 36-bit form (the
+specification, Block RAMs). The pins, I/O standards, clocks and PLL settings
+are those of release 1.0, and `git diff 9c8455f -- constr/ rtl/top/clock_gen.sv`
+is empty. The floorplan keeps release 1.0's anchors for the engines and fixes
+the dispatcher's tag store, now five RAMs, on columns 58 to 69 of row 46
+(doc/floorplan.rst). The target is unchanged, and `make pnr` now checks it
+itself: every clock and hold met on every seed, with core_clk at 94.33 MHz or
+more.
+
+| Clock (target) | Run 16 (trial) | Run 17 (c9d7b09) | Run 18 (e15335e) |
+|---|---|---|---|
+| core_clk (90 MHz) | 103.78, 108.27, 100.59, 99.51 | 106.88, 105.39, 100.82, 108.73 | 104.79, 102.08, 105.08, 103.52 |
+| sdram_clock (100 MHz) | 109.16, 131.67, 119.77, 113.47 | 120.60, 119.66, 119.63, 109.42 | 128.85, 122.47, 122.00, 130.19 |
+| rx_sclk (150 MHz) | 163.77, 174.83, 170.33, 171.29 | 162.60, 165.18, 159.08, 160.23 | 178.22, 159.29, 170.04, 165.65 |
+| tx_sclk (150 MHz) | 169.69, 169.81, 187.90, 166.56 | 191.94, 179.79, 178.95, 188.04 | 183.52, 188.75, 182.52, 178.79 |
+| reg_clk (50 MHz) | 90.77, 97.78, 95.07, 94.35 | 99.09, 94.93, 85.74, 94.73 | 92.28, 91.51, 94.24, 93.92 |
+| hold violations | 0 | 0 | 0 |
+| TRELLIS_COMB, TRELLIS_FF | 46,007, 31,082 | 45,480, 30,434 | 45,499, 30,434 |
+| block RAMs | 158 | 157 | 141 |
+
+Run 16 was a trial on a scratch branch, made while the block RAM changes were
+written, to learn whether the floorplan could take more RAMs: the packet
+buffers on four 18-bit banks and the tag store on six, with the byte-class
+RAMs still inferred, and six anchors an engine (columns 17 to 28 on the left
+flank and 96 to 107 on the right) and six for the dispatcher. Run 17 placed
+the first complete form, with six 18-bit RAMs an engine and the five-bank tag
+store. Both met every clock on every seed. Six RAMs an engine break the
+specification's rule that an engine takes no block RAM beyond release 1.0's
+four, so the packet buffers moved to two instantiated PDPW16KD an engine and
+the engine anchors went back to release 1.0's. Run 18 is that design, the
+RTL of release 1.4:
+
+```
+4 of 4 runs meet every clock and hold
+core_clk worst 102.08 MHz (build/pnr-seed2/current) against the floor of 94.33 MHz, 0 of 4 runs below it
+```
+
+No path through the tag store's or the packet buffers' RAMs is among the
+twenty worst core_clk paths of any seed. The worst are the tag pipeline's
+`clearing` through the insert grant into the window entries (seed 1,
+9.54 ns), the rule staging RAM's output into the commit check's event count
+(seed 2, 9.80 ns, with a 3.82 ns hop from (109,22) to (33,23)) and the
+engines' state loops through their LUT RAM tables (seeds 3 and 4, 9.52 and
+9.66 ns).
+
+The timing report's release check was run on the four reports of run 18 with
+a floor above the worst seed, and failed as it must:
+
+```
+$ python3 flow/timing_report.py --mode release --core-floor 102.5 build/pnr-seed{1,2,3,4}/current
+core_clk worst 102.08 MHz (build/pnr-seed2/current) against the floor of 102.5 MHz, 1 of 4 runs below it
+timing_report: the release rule is not met
+```
+
+RELEASE_RUN_PLACEHOLDER
+
 ## Not covered
 
 nextpnr does not analyse the pin timing of the link or the SDRAM. Their
