@@ -193,7 +193,7 @@ the dispatcher's formal equivalence run (8 sets, a window of 4).
 With the take writing a one into the added bit, the invariant task fails. The row is marked
 equivalent in the table, and row 10 was drawn in its place with seed 10, before any run of it. The
 invariant was proven again, in 1.6 s, on the dispatcher with the tag store of release 1.4 (commit
-317e868), and the miter was run again on it too (see below).
+317e868), and the miter was run again on that commit: no difference to depth 30, in 2,779 s.
 
 Row 10 widens `store_count`, the count of the store done queue, from 3 to 4 bits. It survived
 `tb/dispatcher/run.sh mutant` (`flow/mutants.py run` on a table of rows 4, 6, 7 and 10, commit
