@@ -12,7 +12,10 @@ optional offset and depth window to each rule, release 1.2 checks the
 windows of an image at its commit and closes the core clock with the margin
 of release 1.0, and release 1.3 checks the dispatch rules in every testbench
 run, skews the card's transmit lanes in the testbench and reads the receive
-descriptor queue through the block RAM's output register.
+descriptor queue through the block RAM's output register. Release 1.4 puts
+every block RAM in a configuration whose bit order does not depend on the
+tool that lowers it, and closes the link restart's drain against a job still
+on its way to an engine.
 
 ## Documents
 
@@ -26,7 +29,7 @@ descriptor queue through the block RAM's output register.
 | doc/floorplan.rst | block RAM anchors and regions, room for the engines to grow |
 | doc/link_timing.rst | host link pin budgets, receive, transmit and lane skew |
 | doc/sdram_timing.rst | SDRAM interface timing budget |
-| doc/field_image.rst | flash layout, golden fallback, flash master, moving a card to release 1.3 |
+| doc/field_image.rst | flash layout, golden fallback, flash master, moving a card to release 1.4, flash image for new cards |
 | doc/rule_language.rst | rule file syntax with windows, capacity and test scenarios |
 | doc/design_review.rst | review findings with their fixes and covering tests |
 | runs/ | records of runs that decided something, among them the release runs (runs/release-1.3.md) |
@@ -37,7 +40,7 @@ descriptor queue through the block RAM's output register.
 |---|---|
 | rtl/ | SystemVerilog of the design (rtl/files.f lists it in order) |
 | constr/ | pin and bank plan (LPF), its check against the device database and the bank table |
-| sim/prims/ | simulation models of the ECP5 primitives used, among them the block RAM |
+| sim/prims/ | simulation models of the ECP5 primitives used, among them the two block RAM forms (DP16KD, PDPW16KD) |
 | tb/ | top-level testbench with the dispatch rule monitor, engine and dispatcher testbenches, FIFO testbench and proof, host link, SDRAM, QSPI and flash models, four-state run |
 | sw/kkdpi/ | rule compiler, bit-exact model, test-vector writer |
 | tests/ | Python tests, hand-written cases (tests/cases), planted faults |
@@ -50,78 +53,85 @@ The test command is `make test`, which `.ci/run` calls.
 
 | Target | What it does |
 |---|---|
-| `make test` | lint, Python tests, pin check, top-level testbench CI set, build of the four-state testbench, engine testbench, dispatcher testbench, synthesis, packing with `nextpnr-ecp5 --pack-only`, planted faults |
+| `make test` | lint, Python tests, pin check, top-level testbench CI set with the block RAM unit check, build of the four-state testbench, engine testbench, dispatcher testbench, synthesis with the block RAM form check, packing with `nextpnr-ecp5 --pack-only`, planted faults |
 | `make engine` | the engine testbench, eight seeds |
-| `make dispatcher` | the dispatcher testbench, eight runs of 4,000 packets |
-| `make dispatcher-full` | the dispatcher testbench, 20,000 packets on 2, 5, 12, 24 and 40 contexts |
+| `make dispatcher` | the dispatcher testbench, eight runs of 4,000 packets on two to eight crowded sets, with short dispatch stops, short commits and link restarts |
+| `make dispatcher-full` | the dispatcher testbench, 20,000 packets on 2, 5, 12, 24 and 40 contexts, two rows on four and eight sets, and 150,000 packets in a row whose sequence numbers wrap |
 | `make model` | both Murphi models (needs Debian's rumur) |
 | `make formal` | the tag pipeline, the dispatcher and the reorder buffer checked cycle by cycle at their ports against release 1.1 with the sizes cut down: proofs for the tag pipeline and the reorder buffer, a bounded run for the dispatcher (tb/formal/dispatch_equiv.sh) |
-| `make pnr` | place and route with the floorplan on seeds 1 to 4 without allow-fail, each reported with its hold, crossing check, placement picture and bitstream; passes when seed 1 (the committed seed) and at least one other meet every clock and hold |
+| `make pnr` | place and route with the floorplan on seeds 1 to 4 without allow-fail, each reported with its hold, crossing check, placement picture and bitstream; passes only when every seed meets every clock and hold with core_clk at `CORE_FLOOR_MHZ` (94.33, the worst seed of release 1.0) or more |
 | `make coverage` | every testbench scenario with line coverage |
 | `make netlist-smoke` | the smoke test on the synthesized netlist, with a plain and a windowed rule image |
 | `make rates` | the six full-length rate and latency cases on traffic seeds 1 and 2, two of them with windowed rules |
 | `make icarus` | the four-state run in Icarus, with traffic, after a self-test of its assertion check |
-| `make field-image` | the flash image of this release over the release 1.0 golden image, which it rebuilds from the release 1.0 commit, with the structure check |
+| `make field-image` | the flash image of this release over the release 1.0 golden image, which it rebuilds from the release 1.0 commit, with the structure check; with `GOLDEN=current`, the flash image of a card not yet shipped, with this release in both slots |
 | `make full` | model, formal, pnr, coverage, netlist-smoke, rates, icarus, field-image and dispatcher-full, from committed files alone |
 
 ## Status
 
-Release 1.3 is commit ae1606e15f8488bbf3ba964d457359b539f842ba. It checks the
-dispatch rules of the specification in every RTL run of the top-level
-testbench and in a new dispatcher testbench, skews the card's transmit lanes
-in the testbench and deskews them in the host model, reads the receive
-descriptor queue through the block RAM's output register, and reads VERSION
-1.3, on the pins, clocks and floorplan of release 1.0. Every figure below
-comes from the release run of `make full` in a clean checkout with an empty
-build/ on ae1606e (runs/release-1.3.md) unless its source says otherwise.
-Release 1.2 is commit 52e278ff156a999442ea3c1fd937c4ee1d75364c, and its
-figures, from its own release run (runs/release-1.2.md), are kept in a column
-of their own. Release 1.1 is commit 500b174b155ce00e508554aca3cb1ed58cc1982c
-and release 1.0 is commit 9c8455fb7f1fd8c5ba1f784ed44f72b21b5b3503. Later
-commits change only run records and documents.
+Release 1.4 is commit 95bb33eacde53c75c1e2e67be744a4ee861f63de. Every DP16KD
+of its netlist has ports of 18 bits or less, so no block RAM depends on the
+36-bit form whose halves yosys and nextpnr read from opposite ports; the
+engines' packet buffers are instantiated PDPW16KD, because an engine may take
+no more block RAMs than in release 1.0, and synthesis refuses a 36-bit DP16KD
+or a PDPW16KD anywhere else. The dispatcher testbench now reaches and catches
+the four faults that escaped it, a link restart's drain waits for a job
+already on its way to an engine, `make pnr` checks the release rule itself,
+and VERSION reads 1.4, on the pins, I/O standards, clocks and PLL settings of
+release 1.0. Every figure below comes from the release run of `make full` in
+a clean checkout with an empty build/ on 95bb33e (runs/release-1.4.md) unless
+its source says otherwise. Release 1.3 is commit
+ae1606e15f8488bbf3ba964d457359b539f842ba, and its figures, from its own
+release run (runs/release-1.3.md), are kept in a column of their own. Release
+1.2 is commit 52e278ff156a999442ea3c1fd937c4ee1d75364c, release 1.1 is commit
+500b174b155ce00e508554aca3cb1ed58cc1982c and release 1.0 is commit
+9c8455fb7f1fd8c5ba1f784ed44f72b21b5b3503. Later commits change only run
+records and documents.
 
 ### Met
 
-| Item | Release 1.3 | Release 1.2 | Source |
+| Item | Release 1.4 | Release 1.3 | Source |
 |---|---|---|---|
-| Core clock margin | core_clk 101.79, 99.49, 105.57 and 104.99 MHz on seeds 1 to 4, every seed at or above 94.33 MHz (the worst seed of release 1.0) | 103.66, 97.68, 104.76, 103.14 MHz | `make pnr`, runs/pnr-full.md (Release 1.3) |
-| Full-device place and route | all four seeds meet every clock and hold: sdram_clock 116.50 to 130.29 MHz against 100, rx_sclk 156.84 to 182.68 and tx_sclk 169.06 to 183.35 against 150, reg_clk 85.44 to 99.76 against 50, 0 hold violations; every clock checked against the clock plan's table | all four seeds met; sdram_clock 124.58 to 128.06, rx_sclk 162.34 to 177.68, tx_sclk 159.59 to 170.01, reg_clk 91.03 to 99.69 | `make pnr`, runs/pnr-full.md |
-| Worst paths | the twenty worst core_clk paths of every seed listed with levels, longest hop, fan-out and cause; the commit hold, worst on seed 2 of release 1.2, is no longer among them | commit hold and insert grant worst on seeds 2 and 4 | flow/worst_paths.py, runs/pnr-full.md (Release 1.3) |
-| Clock crossings | every pair within its bound on every seed; tightest core_clk to tx_sclk 3.16 to 3.95 ns against 6.67 ns | 3.28 to 3.65 ns | `make pnr` (flow/crossing_check.py) |
-| Pins, clocks, floorplan | unchanged from release 1.0: `git diff 9c8455f -- constr/ flow/floorplan.py rtl/top/clock_gen.sv` is empty | same | runs/pnr-full.md (Release 1.3) |
-| Dispatch rules at the top level | a monitor (tb/checks/dispatch_rules_monitor.sv) checks the five dispatch rules at the job, load, store, mover and verdict interfaces in every RTL scenario and rate case, prints its counts in every result line, and fails a run with a violation or with no dispatch where some are expected; in the CI set 52 scenarios with 0 violations, and its self-test (twelve broken sequences) and two dispatcher faults planted through the testbench fail as they must | not checked directly | `.ci/run`, `make coverage`, `make rates`, doc/context_protocol.rst |
-| Dispatcher testbench | tb/dispatcher/: random descriptors over contexts crowded into two sets, frame errors, engines, a cache port, a copier and a mover with random delays, commits, one SDRAM reset and one core reset in traffic, the dispatch rule monitor on every job; 8 of 8 short runs in CI; 20,000 packets on 2, 5, 12, 24 and 40 contexts pass, with 0, 0, 1,902, 4,186 and 5,538 evictions | described, not kept | `make dispatcher`, `make dispatcher-full`, runs/dispatcher-unit.md |
-| Transmit lane skew | the card's transmit lanes skewed 0 to 8 bit times (4 either side of the frame lane) with sub-bit offsets, drift and a step at a restart, deskewed by the host model from the card's markers with every verdict checked; a lane at 5 bit times either side is reported by the host model and the link stays down; the interface document gives the host receiver's procedure | never skewed | scenarios `tx_skew_*`, runs/link-deskew.md, doc/interface.rst (Host receiver deskew) |
-| Receive link out of context | rx_sclk 201.65, 205.80, 204.58 and 211.86 MHz against 200 MHz on seeds 1 to 4 (7081a4a), with the descriptor queue on four 18-bit block RAMs read through their output registers | 166.7 to 197.0 MHz | `rtl/link/ooc.sh`, runs/link-ooc.md (Release 1.3) |
-| Dispatcher equivalence | the tag pipeline and the reorder buffer proven equal to release 1.1 at their ports by k-induction, the dispatcher equal for 28 cycles from reset, at cut-down sizes | same | `make formal`, runs/dispatcher-ooc.md |
-| Dispatcher alone | 130.53, 132.82 and 128.14 MHz at a 120 MHz target, seeds 1 to 3 (release 1.2 RTL; the dispatcher did not change) | same | runs/dispatcher-ooc.md |
-| Rule windows | offset and depth windows from rule file to verdict, in the compiler, the model and all eight engines; every release 1.0 rule file compiles to the same words 0 to 643 with no events | same | doc/specification.rst (Windows), `make pytest` |
-| Event check at commit | an event count above 32, a position of 0 or above 131,070 and positions that do not ascend are refused: nothing is broadcast, and RULE_STATUS gives each cause; the model makes the same check | same | doc/interface.rst (Rule staging), tests/python/test_commit_check.py, scenarios `windows_refuse_count` and `windows_refuse_position` |
-| Window reference | the model against a direct definition of the window on Python's `re`, 2,000 random rule sets with random windows and packet splits, and hand cases | same | tests/python/test_window_reference.py |
-| Event table readback | not readable through the register port, because a read port would cost 20 LUT RAMs an engine beyond the growth limit; the scenarios check it through verdicts and stored contexts | same | doc/specification.rst (Windows) |
-| Engine growth | 250.5 LUT sites and 188.6 flip-flops an engine over release 1.0, against a limit of a tenth (282.6 and 213.1); no block RAM more (release 1.2 figures; the engine did not change) | same | flow/unit_size.py, runs/engine-ooc.md |
-| Line rate, 64-byte frames, one in eight missing | 4.114 and 4.117 Gb/s of payload at the pins on traffic seeds 1 and 2, worst latency 22.67 and 23.23 µs | 4.115 Gb/s, 22.67 µs, seed 1 | `make rates` (rate64, rate64_seed2) |
-| Line rate, 512-byte frames, every one missing | 4.726 Gb/s, 7.86 µs on both seeds | 4.726 Gb/s, 7.85 µs, seed 1 | `make rates` (rate512, rate512_seed2) |
-| Windowed rules at line rate | 64-byte frames 4.244 and 4.243 Gb/s, 12.67 and 13.52 µs; 512-byte frames 4.726 Gb/s, 23.58 µs; traffic seeds 1 and 2; every event of both images taken; window state refilled from the SDRAM on events (640 frames) and between them (2,162) | 4.245 and 4.243 Gb/s, 12.65 and 13.51 µs; 4.726 Gb/s, 23.57 µs | `make rates` (rate64_windows, rate512_windows and their seed 2 cases), runs/rates.md |
-| Nine heavy flows after a commit | 4.259 and 4.258 Gb/s, 11.65 and 11.93 µs on seeds 1 and 2 | 4.259 Gb/s, 11.64 µs, seed 1 | `make rates` (rate_nine_flows and its seed 2 case) |
-| Verdict latency at full load | worst 57.66 and 57.73 µs against 100 µs at the flow limit with a commit in traffic (4.747 and 4.754 Gb/s, seeds 1 and 2); a commit holds dispatch for 8.20 µs with idle engines | 57.65 µs, seed 1 | `make rates` (rate_flow_limit and its seed 2 case), runs/rates.md (Release 1.3) |
-| Field image | release 1.3 over the release 1.0 golden image rebuilt from its commit; structure check passes, 1,447,329 of 2,097,152 bytes of the slot used, compressed | 1,441,746 bytes | `make field-image`, runs/flash.md, doc/field_image.rst |
-| Top-level testbench | CI set 99 passed, 0 failed (45 self-checks, 52 scenarios and the two planted dispatcher faults); all 59 scenarios passed in the coverage run | 70, and 54 | `.ci/run`, `make coverage` |
-| Engine testbench | 8 of 8 seeds with port A latency drawn from 7 to 40 cycles, broadcasts with idle cycles, and every wait bounded by the work outstanding; two planted stalls fail naming the stage waited on | 8 of 8, fixed latency, contiguous broadcasts | `make engine`, runs/engine-testbench.md |
-| Line coverage of rtl/ | 98.6 % (2,500 of 2,535 lines) against 90 % | 98.6 % (2,456 of 2,491) | `make coverage` |
-| Smoke test on the synthesized netlist | 24 of 24 verdicts with the plain image and 40 of 40 with a windowed one, 82 checks passed, 0 failed, with the block RAMs simulated by sim/prims/DP16KD.sv | same | `make netlist-smoke`, runs/netlist-smoke.md |
-| Four-state run | 18 of 18 verdicts equal to the model with a windowed image and flows across its boundaries, with 12 fills, 8 write-backs in least recently used order and SDRAM traffic; no unknown control output in 385,668 samples from each domain's reset release; the assertion check caught its planted failure | same | `make icarus`, runs/four-state.md |
-| Murphi models | both pass (38.5 s and 98.7 s) | 42.4 s and 111.6 s | `make model`, runs/model.md |
-| Rule compiler, model and flow checks | 477 tests | 477 | `make pytest` |
-| Planted faults in CI | 7 of 7 caught (3 RTL, 1 engine, 1 window event unit, 1 constraint, 1 dispatcher tag pipeline drawn for the dispatcher testbench) | 6 of 6 | `make mutants`, tests/mutants.tsv |
-| Floorplan | engine and dispatcher block RAMs fixed, transmit and receive regions beside their pins | same | flow/floorplan.py, doc/floorplan.rst |
-| Link lane deskew | lanes within 4 bit times of the frame lane aligned to one word, with drift; a lane at 5 or 6 bits fails training and is reported in LINK_STATUS | same | testbench scenarios `deskew_*` |
-| Pin budgets | receive margin 0.21 ns each side of the sampling point, transmit window for the host, lane skew for training and for the host's deskew, every assumed figure marked | same | doc/link_timing.rst, doc/sdram_timing.rst |
-| Resets and first-cycle access | each domain reset alone in traffic, with an access at its port in exactly the first cycle of its clock after the reset; the core reset's last flop is built once per unit and released in one cycle | same | testbench scenarios `reset_*` and `resets`, doc/clock_reset_plan.rst |
-| ECC | single-bit errors corrected and counted, double-bit errors poisoning the context, on a store, a write-back and a fill, injected through the register map | same | testbench scenarios `ecc_*`, `windows_ecc` |
-| Register map | every register checked from the interface document alone, with VERSION 1.3 | VERSION 1.2 | testbench scenario `registers` |
-| Pin plan | 88 ports in banks 0, 1, 2, 3, 6 and 8, every rule holds | same | `make pins`, doc/pin_bank_plan.rst |
-| Size | 29,130 LUT4, 2,393 LUT RAMs, 31,996 flip-flops, 139 of 208 block RAMs; 40,792 LUT sites against the estimate of 47,500, 46,356 COMB sites after packing | 29,112 LUT4, 2,393 LUT RAMs, 31,915 flip-flops, 137 of 208 block RAMs; 40,774 LUT sites, 46,336 COMB sites | `make synth`, flow/unit_size.py, runs/pnr-full.md |
+| Core clock margin | core_clk 104.79, 102.08, 105.08 and 103.52 MHz on seeds 1 to 4; `make pnr` now fails unless every seed is at or above 94.33 MHz (the worst seed of release 1.0) | core_clk 101.79, 99.49, 105.57 and 104.99 MHz on seeds 1 to 4, every seed at or above 94.33 MHz (the worst seed of release 1.0) | `make pnr`, runs/pnr-full.md (Release 1.4) |
+| Full-device place and route | all four seeds meet every clock and hold, and the timing report checks it: sdram_clock 122.00 to 130.19 MHz against 100, rx_sclk 159.29 to 178.22 and tx_sclk 178.79 to 188.75 against 150, reg_clk 91.51 to 94.24 against 50, 0 hold violations; every clock checked against the clock plan's table | all four seeds meet every clock and hold: sdram_clock 116.50 to 130.29 MHz against 100, rx_sclk 156.84 to 182.68 and tx_sclk 169.06 to 183.35 against 150, reg_clk 85.44 to 99.76 against 50, 0 hold violations; every clock checked against the clock plan's table | `make pnr`, runs/pnr-full.md |
+| Worst paths | the twenty worst core_clk paths of every seed listed with levels, longest hop, fan-out and cause; none passes through the new block RAMs; the worst are the insert grant, the staging RAM into the commit check and the engines' state loops | the twenty worst core_clk paths of every seed listed with levels, longest hop, fan-out and cause; the commit hold, worst on seed 2 of release 1.2, is no longer among them | flow/worst_paths.py, runs/pnr-full.md (Release 1.4) |
+| Clock crossings | every pair within its bound on every seed; tightest core_clk to tx_sclk 3.59 to 3.97 ns against 6.67 ns | every pair within its bound on every seed; tightest core_clk to tx_sclk 3.16 to 3.95 ns against 6.67 ns | `make pnr` (flow/crossing_check.py) |
+| Pins, clocks, floorplan | pins, I/O standards, clocks and PLL settings unchanged from release 1.0: `git diff 9c8455f -- constr/ rtl/top/clock_gen.sv` is empty; the floorplan keeps release 1.0's engine anchors and fixes the tag store's five RAMs on columns 58 to 69 of row 46 | unchanged from release 1.0: `git diff 9c8455f -- constr/ flow/floorplan.py rtl/top/clock_gen.sv` is empty | runs/pnr-full.md (Release 1.4), doc/floorplan.rst |
+| Dispatch rules at the top level | as in release 1.3; in the CI set 52 scenarios with 0 violations | a monitor (tb/checks/dispatch_rules_monitor.sv) checks the five dispatch rules at the job, load, store, mover and verdict interfaces in every RTL scenario and rate case, prints its counts in every result line, and fails a run with a violation or with no dispatch where some are expected; in the CI set 52 scenarios with 0 violations, and its self-test (twelve broken sequences) and two dispatcher faults planted through the testbench fail as they must | `.ci/run`, `make coverage`, `make rates`, doc/context_protocol.rst |
+| Dispatcher testbench | adds stops of 1 to 8 cycles, short commits, link restarts with their drain and flush, up to 8 crowded sets, a tag reference check against the cache rules and counts of the hazards reached; 8 of 8 short runs in CI; 8 of 8 long runs, with 0, 0, 1,955, 4,088 and 5,607 evictions on 2 to 40 contexts in two sets, rows on four and eight sets, and 150,000 packets in a row whose sequence numbers wrap | tb/dispatcher/: random descriptors over contexts crowded into two sets, frame errors, engines, a cache port, a copier and a mover with random delays, commits, one SDRAM reset and one core reset in traffic, the dispatch rule monitor on every job; 8 of 8 short runs in CI; 20,000 packets on 2, 5, 12, 24 and 40 contexts pass, with 0, 0, 1,902, 4,186 and 5,538 evictions | `make dispatcher`, `make dispatcher-full`, runs/dispatcher-unit.md |
+| Block RAM forms | no DP16KD with a 36-bit port: the tag store on five 18-bit RAMs, each byte-class RAM on one DP16KD with both ports at 18 bits, the descriptor queue on four; the packet buffers on two instantiated PDPW16KD an engine; synthesis names and refuses a 36-bit DP16KD or a PDPW16KD elsewhere, and refused the 35 cells of release 1.3 | 35 inferred 36-bit RAMs | `make synth` (flow/block_ram_check.py), doc/specification.rst (Block RAMs), runs/block-ram.md |
+| Dispatcher faults that escaped | eligibility kept while dispatch is stopped (MC-3), `skip_ok` not cleared (MC-4), the pick's bindings not held (TB-2) and a hit on a `FILL_PENDING` way taken as ready each fail short runs of the dispatcher testbench (8, 8, 4 and 8 of 8) when planted by tb/dispatcher/faults.sh | 0 of 8 each | tb/dispatcher/faults.sh, runs/dispatcher-unit.md |
+| Transmit lane skew | as in release 1.3 | the card's transmit lanes skewed 0 to 8 bit times (4 either side of the frame lane) with sub-bit offsets, drift and a step at a restart, deskewed by the host model from the card's markers with every verdict checked; a lane at 5 bit times either side is reported by the host model and the link stays down; the interface document gives the host receiver's procedure | scenarios `tx_skew_*`, runs/link-deskew.md, doc/interface.rst (Host receiver deskew) |
+| Receive link out of context | as in release 1.3; the link's RTL did not change | rx_sclk 201.65, 205.80, 204.58 and 211.86 MHz against 200 MHz on seeds 1 to 4 (7081a4a), with the descriptor queue on four 18-bit block RAMs read through their output registers | `rtl/link/ooc.sh`, runs/link-ooc.md (Release 1.3) |
+| Dispatcher equivalence | the tag pipeline on its 18-bit block RAM and the reorder buffer proven equal to release 1.1 at their ports by k-induction, the dispatcher equal for 28 cycles from reset, at cut-down sizes; a read of the set written in the same cycle proven never to be used | the tag pipeline and the reorder buffer proven equal to release 1.1 at their ports by k-induction, the dispatcher equal for 28 cycles from reset, at cut-down sizes | `make formal`, runs/dispatcher-ooc.md |
+| Dispatcher alone | 129.03, 131.70 and 126.49 MHz at a 120 MHz target, seeds 1 to 3, with the tag store on five 18-bit RAMs (f2d96ed; 132.10, 126.17 and 119.79 MHz before it) | 130.53, 132.82 and 128.14 MHz at a 120 MHz target, seeds 1 to 3 (release 1.2 RTL; the dispatcher did not change) | runs/dispatcher-ooc.md (Tag store on 18-bit ports) |
+| Rule windows | as in release 1.3 | offset and depth windows from rule file to verdict, in the compiler, the model and all eight engines; every release 1.0 rule file compiles to the same words 0 to 643 with no events | doc/specification.rst (Windows), `make pytest` |
+| Event check at commit | as in release 1.3 | an event count above 32, a position of 0 or above 131,070 and positions that do not ascend are refused: nothing is broadcast, and RULE_STATUS gives each cause; the model makes the same check | doc/interface.rst (Rule staging), tests/python/test_commit_check.py, scenarios `windows_refuse_count` and `windows_refuse_position` |
+| Window reference | as in release 1.3 | the model against a direct definition of the window on Python's `re`, 2,000 random rule sets with random windows and packet splits, and hand cases | tests/python/test_window_reference.py |
+| Event table readback | as in release 1.3 | not readable through the register port, because a read port would cost 20 LUT RAMs an engine beyond the growth limit; the scenarios check it through verdicts and stored contexts | doc/specification.rst (Windows) |
+| Engine growth | 140.0 LUT sites and 40.6 flip-flops an engine over release 1.0, against a limit of a tenth (282.6 and 213.1), and four block RAMs an engine as in release 1.0 (e15335e) | 250.5 LUT sites and 188.6 flip-flops an engine over release 1.0, against a limit of a tenth (282.6 and 213.1); no block RAM more (release 1.2 figures; the engine did not change) | flow/unit_size.py, runs/engine-ooc.md (Packet buffer on PDPW16KD) |
+| Line rate, 64-byte frames, one in eight missing | 4.114 and 4.117 Gb/s of payload at the pins on traffic seeds 1 and 2, worst latency 22.67 and 23.23 µs | 4.114 and 4.117 Gb/s of payload at the pins on traffic seeds 1 and 2, worst latency 22.67 and 23.23 µs | `make rates` (rate64, rate64_seed2) |
+| Line rate, 512-byte frames, every one missing | 4.726 Gb/s, 7.86 µs on both seeds | 4.726 Gb/s, 7.86 µs on both seeds | `make rates` (rate512, rate512_seed2) |
+| Windowed rules at line rate | 64-byte frames 4.244 and 4.243 Gb/s, 12.67 and 13.52 µs; 512-byte frames 4.726 Gb/s, 23.58 µs; traffic seeds 1 and 2 | 64-byte frames 4.244 and 4.243 Gb/s, 12.67 and 13.52 µs; 512-byte frames 4.726 Gb/s, 23.58 µs; traffic seeds 1 and 2; every event of both images taken; window state refilled from the SDRAM on events (640 frames) and between them (2,162) | `make rates` (rate64_windows, rate512_windows and their seed 2 cases), runs/rates.md |
+| Nine heavy flows after a commit | 4.259 and 4.258 Gb/s, 11.65 and 11.93 µs on seeds 1 and 2 | 4.259 and 4.258 Gb/s, 11.65 and 11.93 µs on seeds 1 and 2 | `make rates` (rate_nine_flows and its seed 2 case) |
+| Verdict latency at full load | worst 57.66 and 57.73 µs against 100 µs at the flow limit with a commit in traffic (4.747 and 4.754 Gb/s, seeds 1 and 2); a commit holds dispatch for 8.20 µs with idle engines | worst 57.66 and 57.73 µs against 100 µs at the flow limit with a commit in traffic (4.747 and 4.754 Gb/s, seeds 1 and 2); a commit holds dispatch for 8.20 µs with idle engines | `make rates`, runs/release-1.4.md |
+| Field image | release 1.4 over the release 1.0 golden image rebuilt from its commit; structure check passes, 1,434,997 of 2,097,152 bytes of the slot used, compressed; `make field-image GOLDEN=current` builds the flash image of a card not yet shipped with release 1.4 in both slots, with the same check | release 1.3 over the release 1.0 golden image rebuilt from its commit; structure check passes, 1,447,329 of 2,097,152 bytes of the slot used, compressed | `make field-image`, runs/release-1.4.md, doc/field_image.rst |
+| Top-level testbench | CI set 101 passed, 0 failed (47 self-checks with the block RAM unit check and its planted bank swap, 52 scenarios and the two planted dispatcher faults); all 59 scenarios passed in the coverage run | CI set 99 passed, 0 failed (45 self-checks, 52 scenarios and the two planted dispatcher faults); all 59 scenarios passed in the coverage run | `.ci/run`, `make coverage` |
+| Engine testbench | 8 of 8 seeds on the 18-bit byte-class RAMs and the PDPW16KD packet buffer; assertions that no class RAM is written during a scan, no builder reads a RAM being written and no packet word is read as it is written, each seen to fire on a planted fault | 8 of 8 seeds with port A latency drawn from 7 to 40 cycles, broadcasts with idle cycles, and every wait bounded by the work outstanding; two planted stalls fail naming the stage waited on | `make engine`, runs/engine-testbench.md |
+| Line coverage of rtl/ | 98.6 % (2,516 of 2,551 lines) against 90 % | 98.6 % (2,500 of 2,535 lines) against 90 % | `make coverage` |
+| Smoke test on the synthesized netlist | 24 of 24 verdicts with the plain image and 40 of 40 with a windowed one, 82 checks passed, 0 failed, with the DP16KD and PDPW16KD cells simulated by the models of sim/prims | 24 of 24 verdicts with the plain image and 40 of 40 with a windowed one, 82 checks passed, 0 failed, with the block RAMs simulated by sim/prims/DP16KD.sv | `make netlist-smoke`, runs/release-1.4.md |
+| Four-state run | 18 of 18 verdicts equal to the model with a windowed image, 12 fills, 8 write-backs and SDRAM traffic; no unknown control output in 385,668 samples; the assertion check caught its planted failure | 18 of 18 verdicts equal to the model with a windowed image and flows across its boundaries, with 12 fills, 8 write-backs in least recently used order and SDRAM traffic; no unknown control output in 385,668 samples from each domain's reset release; the assertion check caught its planted failure | `make icarus`, runs/release-1.4.md |
+| Murphi models | both pass (38.6 s and 131.2 s) | both pass (38.5 s and 98.7 s) | `make model`, runs/model.md |
+| Rule compiler, model and flow checks | 485 tests | 477 tests | `make pytest` |
+| Planted faults in CI | 8 of 8 active rows caught; rows 9 and 10, drawn with the dispatcher kind, are shown equivalent by proofs and listed, and row 11, drawn in their place, is caught | 7 of 7 caught (3 RTL, 1 engine, 1 window event unit, 1 constraint, 1 dispatcher tag pipeline drawn for the dispatcher testbench) | `make mutants`, tests/mutants.tsv, runs/dispatcher-unit.md |
+| Floorplan | engine and dispatcher block RAMs fixed, the tag store on five sites; transmit and receive regions beside their pins | engine and dispatcher block RAMs fixed, transmit and receive regions beside their pins | flow/floorplan.py, doc/floorplan.rst |
+| Link lane deskew | as in release 1.3 | lanes within 4 bit times of the frame lane aligned to one word, with drift; a lane at 5 or 6 bits fails training and is reported in LINK_STATUS | testbench scenarios `deskew_*` |
+| Pin budgets | as in release 1.3 | receive margin 0.21 ns each side of the sampling point, transmit window for the host, lane skew for training and for the host's deskew, every assumed figure marked | doc/link_timing.rst, doc/sdram_timing.rst |
+| Resets and first-cycle access | as in release 1.3; a link restart's drain now waits eight cycles for a job already on its way to an engine, and an assertion checks that nothing is taken once the flush has begun | each domain reset alone in traffic, with an access at its port in exactly the first cycle of its clock after the reset; the core reset's last flop is built once per unit and released in one cycle | testbench scenarios `reset_*`, `resets` and `link_restart`, doc/specification.rst (Resets) |
+| ECC | as in release 1.3 | single-bit errors corrected and counted, double-bit errors poisoning the context, on a store, a write-back and a fill, injected through the register map | testbench scenarios `ecc_*`, `windows_ecc` |
+| Register map | every register checked from the interface document alone, with VERSION 1.4 | every register checked from the interface document alone, with VERSION 1.3 | testbench scenario `registers` |
+| Pin plan | as in release 1.3 | 88 ports in banks 0, 1, 2, 3, 6 and 8, every rule holds | `make pins`, doc/pin_bank_plan.rst |
+| Size | 28,273 LUT4, 2,393 LUT RAMs, 30,553 flip-flops, 141 of 208 block RAMs (125 DP16KD with ports of 18 bits or less and 16 PDPW16KD); 39,935 LUT sites against the estimate of 47,500, 45,499 COMB sites after packing | 29,130 LUT4, 2,393 LUT RAMs, 31,996 flip-flops, 139 of 208 block RAMs; 40,792 LUT sites against the estimate of 47,500, 46,356 COMB sites after packing | `make synth`, flow/unit_size.py, runs/pnr-full.md |
 
 ### Open
 
@@ -147,7 +157,7 @@ These are the known issues. Work may land with them, and each has its reason.
 | Golden fallback | the flash layout and its jump table are checked (runs/flash.md), now with compressed images that the flow places itself, so the jump table is written and checked by the same script; loading compressed images and the fallback itself need hardware. |
 | Coverage of link_crc_step.sv | 0 of 8 lines. They are the body of a function that Verilator evaluates only while it elaborates the design, so no simulation can reach them (runs/coverage.md). They stay in the figure as misses. Six rtl/ files have no line points at all (package functions and continuous assignments) and are outside the figure. |
 | Dispatcher equivalence | the tag pipeline and the reorder buffer are proven equal to release 1.1 by k-induction, the whole dispatcher only by a bounded run of 28 cycles, which covers the clear after reset and a full window but no eviction; neither PDR nor a k-induction with register invariants closed on it. All three are checked at cut-down sizes (8 sets, 4 window entries, 8 reorder slots) (runs/dispatcher-ooc.md). |
-| Dispatcher paths left as they were | the insert grant reaches the reset and enable pins of every window entry (71 loads, 3 LUT levels) and stays among the worst core_clk paths (9.82 ns of 11.11 on seed 1 of the release run). Writing the grant flat changed no figure. The commit hold, which fell below the target on one seed before release 1.3, now reaches the dispatcher through one LUT (runs/pnr-full.md, runs/dispatcher-ooc.md). |
+| Dispatcher paths left as they were | the insert grant reaches the reset and enable pins of every window entry (71 loads, 3 LUT levels) and stays among the worst core_clk paths (9.54 ns of 11.11 on seed 1 of the release 1.4 run). Writing the grant flat changed no figure. The commit hold, which fell below the target on one seed before release 1.3, now reaches the dispatcher through one LUT (runs/pnr-full.md, runs/dispatcher-ooc.md). |
 | Crossing check periods | flow/crossing_check.py still takes each clock's period from nextpnr's constraint; a wrong period would be caught by the clock check of flow/timing_report.py in the same step. |
 | Dispatch rule monitor outside RTL runs | the monitor probes RTL signal names, which the synthesized netlist does not keep, so it is left out of the netlist smoke test (`NETLIST`); the four-state run under Icarus has a top of its own (tb/kk_xcheck.sv) without it. Both runs still compare every verdict with the model. |
 | Dispatcher testbench gaps | short dispatch stops, short commits and store dones out of order across engines come from the dispatcher's interface, not from the core; the least loaded engine with no free half at a take whose binding has ended is not reached, and the record argues that the engines make it unreachable, so TB-2 is caught only through a full tracked list, in 4 of the 8 short runs; at most 8 of the 512 sets are used; sequence numbers wrap in one row of `make dispatcher-full` and in none of `make dispatcher`; the tag reference takes the replay room from the dispatcher itself; planted-fault rows 9 and 10 are shown equivalent at the sizes of the formal run (8 sets, a window of 4), row 10 under the queue's own no-overflow assertion as an assumption (runs/dispatcher-unit.md). |
@@ -160,9 +170,11 @@ These are the known issues. Work may land with them, and each has its reason.
 
 CI (`.ci/run`) runs lint, the Python tests, the pin check, the testbench CI
 set, the build of the four-state testbench, the engine and dispatcher
-testbenches, synthesis, packing for the device with `nextpnr-ecp5 --pack-only`,
-and the planted faults. On ae1606e it passed in 941 s on a clean checkout with
-an empty HOME, beside the release run. Place and route, the Murphi models, the
+testbenches, synthesis with its block RAM check, packing for the device with
+`nextpnr-ecp5 --pack-only`, and the planted faults. It passed in 811 s on a
+clean checkout of b31697c with an empty HOME, beside a place and route run;
+that commit differs from the release only in the PDPW16KD model's INITVAL
+parameters and in records. Place and route, the Murphi models, the
 equivalence checks, the four-state run, coverage, the netlist smoke test, the
 rate runs, the long dispatcher runs and the field image are outside CI.
 

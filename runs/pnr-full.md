@@ -534,7 +534,7 @@ not changed.
 
 ### Placement
 
-runs/placement.png shows the placement of seed 1 of run 15.
+runs/placement.png showed the placement of seed 1 of run 15 until release 1.4.
 
 ## Release 1.4
 
@@ -592,7 +592,30 @@ core_clk worst 102.08 MHz (build/pnr-seed2/current) against the floor of 102.5 M
 timing_report: the release rule is not met
 ```
 
-RELEASE_RUN_PLACEHOLDER
+Run 19 is the release run of `make full` from a clean checkout of 95bb33e
+(runs/release-1.4.md). Its netlist is that of run 18 (the synthesis key
+bf07811edea518b4 is the same), and every figure of the four seeds repeated.
+
+| Clock (target) | Release 1.3 (run 15) | Release 1.4 (run 19) |
+|---|---|---|
+| core_clk (90 MHz) | 101.79, 99.49, 105.57, 104.99 | 104.79, 102.08, 105.08, 103.52 |
+| sdram_clock (100 MHz) | 126.86, 130.29, 116.50, 128.19 | 128.85, 122.47, 122.00, 130.19 |
+| rx_sclk (150 MHz) | 178.32, 156.84, 176.12, 182.68 | 178.22, 159.29, 170.04, 165.65 |
+| tx_sclk (150 MHz) | 169.06, 174.61, 179.60, 183.35 | 183.52, 188.75, 182.52, 178.79 |
+| reg_clk (50 MHz) | 95.12, 85.44, 99.76, 90.51 | 92.28, 91.51, 94.24, 93.92 |
+| hold violations | 0 | 0 |
+| tightest crossing, core_clk to tx_sclk | 3.16 to 3.95 ns of 6.67 | 3.59 to 3.97 ns of 6.67 |
+| TRELLIS_COMB after packing | 46,356 | 45,499 |
+| TRELLIS_FF | 31,877 | 30,434 |
+| block RAMs | 139 of 208 | 141 of 208 (16 of them PDPW16KD) |
+
+core_clk is 8.2 % or more above the floor of 94.33 MHz. The design lost 857
+COMB sites and 1,443 flip-flops, mostly the old-word logic that yosys had
+built around the inferred RAMs of the engines and the tag pipeline.
+
+### Placement
+
+runs/placement.png shows the placement of seed 1 of run 19.
 
 ## Not covered
 
