@@ -245,10 +245,11 @@ of the broadcast and the trigger builder nothing in the first 128, and both
 read in every other cycle once the byte classes arrive. Counted from the cycle
 in which word 512 is at the engine's input, the trigger tables are complete
 after 275 cycles and the enable tables after 329. Both lie inside the 709
-cycles of the broadcast, so the tables are complete when the broadcast ends. The engine starts no scan until
-both builds have finished, and accepts, copies and loads jobs meanwhile. A
-``core`` reset writes nothing into the RAMs and rebuilds both tables from the
-parked words in 266 cycles, inside the 512 cycles of the tag clear.
+cycles of the broadcast, so the tables are complete when the broadcast ends.
+The engine starts no scan until both builds have finished, and accepts, copies
+and loads jobs meanwhile. A ``core`` reset writes nothing into the RAMs and
+rebuilds both tables from the parked words in 266 cycles, inside the 512
+cycles of the tag clear.
 
 Windows
 -------
