@@ -171,10 +171,9 @@ These are the known issues. Work may land with them, and each has its reason.
 CI (`.ci/run`) runs lint, the Python tests, the pin check, the testbench CI
 set, the build of the four-state testbench, the engine and dispatcher
 testbenches, synthesis with its block RAM check, packing for the device with
-`nextpnr-ecp5 --pack-only`, and the planted faults. It passed in 811 s on a
-clean checkout of b31697c with an empty HOME, beside a place and route run;
-that commit differs from the release only in the PDPW16KD model's INITVAL
-parameters and in records. Place and route, the Murphi models, the
+`nextpnr-ecp5 --pack-only`, and the planted faults. It passed in 818 s on a
+clean checkout of 30b0306, which holds the release and its records, with an
+empty HOME and the machine otherwise idle. Place and route, the Murphi models, the
 equivalence checks, the four-state run, coverage, the netlist smoke test, the
 rate runs, the long dispatcher runs and the field image are outside CI.
 

@@ -65,7 +65,9 @@ beside the place and route of run 18: lint, 485 Python tests, the pin check,
 the testbench CI set (101 passed, 0 failed), the four-state testbench build,
 the engine testbench (8 of 8 seeds and its two planted stalls), the
 dispatcher testbench (8 of 8 runs), synthesis, packing and 8 of 8 active
-planted faults caught, with rows 9 and 10 listed as equivalent.
+planted faults caught, with rows 9 and 10 listed as equivalent. It passed
+again in 818 s on 30b0306, which adds only records and documents to the
+release, with the machine otherwise idle.
 
 Not covered by the run: the pin timing of the link and the SDRAM, which
 nextpnr does not analyse; the golden-image fallback and the loading of
