@@ -5,7 +5,7 @@ SEEDS ?= 1 2 3 4
 RTL_FILES := $(shell cat rtl/files.f)
 CACHED := $(PYTHON) flow/cached.py
 
-.PHONY: test lint pytest tb engine dispatcher dispatcher-full icarus icarus-build synth pack pins mutants model full pnr coverage netlist-smoke rates golden-image field-image clean
+.PHONY: test lint pytest tb engine dispatcher dispatcher-full icarus icarus-build synth pack pins mutants model full pnr coverage netlist-smoke rates sdram-rates golden-image field-image clean
 
 # ci entry point
 test: lint pytest pins tb icarus-build engine dispatcher synth pack mutants
@@ -77,6 +77,9 @@ netlist-smoke: synth
 rates:
 	tb/run.sh rates
 
+sdram-rates:
+	tb/run.sh sdram-rates
+
 # the dispatcher alone, the long rows of its run record
 dispatcher-full:
 	tb/dispatcher/run.sh full
@@ -107,7 +110,7 @@ field-image:
 	@echo "GOLDEN is $(GOLDEN), neither release-1.0 nor current" >&2; exit 1
 endif
 
-full: model formal pnr coverage netlist-smoke rates icarus field-image dispatcher-full
+full: model formal pnr coverage netlist-smoke rates sdram-rates icarus field-image dispatcher-full
 
 clean:
 	rm -rf build/*

@@ -224,6 +224,11 @@ zero.
 Rates
 =====
 
+The figures below were measured by ``make sdram-rates``, which runs the
+context store alone on the release clocks with its cache port and the SDRAM
+model (run record SDRAM rates). Latencies run from the cycle in which the
+context store takes the request to the response at the core.
+
 .. list-table::
    :header-rows: 1
 
@@ -231,27 +236,28 @@ Rates
      - SDRAM cycles
      - Rate
    * - miss with write-back (EVICT then FILL), back to back, one bank or four
-     - 56 a miss
-     - 1.79 M misses/s, 228 MB/s of context traffic
-   * - one EVICT, request to response at the core, idle store
-     - 44
+     - 58 a miss, ACTIVE to ACTIVE 25 after the write and 33 after the read
+     - 1.72 M misses/s, 220 MB/s of context traffic
+   * - one EVICT, idle store
+     - 37
      -
-   * - one FILL, request to response at the core, idle store
-     - 45
+   * - one FILL, idle store
+     - 37
      -
    * - refresh overhead
-     - 7 of 1,560
-     - 0.45%
+     - 8 of 1,560, REFRESH to the next ACTIVE
+     - 0.51%
    * - clear of 262,144 contexts after configuration
-     - 22 a context
-     - about 58 ms
+     - 24 a context
+     - about 63 ms
 
 Both full-rate cases of the requirements need 0.98 M misses a second, each
-moving 128 bytes, which is 125 MB/s and 55% of the measured rate. A miss with
-write-back occupies the SDRAM for 41 of its 56 cycles. The other 15 cycles are
-the port B read and decode before the row opens, the capture pipeline and port B
-write after the last READ, and one idle cycle between jobs, and they leave
-room to overlap consecutive jobs if a later case needs it.
+moving 128 bytes, which is 125 MB/s and 57% of the measured rate. A miss with
+write-back occupies the SDRAM for 44 of its 58 cycles, 23 for the write and 21
+for the read. The other 14 cycles follow the write (2) and the read (12), in
+which the capture pipeline and the port B write finish and the next job's port
+B read and decode run before its row opens. They leave room to overlap
+consecutive jobs if a later case needs it.
 
 Reset of the sdram domain
 =========================

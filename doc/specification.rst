@@ -623,7 +623,9 @@ TRAIN, and the QSPI target ignores a transaction that starts during its reset.
        survive. Requests without a response are lost and the mover sends
        ``RESTARTED``, and the core issues every one of them again: ``EVICT``
        for ``EVICTING`` lines and ``FILL`` for ``FILL_PENDING`` lines. Traffic
-       continues without a link restart. Verdicts are only delayed.
+       continues without a link restart. Verdicts are only delayed. A reset
+       during the clear after configuration starts the clear again from
+       context 0.
    * - ``reg`` (register, PLL A unlocked)
      - The QSPI target and the register file restart. The staging RAM keeps
        its contents and a running commit completes in the core domain.
@@ -640,12 +642,11 @@ Budgets
 =======
 
 The figures below derive the main sizes. Figures of the SDRAM part are
-assumed. The SDRAM rates are those of the controller as built. A miss with its
-write-back occupied 56 cycles of 100 MHz in the unit test of the context store,
-and the third cycle that tRCD and tRP now take adds one cycle to each of its
-two activations, so a miss takes 58 cycles and misses can be served at
-1.72 M/s, or 220 MB/s of context traffic. That is below the 280 MB/s that the
-requirements expect of the part.
+assumed. The SDRAM rates are those measured on the controller as built, in the
+rate table of the SDRAM interface timing document. A miss with its write-back
+takes 58 cycles of 100 MHz, so misses can be served at 1.72 M/s, or 220 MB/s
+of context traffic. That is below the 280 MB/s that the requirements expect of
+the part.
 
 Link and ingress
 ----------------

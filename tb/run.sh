@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: tb/run.sh ci | all | mutant | engine | coverage [percent] | netlist | rates | selftest | scenario ...
+# usage: tb/run.sh ci | all | mutant | engine | coverage [percent] | netlist | rates | sdram-rates | selftest | scenario ...
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -613,6 +613,37 @@ case $mode in
       fi
     done
     echo "engine: $seeds_passed of $(wc -w <<<"$seeds") seeds passed, runs took $(($(date +%s) - start)) s"
+    ;;
+
+  sdram-rates)
+    # the context store alone on the release clocks; the figures of the SDRAM
+    # rate table, and a wrong ACTIVE count for the clear must fail
+    rates=$build/sdram_rates
+    mkdir -p "$rates"
+    sources=$(grep -E '^rtl/(common|mem)/' "$root/rtl/files.f" | sed "s|^|$root/|")
+    # shellcheck disable=SC2086
+    if ! "${verilate[@]}" --top-module context_store_rates -Mdir "$rates/obj" $sources "$root/rtl/top/clock_gen.sv" \
+        "$root"/sim/prims/*.sv "$root/tb/models/sdram_model.sv" "$root/tb/unit/context_store_rates.sv" \
+        -o context_store_rates >"$logs/sdram_rates.build.log" 2>&1; then
+      grep -m 20 "%Error" "$logs/sdram_rates.build.log"
+      abort "context_store_rates does not build, see $logs/sdram_rates.build.log"
+    fi
+    timeout 300 "$rates/obj/context_store_rates" >"$logs/sdram_rates.log" 2>&1
+    grep -vE '^(- |$)' "$logs/sdram_rates.log"
+    if grep -q "^context_store_rates : passed" "$logs/sdram_rates.log" && ! grep -q "%Error" "$logs/sdram_rates.log"; then
+      passed=$((passed + 1))
+    else
+      echo "FAIL context_store_rates, see $logs/sdram_rates.log"
+      failed=$((failed + 1))
+    fi
+    if timeout 300 "$rates/obj/context_store_rates" +expect_clear=2047 >"$logs/sdram_rates.wrong.log" 2>&1 \
+        && grep -q "^context_store_rates : FAILED" "$logs/sdram_rates.wrong.log"; then
+      echo "pass context_store_rates +expect_clear=2047 fails as it must"
+      passed=$((passed + 1))
+    else
+      echo "FAIL context_store_rates +expect_clear=2047 did not fail, see $logs/sdram_rates.wrong.log"
+      failed=$((failed + 1))
+    fi
     ;;
 
   -*)
