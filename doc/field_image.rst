@@ -102,7 +102,8 @@ Registers
      - FLASH_ADDRESS
      - RW
      - [23:0] byte address in the flash. A completed read or program leaves it
-       at the byte after the last one transferred.
+       at the byte after the last one transferred. Other operations leave it
+       unchanged.
    * - ``16'h0201``
      - FLASH_LENGTH
      - RW
@@ -141,7 +142,8 @@ Operations
      - Accepted when
    * - 1
      - read
-     - ``03h``, address, FLASH_LENGTH bytes into FLASH_DATA
+     - ``03h``, address, FLASH_LENGTH bytes into FLASH_DATA. The bytes after
+       the last one in its last word are undefined, and later words are kept.
      - FLASH_LENGTH is 1 to 256
    * - 2
      - page program
@@ -163,12 +165,14 @@ Operations
      - always
    * - 6
      - read ID
-     - ``9Fh``, three bytes into FLASH_DATA word 0, bits 31:8
+     - ``9Fh``, three bytes into FLASH_DATA word 0, bits 31:8. Bits 7:0 of
+       word 0 read 0 and the other words are kept.
      - always
 
 A rejected operation sends nothing to the flash. A bad code, a bad length or a
 program that crosses a page end sets ``command_error``. A program or erase at a
-protected address sets ``protect_error``. The master never sends a chip erase
+protected address sets ``protect_error``. An operation that breaks both rules
+sets both bits. The master never sends a chip erase
 or a status register write, so the flash's own protection bits cannot be
 changed from the host either.
 

@@ -468,6 +468,9 @@ Sequence numbers and both credit counts restart from 0 at both ends. The host
 fails every frame that has no verdict. Every link restart advances the rule
 generation (see the specification under Rule commit and generation), so every flow restarts from its
 initial state on its next packet, with the restart flag in its verdict.
+An event that would restart the link while the card is already restarting,
+before it trains again, joins that restart, so LINK_RESTARTS and GENERATION
+advance once.
 
 A loss of the forwarded clock is found by counting ``rx_sclk`` edges in the
 ``ref`` domain. No edge in 16 reference cycles (640 ns) is a loss. Either a
@@ -505,18 +508,57 @@ sent four bits at a time on IO3 to IO0, most significant nibble first.
      - the host releases IO, the target starts driving
    * - Data
      - 8 per word
-     - any number of words; the address increments after each word
+     - any number of words; the address increments after each word and wraps
+       from ``16'hFFFF`` to ``16'h0000``
 
 A partial word at the end of a write is discarded. An unknown command is
 ignored until CS_N rises. SCK high, SCK low and CS_N high must each last at
 least 40 ns (two ``reg`` cycles), so that the synchronizers see every level.
+
+Read data must cross the synchronizer and reach the host within one SCK
+period. The first synchronizer flop takes the SCK rising edge that launches a
+nibble on the next ``reg`` edge, or one edge later when it resolves late, and
+the target's IO flops change two ``reg`` cycles after that, 40 to 80 ns after
+the edge reached the pin. The host samples the nibble on the next rising edge,
+one SCK period later at its own pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Value
+     - Source
+   * - SCK from the host's pin to the card's pin
+     - 1 ns
+     - assumed
+   * - SCK edge to read data in the target's IO flops, latest
+     - 80 ns
+     - derived, up to four ``reg`` cycles
+   * - IO flop to pin, fabric routing and LVCMOS33 output buffer
+     - 10 ns
+     - assumed
+   * - IO from the card's pin to the host's pin
+     - 1 ns
+     - assumed
+   * - host input setup
+     - 5 ns
+     - assumed
+   * - sum, the shortest SCK period
+     - 97 ns
+     -
+
+The port therefore supports SCK up to 10 MHz (100 ns, 3 ns of margin) with
+SCK high and SCK low each at least 40 ns. A nibble holds at the host's pin for
+at least 40 ns after the next rising edge, which covers the hold time of any
+common host.
 
 A write to RESET holds each domain whose bit is set in reset for 32 ``reg``
 cycles (640 ns), after which the domain leaves reset through its own
 synchronizer. A ``reg`` reset requested this way ends within 1 µs of the last
 rising SCK edge of the RESET word. The target does not drive IO while it is in
 reset, and the words that follow the RESET word in the same transaction are
-not written.
+not written. Bits written together reset their domains together, with one
+link restart and one advance of GENERATION.
 
 Register map
 ============
@@ -596,7 +638,7 @@ Register map
    * - ``16'h1000`` to ``16'h12C4``
      - RULE_STAGING
      - RW
-     - rule image words 0 to 708, see Rule staging
+     - rule image words 0 to 708, see Rule staging; 0 after configuration
 
 Reads of unmapped addresses return 0 and writes to them are ignored.
 Write-only registers and the bits that a register does not define also read 0,
@@ -674,7 +716,9 @@ and generation. Its configuration value is 1. The restart of the ``core``
 domain at configuration advances it once before the link can first come up,
 so the host reads 2 once ``link_up`` is first set. A commit advances it by 1
 before ``commit_busy`` clears. A link restart advances it by 1, and so does a
-``core`` reset together with the link restart that it causes.
+``core`` reset together with the link restart that it causes. A link restart
+before the link first comes up advances it as well, and LINK_RESTARTS does not
+count it.
 
 Link status
 -----------
@@ -741,30 +785,32 @@ clock domain and reaches the register within 1 µs.
      - every context load or write-back with an uncorrectable word
    * - ``16'h0106``
      - LOOKUPS
-     - every descriptor taken into the dispatch window
+     - every descriptor that the dispatcher takes, a frame-error one included
    * - ``16'h0107``
      - FILLS
      - every fill asked of the mover, including those issued again after an
-       ``sdram`` reset
+       ``sdram`` reset, counted when the mover takes the request, so one lost
+       to a link restart or a ``core`` reset is counted as well
    * - ``16'h0108``
      - EVICTIONS
      - every write-back asked of the mover, including those issued again
-       after an ``sdram`` reset
+       after an ``sdram`` reset, counted when the mover takes the request, so
+       one lost to a link restart or a ``core`` reset is counted as well
    * - ``16'h0109``
      - SDRAM_REFRESHES
      - every AUTO REFRESH command, those of the initialization after configuration and after an ``sdram`` reset included
    * - ``16'h010A``
      - MOVER_RESTARTS
-     - every ``RESTARTED`` from the mover
+     - every initialisation of the SDRAM that completes: 1 after
+       configuration, and one for each ``sdram`` reset, where a reset during
+       an earlier reset's reinitialisation adds one for both
 
-The SDRAM initialization after configuration ends with a ``RESTARTED`` as
-well, so MOVER_RESTARTS reads 1 once ``store_ready`` is set, and each
-``sdram`` reset adds one.
+MOVER_RESTARTS reads 1 once ``store_ready`` is set.
 
-The miss rate is FILLS divided by LOOKUPS, except across an ``sdram`` reset.
-A load or a write-back counts once however many of its words had errors. A
-write-back is counted when its acknowledge reaches the core, so one whose
-acknowledge is lost to a reset is not counted.
+The miss rate is FILLS divided by LOOKUPS, except across a reset or a link
+restart. A load or a write-back counts once in the ECC counters however many
+of its words had errors. There a write-back is counted when its acknowledge
+reaches the core, so one whose acknowledge is lost to a reset is not counted.
 
 Error injection
 ---------------
@@ -798,7 +844,8 @@ beat 1. Within a stored word, bits 63 to 0 are the data, bits 70 to 64 the
 check bits and bit 71 the overall parity. A bit number of 72 or more flips
 nothing. One position in a word gives a corrected word. Two positions in the
 same word give an uncorrectable word, and two positions in different words give
-two corrected words.
+two corrected words. A position named in both INJECT_FIRST and INJECT_SECOND
+is flipped once.
 
 Writing INJECT_CONTROL with ``ARM`` set copies INJECT_FIRST, INJECT_SECOND,
 ``KIND`` and ``SECOND`` and arms the injection. The copy is used, so the
@@ -848,6 +895,10 @@ Where requests meet
      - The commit completes in the core domain whatever the cycle of the
        reset, word 644 is cleared, and a register access in the first
        ``reg`` cycle after the reset is served as usual.
+   * - A commit request and a ``core`` reset, a link restart, or an ``rx`` or
+       ``tx`` reset
+     - The commit completes once. GENERATION advances once for it and once for
+       the restart, and every engine holds the new image.
    * - A write to RULE_STAGING word 644 and the clear at the end of a commit
      - Never in one cycle, because the clear is made while ``commit_busy``
        is set and writes are dropped then. A write accepted after the commit
