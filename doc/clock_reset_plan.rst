@@ -202,6 +202,16 @@ Crossing list
      - ``core_clk``
      - ``store_ready``
      - two-flop synchronizer, quasi-static
+   * - ``sdram_clk``
+     - ``core_clk``
+     - ``sdram`` reset, into the core side of the context store, which drops
+       the held mover request and waits for ``RESTARTED``
+     - two-flop synchronizer on a level held for the whole reset
+   * - ``core_clk``
+     - ``sdram_clk``
+     - ``core`` reset or core flush, into the mover, which stops taking
+       requests and owes ``RESTARTED``
+     - two-flop synchronizer on the OR of the two levels, see below
    * - ``core_clk``, ``sdram_clk``
      - each other
      - cache line data
@@ -251,6 +261,16 @@ Crossing list
      - ``reg_clk``
      - event counters
      - Gray-coded counts, two-flop synchronizers
+
+The OR ahead of the ``core`` reset synchronizer into the ``sdram`` domain is
+the only logic before a synchronizer in the design. It cannot glitch, because
+its two inputs never change in opposite directions at once. The flush is a
+register that a copy of the same reset clears synchronously, so it is 0
+whenever ``core_reset`` falls, which happens only at a ``core_clk`` edge. A
+``core_reset`` that rises while the flush is set leaves the output high. A
+flush that ends shortly before a ``core_reset`` rises gives a short low, which
+is a real state of the two levels, and the mover takes either outcome of
+sampling it as a flush followed by a reset.
 
 Commit handshake
 ----------------
