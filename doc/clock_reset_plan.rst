@@ -232,7 +232,9 @@ Crossing list
      - ``reg_clk``
      - LINK_STATUS and LINK_SKEW fields
      - two-flop synchronizers, quasi-static; a field changes at most once per
-       marker while the receiver trains and holds once it is trained
+       marker while the receiver trains and holds once it is trained. The
+       source flip-flops are cleared asynchronously by ``rx_reset``, so the
+       fields fall to 0 also while ``rx_sclk`` is stopped
    * - ``reg_clk``
      - ``core_clk``, ``sdram_clk``
      - ECC injection request and its 23-bit setting
