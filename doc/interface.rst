@@ -914,9 +914,12 @@ Where requests meet
        Every flow restarts on its first packet after the commit.
    * - A credit record and a verdict record
      - Their order on the link is free.
-   * - A read of LINK_STATUS or LINK_SKEW while the receiver trains
+   * - A read of LINK_STATUS or LINK_SKEW while the receiver trains or the
+       ``rx`` domain enters reset
      - Each bit crosses into the ``reg`` clock on its own, so a read taken
-       while a marker changes the result can mix the old and new fields. The
+       while a marker changes the result, or in the two or three ``reg``
+       cycles in which the reset's clear crosses, can mix the old and new
+       fields. The
        fields hold still while every marker gives the same result and once
        the receiver is trained.
    * - The first QSPI transaction after a ``reg`` reset
