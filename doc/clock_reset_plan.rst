@@ -262,13 +262,22 @@ would then hold done for a single core cycle (11.1 ns), which a 50 MHz
 synchronizer misses in about 45 % of phases. The count clear of word 644 and
 the update of RULE_STATUS both depend on that done.
 
-The core changes the outcome bus in the cycle in which it raises done and
-holds it until the next outcome. The ``reg`` side copies the bus into
-RULE_STATUS in the first cycle in which the synchronized done is high, at
-least two ``reg`` cycles (40 ns) after the bus last changed, and the same
-sample decides whether word 644 is cleared. The bus falls in the
-``core_clk`` to ``reg_clk`` pair, whose bound of 11.11 ns is far inside that
-margin.
+A ``core`` reset before the outcome of a commit starts the commit again from
+the check, because the request is still held. The outcome (a refusal, or the
+advance of the generation) marks the request as served in a core register that
+has no reset and is cleared when the request falls. While it is set, a ``core``
+reset keeps done high instead of clearing it, so a reset that lands before the
+``reg`` side has taken done neither repeats the commit nor advances the
+generation again. The generation then moves by 1 for the commit and by 1 for
+the link restart that the reset causes, wherever the reset lands.
+
+The core changes the outcome bus in the cycle in which it raises done, or one
+cycle before when a ``core`` reset lands on the outcome, and holds it until the
+next outcome. The ``reg`` side copies the bus into RULE_STATUS in the first
+cycle in which the synchronized done is high, at least two ``reg`` cycles
+(40 ns) after the bus last changed, and the same sample decides whether word
+644 is cleared. The bus falls in the ``core_clk`` to ``reg_clk`` pair, whose
+bound of 11.11 ns is far inside that margin.
 
 Asynchronous FIFO flush
 -----------------------

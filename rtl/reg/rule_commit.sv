@@ -62,6 +62,28 @@ module rule_commit
 
   assign refuse = count_above_32 || position_out_of_range || positions_not_ascending;
 
+  // outcome events, taken in reset as well
+  logic refused, committed;
+
+  assign refused = state == CHECK && check_step == 6'(CHECK_CYCLES - 1) && refuse;
+  assign committed = state == ADVANCE;
+
+  // served request
+  // Set by the outcome and cleared once the request falls, with no reset. A
+  // core reset that lands after the outcome but before the reg side has taken
+  // done keeps done high through the reset, because the request is still held
+  // and would otherwise run the commit, and advance the generation, again.
+  /* verilator lint_off PROCASSINIT */
+  logic served = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+  logic keep_done;
+
+  always_ff @(posedge clk)
+    if (!request) served <= 1'b0;
+    else if (refused || committed) served <= 1'b1;
+
+  assign keep_done = served && request;
+
   always_ff @(posedge clk) begin
     entry_valid <= 1'b0;
 
@@ -93,9 +115,9 @@ module rule_commit
   // commit sequence
   always_ff @(posedge clk)
     if (reset) begin
-      state <= IDLE;
-      active <= 1'b0;
-      done <= 1'b0;
+      state <= keep_done ? DONE : IDLE;
+      active <= keep_done;
+      done <= keep_done;
       commit_stop <= 1'b0;
       read_valid <= 1'b0;
       config_write <= 1'b0;
@@ -177,9 +199,9 @@ module rule_commit
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk)
-    if (state == CHECK && check_step == 6'(CHECK_CYCLES - 1) && refuse)
+    if (refused)
       status_value <= {positions_not_ascending, position_out_of_range, count_above_32, 1'b1, 2'b00, status_value[5:0]};
-    else if (state == ADVANCE)
+    else if (committed)
       status_value <= {6'd0, event_count};
 
   assign status = status_value;
@@ -193,7 +215,7 @@ module rule_commit
   logic [1:0] increment;
   logic wrap;
 
-  assign increment = {1'b0, state == ADVANCE} + {1'b0, generation_advance};
+  assign increment = {1'b0, committed} + {1'b0, generation_advance};
   assign wrap = &generation_value[31:1] && (generation_value[0] || increment[1]);
 
   always_ff @(posedge clk)
