@@ -274,18 +274,19 @@ module flash_master #(
       if (!busy && length_write) length <= write_data[8:0];
 
       unique case (state)
+        // each check sets its own error, so one command can set both
         IDLE:
-          if (command_write)
-            if (!operation_valid) begin
-              command_error <= 1'b1;
-            end else if (writes_flash && block_protected) begin
-              protect_error <= 1'b1;
-            end else begin
+          if (command_write) begin
+            if (!operation_valid) command_error <= 1'b1;
+            if (writes_flash && block_protected) protect_error <= 1'b1;
+
+            if (operation_valid && !(writes_flash && block_protected)) begin
               operation <= requested;
               stage <= STAGE_START;
               gap <= 4'(GAP_CYCLES);
               state <= GAP;
             end
+          end
 
         GAP:
           if (gap != 4'(GAP_CYCLES)) begin
