@@ -634,7 +634,11 @@ dispatch reaches its engine, every engine finishes its queued jobs and its
 stores. Then the dispatcher, copier, reorder buffer, cache port A and the core
 side of the context store are reset for 16 cycles, the ingress free list is
 rebuilt, the generation advances, and the core reports the restart done to the
-link.
+link. No job reaches an engine or the copier after the drain, with one
+exception. The drain does not hold the dispatcher's path for frames with a bad
+CRC, and the unit resets are registered, so in the first of the 16 cycles the
+copier can still take the free-only job of such a frame. The flush drops that
+job, and the rebuilt free list holds its blocks again.
 
 Budgets
 =======

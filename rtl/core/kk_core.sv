@@ -362,10 +362,18 @@ module kk_core
   );
 
 `ifndef SYNTHESIS
-  // the units that take jobs are flushed from the cycle after FLUSH is entered
+  // The units that take jobs are flushed from the cycle after FLUSH is entered.
+  // The dispatcher's frame error path is not held by the drain, so the copier
+  // can still take a free-only job in the first FLUSH cycle. That job is
+  // dropped by the flush, and the rebuild returns its blocks.
+  logic flush_first_cycle, copy_job_taken;
+
+  assign flush_first_cycle = restart_state == FLUSH && flush_count == '0;
+  assign copy_job_taken = copy_job_valid && copy_job_ready && !(flush_first_cycle && copy_job.free_only);
+
   always_ff @(posedge clk)
     if (sequencer_reset_seen && !sequencer_reset && (restart_state == FLUSH || restart_state == REBUILD))
-      assert (!(|(job_valid & job_ready)) && !(copy_job_valid && copy_job_ready))
+      assert (!(|(job_valid & job_ready)) && !copy_job_taken)
       else $error("kk_core: a job reached an engine or the copier after the drain of a restart");
 `endif
 
