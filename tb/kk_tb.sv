@@ -1030,7 +1030,8 @@ module kk_tb
       "commit_reg_reset": commit_reg_reset(argument);
 `endif
       "link_restart":
-        if (restart_by_verdict_error) begin
+        if (clock_stop_us > 0.0) stop_clock_reading_link_status();
+        else if (restart_by_verdict_error) begin
           realtime start;
           int restarts_before;
           $display("kk_tb: %0.3f ns: bit error on the card's lanes in the next verdict record", $realtime);
@@ -1553,6 +1554,7 @@ module kk_tb
   endtask
 
 `include "register_checks.svh"
+`include "restart_checks.svh"
 
   // run
   initial begin
