@@ -1031,6 +1031,7 @@ module kk_tb
 `endif
       "link_restart":
         if (clock_stop_us > 0.0) stop_clock_reading_link_status();
+        else if (restart_sweep) restart_after_frame_pair();
         else if (restart_by_verdict_error) begin
           realtime start;
           int restarts_before;
@@ -1688,6 +1689,7 @@ module kk_tb
       else passed++;
     end
 
+    if (restart_sweep) check_restart_sweep();
     check_outcomes(sent);
 `ifndef NETLIST
     check_window_paths(sent);

@@ -12,6 +12,7 @@ REPOSITORY = Path(__file__).resolve().parents[2]
 CASES = REPOSITORY / "tests" / "cases"
 WAYS = 4
 SETS = 512
+INGRESS_BLOCKS = 768
 
 
 class ScenarioError(ValueError):
@@ -151,6 +152,8 @@ SCENARIOS = {
                                         expect=["match", "restarted", "refused_in_window"]),
     "windows_full_table": Scenario(rules="windows_far.rules", frames=20, sizes=[16, 64, 120], flows=4,
                                    scripted="full_table", expect=["match", "far_window"]),
+    "restart_drain": Scenario(frames=56, sizes=[1500, 2048], flows=5, flow_start=0.1, scripted="restart_drain",
+                              expect=["bad_crc", "match"]),
     "reg_reset_commit_end": Scenario(rules="windows_edges.rules", second_rules="windows_second.rules", windows=True,
                                      frames=40, sizes=[16, 64, 120], flows=5,
                                      phases=["commit reg_reset@-1", "recommit reg_reset@0", "commit reg_reset@1"],
@@ -853,6 +856,30 @@ def _dr01_script(writer, rng, flows):
                             f"{broken.rule_bitmap:#06x} and {resumed.rule_bitmap:#06x}")
 
 
+# Each link restart follows a 2,048-byte frame and a short one, both with a bad
+# CRC and sent back to back with no other traffic. The testbench sweeps the
+# start of each restart from the short frame's last word.
+DRAIN_RESTARTS = 42
+DRAIN_SHORT = 24
+
+
+def _restart_drain_script(writer, rng, flows):
+    for _ in range(DRAIN_RESTARTS):
+        writer.frame(flows[0], bytes(rng.randrange(256) for _ in range(frames.MAX_LENGTH)), bad_crc=True)
+        writer.frame(flows[1], bytes(rng.randrange(256) for _ in range(DRAIN_SHORT)), bad_crc=True)
+        writer.phase("link_restart")
+        writer.model.link_restart()
+
+
+# The free list hands out blocks in the order in which they return, so the
+# frames after the last restart take every ingress block at least twice.
+def _check_block_use(writer, scenario):
+    blocks = sum(-(-len(record[1]) // 64) for record in writer.records[-scenario.frames:])
+    if blocks < 2 * INGRESS_BLOCKS:
+        raise ScenarioError(f"{writer.name}: the frames after the last restart take {blocks} ingress blocks, "
+                            f"fewer than twice the {INGRESS_BLOCKS} of the ingress buffer")
+
+
 def _eviction_script(writer, flows):
     one, two, three, four, five = flows[:WAYS + 1]
 
@@ -1042,7 +1069,11 @@ def generate(name, scenario, seed, rules_dir=CASES, frame_count=None, limit=4096
         _carry_script(writer, rng, scenario, flows, streams)
     if scenario.scripted == "full_table":
         _far_flows(writer, rng, limit)
+    if scenario.scripted == "restart_drain":
+        _restart_drain_script(writer, rng, flows)
     _random_traffic(writer, rng, scenario, scenario.frames, flows, streams, cold)
+    if scenario.scripted == "restart_drain":
+        _check_block_use(writer, scenario)
 
     poisoned = 0
     injected = {"writeback": 0, "fill": 0}
