@@ -101,7 +101,7 @@ Every crossing is one of three structures: an asynchronous FIFO with
 Gray-coded pointers, a dual-clock block RAM whose ownership is handed over by
 such a FIFO or a handshake, or a two-flop synchronizer on a quasi-static or
 handshaked signal. The SDRAM clock and its capture clock come from one PLL
-with a fixed phase, so their paths are timed by the SDRAM interface budget
+with a fixed phase, so their paths are bounded by the SDRAM interface budget
 instead.
 
 Routed delay bounds
@@ -115,8 +115,11 @@ receiver can sample bits of two different steps and see a value that the
 count never held. Such a crossing is bounded by the shorter of the two
 periods. Every place-and-route run checks the worst routed path of each pair
 of clocks against the bound of the pair, which bounds every path of that pair.
-A pair that the check does not know is an error, and so is a Gray pair that
-the report lacks.
+The two fixed-phase transfers between ``sdram_clk`` and
+``sdram_capture_clk`` are checked against the budgets of the SDRAM interface
+timing document, Transfers between the two clocks (3.77 ns out, 5.53 ns back).
+A pair that the check does not know is an error, and so is a Gray or
+fixed-phase pair that the report lacks.
 
 .. list-table::
    :header-rows: 1

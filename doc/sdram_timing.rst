@@ -163,8 +163,8 @@ The DQ registers take their data and enables from ``sdram_clk`` flip-flops and
 return read data to one. These are register to register transfers between two
 outputs of PLL A with a fixed phase, so they have a budget but no
 synchronizer. nextpnr does not know the phase and reports them as cross-domain
-paths without a requirement, so the routed delays are compared with the
-budget by hand.
+paths without a requirement, so the crossing check of every place-and-route
+run compares their routed delays with the budget.
 
 .. list-table::
    :header-rows: 1

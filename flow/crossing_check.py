@@ -7,8 +7,8 @@ arrive within one period of its receiving clock. A Gray-coded pointer or
 count can step on every source edge, so its bits must arrive within the
 shorter of the two periods, or the receiver can sample bits of two different
 steps. Every pair of clocks must be declared as one or the other, and a pair
-of clocks from one PLL with a fixed phase is timed by the interface's own
-budget instead.
+of clocks from one PLL with a fixed phase is bounded by the interface's own
+budget instead, in both directions.
 """
 import argparse
 import json
@@ -43,8 +43,13 @@ LEVEL_PAIRS = {
     ("tx_sclk", "ref_clk"),
 }
 
-# the SDRAM I/O registers run on a phase-shifted copy of the SDRAM clock
-PHASE_RELATED = {frozenset({"sdram_clock", "sdram_capture_clk"})}
+# The SDRAM I/O registers run on a phase-shifted copy of the SDRAM clock. The
+# bounds are the budgets of the SDRAM interface timing document, Transfers
+# between the two clocks: PHASE - tCLK - 0.1 ns setup out, T - PHASE - tCLK back.
+PHASE_PAIRS = {
+    ("sdram_clock", "sdram_capture_clk"): 3.77,
+    ("sdram_capture_clk", "sdram_clock"): 5.53,
+}
 
 
 def clock_name(event):
@@ -80,13 +85,13 @@ def check(report_path):
         delay = sum(step["delay"] for step in path["path"])
         ends = f'{path["path"][0]["from"]["cell"]} to {path["path"][-1]["to"]["cell"]}'
         seen.add((source, sink))
-        if frozenset({source, sink}) in PHASE_RELATED:
-            rows.append((source, sink, "fixed phase", delay, None, "in the interface budget", ends))
-            continue
-        for clock in (source, sink):
-            if clock not in periods:
-                fail(f"no period for the clock {clock}")
-        if (source, sink) in GRAY_PAIRS:
+        if (source, sink) not in PHASE_PAIRS:
+            for clock in (source, sink):
+                if clock not in periods:
+                    fail(f"no period for the clock {clock}")
+        if (source, sink) in PHASE_PAIRS:
+            kind, bound = "fixed phase", PHASE_PAIRS[(source, sink)]
+        elif (source, sink) in GRAY_PAIRS:
             kind, bound = "Gray", min(periods[source], periods[sink])
         elif (source, sink) in LEVEL_PAIRS:
             kind, bound = "level", periods[sink]
@@ -97,17 +102,16 @@ def check(report_path):
         rows.append((source, sink, kind, delay, bound, verdict, ends))
     if not rows:
         fail(f"{report_path} reports no clock crossing")
-    missing = sorted(GRAY_PAIRS - seen)
+    missing = sorted((GRAY_PAIRS | PHASE_PAIRS.keys()) - seen)
     if missing:
-        fail(f"{report_path} has no path for the Gray crossings " +
+        fail(f"{report_path} has no path for the crossings " +
              ", ".join(f"{source} to {sink}" for source, sink in missing))
 
     print(f"crossings of {report_path}")
     print("| from | to | kind | worst routed path (ns) | bound (ns) | result | path |")
     print("|---|---|---|---|---|---|---|")
     for source, sink, kind, delay, bound, verdict, ends in rows:
-        bound_text = "" if bound is None else f"{bound:.2f}"
-        print(f"| {source} | {sink} | {kind} | {delay:.2f} | {bound_text} | {verdict} | {ends} |")
+        print(f"| {source} | {sink} | {kind} | {delay:.2f} | {bound:.2f} | {verdict} | {ends} |")
     return failed
 
 
