@@ -3,6 +3,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+import pytest
+
 ROOT = Path(__file__).resolve().parents[2]
 
 # lines of a routed nextpnr 0.11.1 log of the whole design, seed 1; the two
@@ -188,6 +190,50 @@ def test_crossing_check_needs_its_sections(tmp_path):
         target = tmp_path / name
         target.write_text(text)
         assert run("crossing_check.py", target).returncode != 0
+
+
+# the SDRAM interface timing budget: write data and enables 3.77 ns, read data 5.53 ns
+def test_crossing_check_bounds_the_fixed_phase_pair(tmp_path):
+    result = run("crossing_check.py", CROSSING_CASE)
+    assert result.returncode == 0, result.stderr
+    assert "| sdram_clock | sdram_capture_clk | fixed phase | 1.63 | 3.77 | PASS |" in result.stdout
+    assert "| sdram_capture_clk | sdram_clock | fixed phase | 1.20 | 5.53 | PASS |" in result.stdout
+
+
+def test_crossing_check_fails_late_write_data(tmp_path):
+    result = run("crossing_check.py", crossing_report(tmp_path, 3.80, "sdram_clock", "sdram_capture_clk"))
+    assert result.returncode != 0
+    assert "| sdram_clock | sdram_capture_clk | fixed phase | 3.80 | 3.77 | FAIL |" in result.stdout
+    assert "| sdram_capture_clk | sdram_clock | fixed phase | 1.20 | 5.53 | PASS |" in result.stdout
+
+
+def test_crossing_check_fails_late_read_data(tmp_path):
+    result = run("crossing_check.py", crossing_report(tmp_path, 5.60, "sdram_capture_clk", "sdram_clock"))
+    assert result.returncode != 0
+    assert "| sdram_capture_clk | sdram_clock | fixed phase | 5.60 | 5.53 | FAIL |" in result.stdout
+    assert "| sdram_clock | sdram_capture_clk | fixed phase | 1.63 | 3.77 | PASS |" in result.stdout
+
+
+# a read path of 5 ns is inside the read budget but not the write budget, so
+# the two directions must not share one bound
+def test_crossing_check_keeps_each_direction_to_its_own_bound(tmp_path):
+    result = run("crossing_check.py", crossing_report(tmp_path, 5.00, "sdram_capture_clk", "sdram_clock"))
+    assert result.returncode == 0, result.stderr
+    assert "| sdram_capture_clk | sdram_clock | fixed phase | 5.00 | 5.53 | PASS |" in result.stdout
+
+
+@pytest.mark.parametrize("source, sink", [("sdram_clock", "sdram_capture_clk"), ("sdram_capture_clk", "sdram_clock")])
+def test_crossing_check_fails_a_missing_fixed_phase_direction(tmp_path, source, sink):
+    report = json.loads(CROSSING_CASE.read_text())
+    kept = [path for path in report["critical_paths"]
+            if not (path["from"].endswith("$" + source) and path["to"].endswith("$" + sink))]
+    assert len(kept) == len(report["critical_paths"]) - 1
+    report["critical_paths"] = kept
+    target = tmp_path / f"no_{source}_{sink}.json"
+    target.write_text(json.dumps(report))
+    result = run("crossing_check.py", target)
+    assert result.returncode != 0
+    assert "sdram_capture_clk" in result.stderr
 
 
 def release(*runs, floor="94.33"):
