@@ -1553,6 +1553,7 @@ module kk_tb
   endtask
 
 `include "register_checks.svh"
+`include "commit_flash_checks.svh"
 
   // run
   initial begin
@@ -1613,6 +1614,7 @@ module kk_tb
     if (register_checks) check_registers_at_start();
     load_image({vectors, ".image"});
     if ($test$plusargs("flash")) flash_exercise();
+    if ($test$plusargs("flash_protect")) flash_protect_checks();
     if (deskew_failure_lanes >= 0) begin
       check_deskew_failure();
       finish_run();
