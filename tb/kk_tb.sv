@@ -1023,7 +1023,7 @@ module kk_tb
     argument = phase_argument[phase];
     if (action == "link_restart" || (action == "reset" && argument inside {"rx", "tx", "core"})) restarts_expected++;
     case (action)
-      "commit": load_image(argument);
+      "commit": if ($test$plusargs("commit_core_reset")) commit_core_reset(phase, argument); else load_image(argument);
       "commit_in_traffic": commit_in_traffic(argument);
       "refuse": refuse_in_traffic(argument);
 `ifndef NETLIST

@@ -155,6 +155,8 @@ SCENARIOS = {
                                      frames=40, sizes=[16, 64, 120], flows=5,
                                      phases=["commit reg_reset@-1", "recommit reg_reset@0", "commit reg_reset@1"],
                                      expect=["match", "restarted"]),
+    "commit_core_reset": Scenario(frames=16, sizes=[500, 900], flows=10, order="round_robin",
+                                  phases=["commit core_reset", "recommit core_reset"] * 12, expect=["match", "restarted"]),
     "xcheck_evict": Scenario(frames=0, flows=WAYS + 1, layout="collide", flow_start=0.0, scripted="evict",
                              expect=["one_set", "cross_packet", "restarted", "bad_crc"], in_ci=False),
     "netlist_windows": Scenario(rules="windows_edges.rules", windows=True, frames=40, sizes=[64, 150], flows=2,
@@ -387,6 +389,14 @@ def with_positions(words, positions, count=None):
         address = rules.EVENT_POSITION_BASE + entry
         words[address] = (words[address] & ~0x1FFFF if entry < own else 0) | position
     words[rules.EVENT_COUNT_WORD] = len(positions) if count is None else count
+    return words
+
+
+def _closing_image(words):
+    """The image with one event at flow byte 1 that closes every rule, so that a flow
+    reports nothing beyond its first byte."""
+    words = with_positions(words, [1])
+    words[rules.EVENT_MASK_BASE] = 0xFFFF
     return words
 
 
@@ -1074,6 +1084,15 @@ def generate(name, scenario, seed, rules_dir=CASES, frame_count=None, limit=4096
                 writer.commit_reg_reset(f"{name}_b.image", second, cycles)
             else:
                 writer.commit_reg_reset(f"{name}.image", image, cycles)
+        elif kind in ("commit", "recommit") and action.split()[-1] == "core_reset":
+            if kind == "commit":
+                closing = _closing_image(image)
+                images[f"{name}_b.image"] = closing
+                writer.commit(f"{name}_b.image", closing)
+            else:
+                writer.commit(f"{name}.image", image)
+            writer.phase("reset", "core")
+            model.reset("core")
         elif action == "commit":
             second = rules.compile_rules(rules.read_rules(Path(rules_dir) / scenario.second_rules)).words
             images[f"{name}_b.image"] = second
