@@ -1023,7 +1023,7 @@ module kk_tb
     argument = phase_argument[phase];
     if (action == "link_restart" || (action == "reset" && argument inside {"rx", "tx", "core"})) restarts_expected++;
     case (action)
-      "commit": load_image(argument);
+      "commit": if ($test$plusargs("commit_core_reset")) commit_core_reset(phase, argument); else load_image(argument);
       "commit_in_traffic": commit_in_traffic(argument);
       "refuse": refuse_in_traffic(argument);
 `ifndef NETLIST
@@ -1556,6 +1556,7 @@ module kk_tb
 
 `include "register_checks.svh"
 `include "restart_checks.svh"
+`include "commit_flash_checks.svh"
 
   // run
   initial begin
@@ -1616,6 +1617,7 @@ module kk_tb
     if (register_checks) check_registers_at_start();
     load_image({vectors, ".image"});
     if ($test$plusargs("flash")) flash_exercise();
+    if ($test$plusargs("flash_protect")) flash_protect_checks();
     if (deskew_failure_lanes >= 0) begin
       check_deskew_failure();
       finish_run();
