@@ -209,8 +209,7 @@ module context_store
     EVICT_READ,
     SDRAM_WRITE,
     SDRAM_READ,
-    FILL_WRITE,
-    RESPOND
+    FILL_WRITE
   } state_t;
 
   state_t state;
@@ -219,6 +218,7 @@ module context_store
   logic [3:0] init_refreshes;
   logic [10:0] refresh_timer;
   logic refresh_due;
+  logic response_waiting;
   logic restart_owed, restart_from_reset;
   logic clearing;
   logic [CONTEXT_BITS-1:0] clear_index;
@@ -312,7 +312,7 @@ module context_store
   logic take_next;
 
   assign request_pop = !next_valid && !restart_owed && !core_flush_seen && cleared && !request_fifo_empty;
-  assign take_next = state == IDLE && !refresh_due && !restart_owed && cleared && next_valid;
+  assign take_next = state == IDLE && !refresh_due && !response_waiting && !restart_owed && cleared && next_valid;
 
   always_ff @(posedge sdram_clk)
     if (sdram_reset || core_flush_seen) next_valid <= 1'b0;
@@ -406,11 +406,18 @@ module context_store
         end
       end
 
+      // A due refresh goes ahead of a response that waits for room, because a
+      // core reset can hold the response FIFO full for as long as it lasts.
       IDLE: begin
         step <= '0;
         if (refresh_due)
           state <= REFRESH;
-        else if (restart_owed && !core_flush_seen) begin
+        else if (response_waiting) begin
+          if (!response_fifo_full) begin
+            response_push <= 1'b1;
+            response_waiting <= 1'b0;
+          end
+        end else if (restart_owed && !core_flush_seen) begin
           if (!response_fifo_full) begin
             response_push <= 1'b1;
             response_entry.kind <= KIND_RESTARTED;
@@ -494,7 +501,8 @@ module context_store
             response_entry.line <= job_line;
             response_entry.corrected <= job_corrected;
             response_entry.uncorrectable <= job_poisoned;
-            state <= RESPOND;
+            response_waiting <= 1'b1;
+            state <= IDLE;
           end
         end
       end
@@ -530,15 +538,10 @@ module context_store
           response_entry.line <= job_line;
           response_entry.corrected <= 1'b0;
           response_entry.uncorrectable <= 1'b0;
-          state <= RESPOND;
-        end
-      end
-
-      RESPOND:
-        if (!response_fifo_full) begin
-          response_push <= 1'b1;
+          response_waiting <= 1'b1;
           state <= IDLE;
         end
+      end
 
       default:
         state <= IDLE;
@@ -550,6 +553,7 @@ module context_store
       step <= '0;
       refresh_timer <= '0;
       refresh_due <= 1'b0;
+      response_waiting <= 1'b0;
       restart_owed <= 1'b1;
       restart_from_reset <= 1'b1;
       clearing <= 1'b0;
