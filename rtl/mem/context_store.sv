@@ -652,7 +652,7 @@ module context_store
 
   ODDRX1F clock_forward (.SCLK(sdram_clk), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(sdram_clk_out));
 
-  // counter event, initialization refreshes included
-  always_ff @(posedge sdram_clk) refresh_event <= (state == REFRESH || state == INIT_REFRESH) && step == 0;
+  // counter event, counted from the command register, which an sdram reset forces to NOP
+  always_ff @(posedge sdram_clk) refresh_event <= command_q == COMMAND_REFRESH;
 
 endmodule
