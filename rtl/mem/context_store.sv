@@ -38,6 +38,7 @@ module context_store
   output logic [31:0] sdram_dq_oe,
   input  logic [31:0] sdram_dq_in,
   output logic refresh_event,
+  output logic restart_event,
   input  logic inject_request,
   input  logic [22:0] inject_setting,
   output logic inject_done
@@ -652,7 +653,13 @@ module context_store
 
   ODDRX1F clock_forward (.SCLK(sdram_clk), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(sdram_clk_out));
 
-  // counter event, counted from the command register, which an sdram reset forces to NOP
-  always_ff @(posedge sdram_clk) refresh_event <= command_q == COMMAND_REFRESH;
+  // counter events
+  // A refresh is taken from the command register, which an sdram reset forces
+  // to NOP. A restart is an initialisation that completes, so a reset during
+  // an earlier reset's reinitialisation adds one for both.
+  always_ff @(posedge sdram_clk) begin
+    refresh_event <= command_q == COMMAND_REFRESH;
+    restart_event <= state == INIT_MODE && step == 5'(MRD_CYCLES - 1) && !sdram_reset;
+  end
 
 endmodule

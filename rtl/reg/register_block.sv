@@ -44,9 +44,9 @@ module register_block
   input  logic lookup_event = 1'b0,
   input  logic fill_event = 1'b0,
   input  logic eviction_event = 1'b0,
-  input  logic mover_restart_event = 1'b0,
   input  logic sdram_clk = 1'b0,
   input  logic sdram_refresh_event = 1'b0,
+  input  logic mover_restart_event = 1'b0,
 
   // error injection, held while a request is high
   output logic [22:0] inject_setting,
@@ -285,7 +285,7 @@ module register_block
   logic counter_hit;
 
   assign counter_clock = {
-    core_clk, sdram_clk, core_clk, core_clk, core_clk, core_clk, core_clk, core_clk, tx_sclk, rx_sclk, rx_sclk
+    sdram_clk, sdram_clk, core_clk, core_clk, core_clk, core_clk, core_clk, core_clk, tx_sclk, rx_sclk, rx_sclk
   };
   assign counter_event = {
     mover_restart_event, sdram_refresh_event, eviction_event, fill_event, lookup_event,

@@ -88,7 +88,7 @@ module kk_top
   logic link_restart, core_restart_done, link_up;
   logic [15:0] link_status;
   logic [31:0] link_lane_skew;
-  logic frame_event, bad_crc_event, verdict_event, refresh_event;
+  logic frame_event, bad_crc_event, verdict_event, refresh_event, mover_restart_event;
 
   host_link #(
     .BLOCK_CAP(BLOCK_CAP),
@@ -280,6 +280,7 @@ module kk_top
     .sdram_dq_oe(sdram_dq_oe),
     .sdram_dq_in(sdram_dq_in),
     .refresh_event(refresh_event),
+    .restart_event(mover_restart_event),
     .inject_request(inject_mover_request),
     .inject_setting(inject_setting),
     .inject_done(inject_mover_done)
@@ -378,7 +379,7 @@ module kk_top
     .lookup_event(lookup_event),
     .fill_event(fill_event),
     .eviction_event(eviction_event),
-    .mover_restart_event(mover_restarted),
+    .mover_restart_event(mover_restart_event),
     .sdram_clk(sdram_clock),
     .sdram_refresh_event(refresh_event),
     .flash_cs_n(flash_cs_n),
