@@ -39,6 +39,8 @@ module context_store
   input  logic [31:0] sdram_dq_in,
   output logic refresh_event,
   output logic restart_event,
+  output logic fill_event,
+  output logic eviction_event,
   input  logic inject_request,
   input  logic [22:0] inject_setting,
   output logic inject_done
@@ -101,11 +103,16 @@ module context_store
 
   assign request_ready = !awaiting_restart && !holding_valid;
 
+  // A request offered in the first cycle of either reset meets request_ready
+  // high and is still dropped, because awaiting_restart rises a cycle later.
+  // FILLS and EVICTIONS therefore count what enters the holding register.
   always_ff @(posedge core_clk) begin
     if (core_reset || sdram_reset_seen) holding_valid <= 1'b0;
     else if (request_valid && request_ready) holding_valid <= 1'b1;
     else if (!request_fifo_full) holding_valid <= 1'b0;
     if (request_valid && request_ready) holding <= request;
+    fill_event <= request_valid && request_ready && request.kind == MOVER_FILL && !core_reset && !sdram_reset_seen;
+    eviction_event <= request_valid && request_ready && request.kind == MOVER_EVICT && !core_reset && !sdram_reset_seen;
   end
 
   // crossings

@@ -243,6 +243,7 @@ module kk_top
   // context store and sdram
   logic [31:0] sdram_dq_out, sdram_dq_in, sdram_dq_oe;
   logic writeback_corrected, writeback_uncorrectable;
+  logic fill_event, eviction_event;
 
   context_store #(
     .CLEAR_CONTEXTS(CLEAR_CONTEXTS)
@@ -281,6 +282,8 @@ module kk_top
     .sdram_dq_in(sdram_dq_in),
     .refresh_event(refresh_event),
     .restart_event(mover_restart_event),
+    .fill_event(fill_event),
+    .eviction_event(eviction_event),
     .inject_request(inject_mover_request),
     .inject_setting(inject_setting),
     .inject_done(inject_mover_done)
@@ -295,7 +298,7 @@ module kk_top
   logic [3:0] qspi_io_out;
   logic qspi_io_oe;
   logic [3:0] flash_io_out, flash_io_oe;
-  logic link_restart_seen, link_restart_event, lookup_event, fill_event, eviction_event;
+  logic link_restart_seen, link_restart_event, lookup_event;
   // the bring-up after configuration passes through a restart of its own,
   // which is not counted, so the count starts once the link has been up
   /* verilator lint_off PROCASSINIT */
@@ -333,8 +336,6 @@ module kk_top
     link_restart_event <= link_restart && !link_restart_seen && link_was_up;
     if (link_up) link_was_up <= 1'b1;
     lookup_event <= descriptor_valid && descriptor_ready;
-    fill_event <= mover_request_valid && mover_request_ready && mover_request.kind == MOVER_FILL;
-    eviction_event <= mover_request_valid && mover_request_ready && mover_request.kind == MOVER_EVICT;
   end
 
   register_block registers (
