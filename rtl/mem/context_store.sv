@@ -38,6 +38,9 @@ module context_store
   output logic [31:0] sdram_dq_oe,
   input  logic [31:0] sdram_dq_in,
   output logic refresh_event,
+  output logic restart_event,
+  output logic fill_event,
+  output logic eviction_event,
   input  logic inject_request,
   input  logic [22:0] inject_setting,
   output logic inject_done
@@ -100,11 +103,16 @@ module context_store
 
   assign request_ready = !awaiting_restart && !holding_valid;
 
+  // A request offered in the first cycle of either reset meets request_ready
+  // high and is still dropped, because awaiting_restart rises a cycle later.
+  // FILLS and EVICTIONS therefore count what enters the holding register.
   always_ff @(posedge core_clk) begin
     if (core_reset || sdram_reset_seen) holding_valid <= 1'b0;
     else if (request_valid && request_ready) holding_valid <= 1'b1;
     else if (!request_fifo_full) holding_valid <= 1'b0;
     if (request_valid && request_ready) holding <= request;
+    fill_event <= request_valid && request_ready && request.kind == MOVER_FILL && !core_reset && !sdram_reset_seen;
+    eviction_event <= request_valid && request_ready && request.kind == MOVER_EVICT && !core_reset && !sdram_reset_seen;
   end
 
   // crossings
@@ -209,8 +217,7 @@ module context_store
     EVICT_READ,
     SDRAM_WRITE,
     SDRAM_READ,
-    FILL_WRITE,
-    RESPOND
+    FILL_WRITE
   } state_t;
 
   state_t state;
@@ -219,6 +226,7 @@ module context_store
   logic [3:0] init_refreshes;
   logic [10:0] refresh_timer;
   logic refresh_due;
+  logic response_waiting;
   logic restart_owed, restart_from_reset;
   logic clearing;
   logic [CONTEXT_BITS-1:0] clear_index;
@@ -312,7 +320,7 @@ module context_store
   logic take_next;
 
   assign request_pop = !next_valid && !restart_owed && !core_flush_seen && cleared && !request_fifo_empty;
-  assign take_next = state == IDLE && !refresh_due && !restart_owed && cleared && next_valid;
+  assign take_next = state == IDLE && !refresh_due && !response_waiting && !restart_owed && cleared && next_valid;
 
   always_ff @(posedge sdram_clk)
     if (sdram_reset || core_flush_seen) next_valid <= 1'b0;
@@ -406,11 +414,18 @@ module context_store
         end
       end
 
+      // A due refresh goes ahead of a response that waits for room, because a
+      // core reset can hold the response FIFO full for as long as it lasts.
       IDLE: begin
         step <= '0;
         if (refresh_due)
           state <= REFRESH;
-        else if (restart_owed && !core_flush_seen) begin
+        else if (response_waiting) begin
+          if (!response_fifo_full) begin
+            response_push <= 1'b1;
+            response_waiting <= 1'b0;
+          end
+        end else if (restart_owed && !core_flush_seen) begin
           if (!response_fifo_full) begin
             response_push <= 1'b1;
             response_entry.kind <= KIND_RESTARTED;
@@ -494,7 +509,8 @@ module context_store
             response_entry.line <= job_line;
             response_entry.corrected <= job_corrected;
             response_entry.uncorrectable <= job_poisoned;
-            state <= RESPOND;
+            response_waiting <= 1'b1;
+            state <= IDLE;
           end
         end
       end
@@ -530,15 +546,10 @@ module context_store
           response_entry.line <= job_line;
           response_entry.corrected <= 1'b0;
           response_entry.uncorrectable <= 1'b0;
-          state <= RESPOND;
-        end
-      end
-
-      RESPOND:
-        if (!response_fifo_full) begin
-          response_push <= 1'b1;
+          response_waiting <= 1'b1;
           state <= IDLE;
         end
+      end
 
       default:
         state <= IDLE;
@@ -550,6 +561,7 @@ module context_store
       step <= '0;
       refresh_timer <= '0;
       refresh_due <= 1'b0;
+      response_waiting <= 1'b0;
       restart_owed <= 1'b1;
       restart_from_reset <= 1'b1;
       clearing <= 1'b0;
@@ -648,7 +660,13 @@ module context_store
 
   ODDRX1F clock_forward (.SCLK(sdram_clk), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(sdram_clk_out));
 
-  // counter event, initialization refreshes included
-  always_ff @(posedge sdram_clk) refresh_event <= (state == REFRESH || state == INIT_REFRESH) && step == 0;
+  // counter events
+  // A refresh is taken from the command register, which an sdram reset forces
+  // to NOP. A restart is an initialisation that completes, so a reset during
+  // an earlier reset's reinitialisation adds one for both.
+  always_ff @(posedge sdram_clk) begin
+    refresh_event <= command_q == COMMAND_REFRESH;
+    restart_event <= state == INIT_MODE && step == 5'(MRD_CYCLES - 1) && !sdram_reset;
+  end
 
 endmodule
