@@ -1056,7 +1056,11 @@ module kk_tb
           #1000;
           wait_link_up();
         end
-      "reset": reset_domain(argument);
+      "reset": begin
+        bit handled;
+        mover_phase_action(phase, handled);
+        if (!handled) reset_domain(argument);
+      end
       "poison": begin
         logic [31:0] context_number;
         void'($sscanf(argument, "%h", context_number));
@@ -1263,6 +1267,7 @@ module kk_tb
     refresh_read[0] = $realtime;
     read_register(REGISTER_SDRAM_REFRESHES, values[2]);
     refresh_read[1] = $realtime;
+    compare_refresh_count(values[2], refresh_read[0], refresh_read[1]);
   endtask
 
   function automatic void check_outcomes(input int sent);
@@ -1281,9 +1286,12 @@ module kk_tb
   // one fill for each context and at most one for each lookup, and an eviction for
   // each context beyond four ways. A victim is always dirty, because every packet
   // stores and its line stays pinned until then, so every fill that does not take
-  // one of the four invalid ways of its set follows an eviction. An sdram reset
-  // makes the core issue its pending requests again, a number the testbench cannot
-  // know, so those runs have no upper bound and no fill to eviction relation.
+  // one of the four invalid ways of its set follows an eviction. A reset that
+  // lands while fills wait behind write-backs in the core drops them after their
+  // write-backs were counted, so runs that queue misses at the mover for a reset
+  // have no lower bound on the fills without an eviction. An sdram reset makes the
+  // core issue its pending requests again, a number the testbench cannot know, so
+  // those runs have no upper bound and no fill to eviction relation.
   task automatic check_mover_counters();
     int phase_epoch [$];
     int epochs;
@@ -1357,7 +1365,7 @@ module kk_tb
     if (fills < fills_low || (bounded && fills > fills_high) ||
         evictions < evictions_low || (bounded && evictions > evictions_high))
       fail($sformatf("FILLS %0d and EVICTIONS %0d are outside the ranges that the frames allow", fills, evictions));
-    else if (bounded && (fills - evictions < invalid_low || fills - evictions > invalid_high))
+    else if (bounded && ((!fills_dropped && fills - evictions < invalid_low) || fills - evictions > invalid_high))
       fail($sformatf("%0d fills without an eviction, %0d to %0d invalid ways taken", fills - evictions, invalid_low,
                      invalid_high));
     else passed++;
@@ -1553,6 +1561,7 @@ module kk_tb
   endtask
 
 `include "register_checks.svh"
+`include "mover_checks.svh"
 
   // run
   initial begin
@@ -1632,6 +1641,7 @@ module kk_tb
     if (tx_skew_set) check_host_deskew(8'd0);
     if (register_checks) check_registers_linked();
     read_mover_counters(counters_before, refresh_read_before);
+    mover_checks_before_traffic();
     last_progress = $realtime;
     if (register_checks) begin
       register_traffic_done = 0;
@@ -2096,6 +2106,8 @@ module kk_tb
                        rules.dispatches(), no_dispatch ? "none" : "some"));
     end
 `endif
+    check_refresh_schedule();
+    check_sweeps_ran();
     sdram_errors = sdram.final_check();
     if (sdram_errors != 0) fail($sformatf("%0d SDRAM timing violations", sdram_errors));
     if (host.errors != 0) fail($sformatf("%0d link protocol errors seen by the host", host.errors));

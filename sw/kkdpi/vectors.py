@@ -43,6 +43,7 @@ class Scenario:
     windows: bool = False
     cut_plans: tuple = ("rotate",)
     cold_sets: int = 0
+    cold_tags: int = WAYS + 1
 
 
 RESET_PHASES = ["reset rx", "reset tx", "reset core", "reset sdram", "reset reg", "link_restart", "commit", "poison"]
@@ -155,6 +156,10 @@ SCENARIOS = {
                                      frames=40, sizes=[16, 64, 120], flows=5,
                                      phases=["commit reg_reset@-1", "recommit reg_reset@0", "commit reg_reset@1"],
                                      expect=["match", "restarted"]),
+    "mover_core_reset": Scenario(frames=8, sizes=64, flows=0, cold_fraction=1.0, cold_sets=8, cold_tags=2 * WAYS,
+                                 flow_start=0.0, phases=["reset core"] * 9, expect=["restarted"]),
+    "mover_link_restart": Scenario(frames=8, sizes=64, flows=0, cold_fraction=1.0, cold_sets=8, cold_tags=2 * WAYS,
+                                   flow_start=0.0, phases=["reset rx"] * 33, expect=["restarted"]),
     "xcheck_evict": Scenario(frames=0, flows=WAYS + 1, layout="collide", flow_start=0.0, scripted="evict",
                              expect=["one_set", "cross_packet", "restarted", "bad_crc"], in_ci=False),
     "netlist_windows": Scenario(rules="windows_edges.rules", windows=True, frames=40, sizes=[64, 150], flows=2,
@@ -1026,7 +1031,10 @@ def generate(name, scenario, seed, rules_dir=CASES, frame_count=None, limit=4096
         return _generate_windowed_rates(name, scenario, rng, writer, images, rule_list, Path(rules_dir), limit)
 
     flows = _contexts(rng, scenario, scenario.flows, limit)
-    cold = _cold_pool(flows, limit) if scenario.cold_fraction else []
+    if scenario.cold_sets:
+        cold = _set_pool(rng, scenario.cold_sets, flows, limit, scenario.cold_tags)
+    else:
+        cold = _cold_pool(flows, limit) if scenario.cold_fraction else []
     if scenario.windows:
         streams = {None: _window_stream(rng, rule_list, image, scenario.cut_plans)}
     else:
@@ -1397,16 +1405,16 @@ def _check_rules_change(writer, images, first, second, commit_at):
                                 f"{side} the commit")
 
 
-def _set_pool(rng, sets, flows, limit):
-    """One context more than a set has ways, in sets that hold no warm flow, in the order
+def _set_pool(rng, sets, flows, limit, tags=WAYS + 1):
+    """More contexts than a set has ways, in sets that hold no warm flow, in the order
     in which they are sent. Each context misses and comes back to its flow after an eviction."""
     taken = {cache_set(context) for context in flows}
     free = [index for index in range(SETS) if index not in taken]
-    if limit // SETS <= WAYS or len(free) < sets:
-        raise ScenarioError(f"{sets} sets of {WAYS + 1} contexts do not fit beside {len(flows)} flows "
+    if tags <= WAYS or limit // SETS < tags or len(free) < sets:
+        raise ScenarioError(f"{sets} sets of {tags} contexts do not fit beside {len(flows)} flows "
                             f"in {limit} contexts")
     chosen = rng.sample(free, sets)
-    return [(tag << 9) | (index ^ tag) for tag in range(WAYS + 1) for index in chosen]
+    return [(tag << 9) | (index ^ tag) for tag in range(tags) for index in chosen]
 
 
 # The commit in traffic switches to a second windowed image, and every flow then

@@ -153,6 +153,14 @@ module sdram_model #(
   longint unsigned mode_cycle = 0;
   bit mode_seen = 0;
 
+  // commands seen, for the testbench's own schedule checks
+  longint unsigned refresh_commands = 0;
+  longint unsigned refresh_cycle = 0;
+  longint unsigned mode_commands = 0;
+  longint unsigned precharge_all_commands = 0;
+  longint unsigned write_commands = 0;
+  realtime write_command_time = -1.0e9;
+
   initial
     for (int b = 0; b < 4; b++) begin
       bank_active[b] = 0;
@@ -431,6 +439,8 @@ module sdram_model #(
             if (unknown_data(sample_dq, sample_dqm)) violation("write data unknown");
             poke(word_index(sample_ba, bank_row[b], sample_a[7:0]), sample_dq, sample_dqm);
             bank_last_write_time[b] = now;
+            write_commands++;
+            write_command_time = now;
             write_active = 1;
             write_bank = sample_ba;
             write_row = bank_row[b];
@@ -444,6 +454,7 @@ module sdram_model #(
       end
 
       4'b0010: begin
+        if (sample_a[10]) precharge_all_commands++;
         if (init_state == NEED_PRECHARGE) begin
           if (!sample_a[10]) violation("power-up sequence needs PRECHARGE ALL first");
           init_state = NEED_REFRESH;
@@ -466,6 +477,8 @@ module sdram_model #(
           if (!bank_idle(k, now)) violation($sformatf("AUTO REFRESH while bank %0d is not idle", k));
         check_since(last_refresh_time, T_RFC, "tRFC between refreshes", now);
         last_refresh_time = now;
+        refresh_commands++;
+        refresh_cycle = cycle;
         case (init_state)
           NEED_PRECHARGE: violation("AUTO REFRESH before PRECHARGE ALL in the power-up sequence");
           NEED_REFRESH: begin
@@ -501,6 +514,7 @@ module sdram_model #(
         end
         mode_seen = 1;
         mode_cycle = cycle;
+        mode_commands++;
       end
 
       4'b0110: begin
