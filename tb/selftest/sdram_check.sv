@@ -25,6 +25,7 @@ module sdram_check;
   string violate = "";
   int failures = 0;
   realtime last_refresh = 0.0;
+  int refreshes = 0, writes = 0;
   logic [31:0] words [16];
   logic [31:0] first_words [16];
   logic [31:0] held_words [16];
@@ -44,6 +45,7 @@ module sdram_check;
 
   task automatic refresh();
     command(4'b0001);
+    refreshes++;
     nop(violate == "trfc" ? 3 : 6);
     last_refresh = $realtime;
   endtask
@@ -75,6 +77,7 @@ module sdram_check;
         @(posedge clk);
         if (i == 0) begin
           {cs_n, ras_n, cas_n, we_n} = 4'b0100;
+          writes++;
           ba = context_number[1:0];
           a = {1'b0, burst == 1 ? 1'b1 : 1'b0, 2'b00, column + 8'(8 * burst)};
         end else begin
@@ -192,6 +195,15 @@ module sdram_check;
     foreach (words[i]) if (words[i] !== 32'hFFFF_FFFF) failures++;
 
     nop(4);
+
+    // commands counted for the testbench, with the WRITE of the row cycle test
+    if (sdram.refresh_commands != refreshes || sdram.write_commands != writes + 1 || sdram.mode_commands != 1 ||
+        sdram.precharge_all_commands != 1) begin
+      $display("sdram_check: counted %0d refreshes, %0d writes, %0d mode loads, %0d precharge all; issued %0d, %0d, 1, 1",
+               sdram.refresh_commands, sdram.write_commands, sdram.mode_commands, sdram.precharge_all_commands,
+               refreshes, writes + 1);
+      failures++;
+    end
     if (sdram.final_check() != 0 || failures != 0) begin
       $display("sdram_check %s: FAILED, %0d data errors, %0d timing violations", violate, failures, sdram.errors);
       $fatal(1);

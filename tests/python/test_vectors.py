@@ -64,6 +64,28 @@ def test_oneset_forces_evictions():
     assert len(contexts) > vectors.WAYS
 
 
+# Every stretch between resets starts with empty sets, so its first four contexts of
+# each set take invalid ways and the other four each evict one of them.
+@pytest.mark.parametrize("name", ["mover_core_reset", "mover_link_restart"])
+def test_mover_stretches_queue_dirty_misses(name):
+    scenario = replace(vectors.SCENARIOS[name], frames=64)
+    _, writer = vectors.generate(name, scenario, seed=1)
+    stretches = [[]]
+    for line in writer.lines:
+        if line.startswith("phase"):
+            stretches.append([])
+        else:
+            stretches[-1].append(int(line.split()[1], 16))
+    assert len(stretches) == len(scenario.phases) + 1
+    for contexts in stretches:
+        warm, missing = contexts[:32], contexts[32:]
+        assert len(missing) == 32 and len(set(contexts)) == 64
+        for group in (warm, missing):
+            per_set = Counter(vectors.cache_set(context) for context in group)
+            assert len(per_set) == 8 and set(per_set.values()) == {vectors.WAYS}
+        assert {vectors.cache_set(context) for context in warm} == {vectors.cache_set(context) for context in missing}
+
+
 def test_poison_victim_is_evicted_first():
     _, writer = vectors.generate("poison", vectors.SCENARIOS["poison"], seed=1)
     lines = writer.lines
