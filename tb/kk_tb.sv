@@ -1365,7 +1365,8 @@ module kk_tb
     if (fills < fills_low || (bounded && fills > fills_high) ||
         evictions < evictions_low || (bounded && evictions > evictions_high))
       fail($sformatf("FILLS %0d and EVICTIONS %0d are outside the ranges that the frames allow", fills, evictions));
-    else if (bounded && ((!fills_dropped && fills - evictions < invalid_low) || fills - evictions > invalid_high))
+    else if (bounded && ((!reset_dropped_fills() && fills - evictions < invalid_low) ||
+                         fills - evictions > invalid_high))
       fail($sformatf("%0d fills without an eviction, %0d to %0d invalid ways taken", fills - evictions, invalid_low,
                      invalid_high));
     else passed++;

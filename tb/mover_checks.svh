@@ -128,6 +128,10 @@
   // set once a reset has landed with misses queued
   bit fills_dropped = 0;
 
+  function automatic bit reset_dropped_fills();
+    return fills_dropped;
+  endfunction
+
   int core_reset_offsets [$], rx_reset_offsets [$], second_reset_offsets [$];
   int core_rounds = 0, rx_rounds = 0;
 
@@ -150,28 +154,23 @@
     return sdram.previous_edge_time + real'(longint'(cycle_number) - longint'(sdram.cycle)) * sdram.clock_period;
   endfunction
 
-  task automatic wait_eviction_on_pins(output bit found);
+  task automatic wait_eviction_on_pins();
     realtime start;
     start = $realtime;
-    found = 1;
     while ($realtime - sdram.write_command_time > 1000.0) begin
       if ($realtime - start > 200000.0) begin
         fail("no WRITE on the SDRAM pins within 200 us of the phase's frames, so no eviction was queued");
-        found = 0;
         return;
       end
       #100;
     end
   endtask
 
-  task automatic read_mover_restarts(output logic [31:0] value);
-    read_register(REGISTER_MOVER_RESTARTS, value);
-  endtask
-
 `ifndef NETLIST
   // A refresh seen while the SDRAM is idle went out as it fell due, and gives
   // the phase of every later one until the next sdram reset.
   longint unsigned refresh_phase = 0;
+  // RESET word's last SCK edge 1,350 ns into the write, then two synchronizers
   realtime core_reset_latency = 1410.0;
   realtime core_reset_landed, activate_at_landing;
 
@@ -192,10 +191,9 @@
   task automatic core_reset_before_refresh(input int offset_ns);
     longint unsigned due, issued;
     realtime write_start;
-    bit found;
     int index;
 
-    wait_eviction_on_pins(found);
+    wait_eviction_on_pins();
     due = refresh_phase + ((sdram.cycle - refresh_phase) / REFRESH_INTERVAL + 1) * REFRESH_INTERVAL;
     while (cycle_time(due) - real'(offset_ns) - core_reset_latency < $realtime + 100.0) due += REFRESH_INTERVAL;
     #(cycle_time(due) - real'(offset_ns) - core_reset_latency - $realtime);
@@ -244,10 +242,9 @@
   task automatic sdram_reset_then_rx(input int offset_ns);
     logic [31:0] restarts_before, restarts_after;
     realtime start;
-    bit found;
 
-    read_mover_restarts(restarts_before);
-    wait_eviction_on_pins(found);
+    read_register(REGISTER_MOVER_RESTARTS, restarts_before);
+    wait_eviction_on_pins();
     sdram_resets++;
     sdram_reset_writes++;
     $display("kk_tb: %0.3f ns: reset of sdram through the RESET register, rx to follow %0d ns after", $realtime,
@@ -267,7 +264,7 @@
     rx_rounds++;
 
     #2000;
-    read_mover_restarts(restarts_after);
+    read_register(REGISTER_MOVER_RESTARTS, restarts_after);
     if (restarts_after - restarts_before != 32'd1)
       fail($sformatf("MOVER_RESTARTS advanced by %0d over an sdram reset with the link restart %0d ns later, 1 expected",
                      restarts_after - restarts_before, offset_ns));
@@ -297,7 +294,7 @@
     string landing;
 
     read_refreshes_quiet(counted_before, seen_before);
-    read_mover_restarts(restarts_before);
+    read_register(REGISTER_MOVER_RESTARTS, restarts_before);
     modes_before = sdram.mode_commands;
     cuts_before = cut_initialisations;
     start = $realtime;
@@ -322,7 +319,7 @@
     end
 
     read_refreshes_quiet(counted_after, seen_after);
-    read_mover_restarts(restarts_after);
+    read_register(REGISTER_MOVER_RESTARTS, restarts_after);
     landing = "outside the first initialisation's refreshes";
     if (cut_initialisations != cuts_before)
       landing = $sformatf("after %0d refreshes of the first initialisation", cut_init_refreshes);
