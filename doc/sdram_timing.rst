@@ -205,7 +205,7 @@ tolerance, and two cycles of a fast 100 MHz clock are then shorter than the
      - ACTIVE at 0, READ at 3, READ with auto-precharge at 11, words captured at 9 to 24
      - step 21 (burst end, tRP)
    * - refresh
-     - AUTO REFRESH every 1,560 cycles (15.6 µs)
+     - AUTO REFRESH due every 1,560 cycles (15.6 µs), at most 27 cycles late
      - 7 cycles later
    * - power-up
      - 200 µs of NOP with CKE high, PRECHARGE ALL, 8 AUTO REFRESH, LOAD MODE REGISTER ``12'h033``
@@ -213,6 +213,20 @@ tolerance, and two cycles of a fast 100 MHz clock are then shorter than the
    * - reinitialisation after an ``sdram`` reset
      - 1 µs of NOP, then the same commands as power-up
      -
+
+A refresh falls due every 1,560 cycles on a timer that keeps its phase, and
+the controller takes no new move once it is due. A refresh that falls due
+during a move is issued as soon as the move has ended on the pins, whatever
+the core domain is doing. It is latest when it falls due in the cycle in which
+the controller takes a move. A write-back then runs 4 cycles of port B read
+and the 23 steps of its write, and a fill the 25 steps of its read and 2
+cycles of port B write, so either holds the refresh back by 27 cycles. Two
+refreshes are therefore at most 1,587 cycles (15.87 µs) apart. The timer
+starts with the LOAD MODE REGISTER of an initialisation, and the first
+refresh after it is due 1,563 cycles after that command. The lateness never
+adds up from one refresh to the next, so every row is refreshed within
+4,096 × 1,560 + 27 cycles, 63.90 ms even with the reference 100 ppm slow,
+inside the 64 ms tREF.
 
 The mode register selects bursts of 8, sequential order and CAS latency 3.
 Column ``16 n[5:2] + j`` of context ``n`` holds bits ``32 (j mod 2) + 31``

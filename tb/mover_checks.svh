@@ -1,15 +1,12 @@
   // refresh schedule at the pins
-  // A refresh falls due every 1,560 cycles on a timer that keeps its phase, and one
-  // that falls due during a context move goes out once the move has ended on the
-  // pins. It comes latest when it falls due just after the mover has taken an
-  // eviction. It then waits for the port B read and decode ahead of ACTIVE, which
-  // lie among the 15 cycles of a miss that the SDRAM does not see, and for the 23
-  // steps from ACTIVE to the next REFRESH allowed after a write. Two refreshes are
-  // therefore at most 1,560 + 15 + 23 = 1,598 cycles apart, counted from the LOAD
-  // MODE REGISTER after an initialisation.
+  // The bounds are those of the SDRAM interface timing document, Command and
+  // access schedule: a refresh is at most 27 cycles late, so two are at most
+  // 1,587 cycles apart, and the first after an initialisation is due 1,563
+  // cycles after its LOAD MODE REGISTER.
   localparam longint REFRESH_INTERVAL = 1560;
-  localparam longint REFRESH_LATENESS = 15 + 23;
+  localparam longint REFRESH_LATENESS = 27;
   localparam longint REFRESH_GAP_LIMIT = REFRESH_INTERVAL + REFRESH_LATENESS;
+  localparam longint MODE_GAP_LIMIT = 1563 + REFRESH_LATENESS;
 
   int sdram_reset_writes = 0;
   int refresh_resets_noted = 0;
@@ -54,10 +51,11 @@
         gap = sdram.refresh_cycle - interval_start;
         intervals_checked++;
         if (gap > longest_interval) longest_interval = gap;
-        if (gap > REFRESH_GAP_LIMIT && interval_from_mode)
-          fail($sformatf("AUTO REFRESH %0d cycles after LOAD MODE REGISTER, at most %0d allowed", gap,
-                         REFRESH_GAP_LIMIT));
-        else if (gap > REFRESH_GAP_LIMIT)
+        if (interval_from_mode) begin
+          if (gap > MODE_GAP_LIMIT)
+            fail($sformatf("AUTO REFRESH %0d cycles after LOAD MODE REGISTER, at most %0d allowed", gap,
+                           MODE_GAP_LIMIT));
+        end else if (gap > REFRESH_GAP_LIMIT)
           fail($sformatf("AUTO REFRESH %0d cycles after the previous one, at most %0d allowed", gap,
                          REFRESH_GAP_LIMIT));
       end
@@ -84,7 +82,7 @@
     $display("kk_tb: refresh schedule: %0d intervals checked, longest %0d cycles, at most %0d allowed",
              intervals_checked, longest_interval, REFRESH_GAP_LIMIT);
     if (intervals_checked == 0) fail("no interval between AUTO REFRESH commands was checked");
-    else if (open_for > REFRESH_GAP_LIMIT) fail($sformatf("no AUTO REFRESH for the last %0d cycles", open_for));
+    else if (open_for > MODE_GAP_LIMIT) fail($sformatf("no AUTO REFRESH for the last %0d cycles", open_for));
     else passed++;
   endfunction
 

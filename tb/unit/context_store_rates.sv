@@ -140,10 +140,12 @@ module context_store_rates
       responses.push_back(response);
     end
 
+  // ready is looked at on the falling edge, clear of the rising edge that takes the request
   task automatic send(input mover_kind_t kind, input int line, input int context_number, output realtime taken);
     request <= '{kind: kind, line: LINE_BITS'(line), context_number: CONTEXT_BITS'(context_number)};
     request_valid <= 1'b1;
-    do @(posedge core_clk); while (!request_ready);
+    do @(negedge core_clk); while (!request_ready);
+    @(posedge core_clk);
     taken = $realtime;
     request_valid <= 1'b0;
   endtask
