@@ -577,7 +577,7 @@ Register map
    * - ``16'h0001``
      - VERSION
      - RO
-     - ``32'h0001_0004``, release 1.4
+     - ``32'h0001_0005``, release 1.5
    * - ``16'h0002``
      - STATUS
      - RO
