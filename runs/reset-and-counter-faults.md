@@ -3,10 +3,10 @@
 Eight faults of release 1.4 were mended for release 1.5, each at its cause,
 and each has a test that fails on the release 1.4 RTL and passes on the
 mended one. The tests were written from the documents, apart from the code.
-Both runs below use the testbench, Python tests and vectors of bddd167 plus
-the later bound changes (a59f69b). The first took `rtl/` and
-`flow/crossing_check.py` back to release 1.4 (20e463a) in a scratch worktree,
-the second is the CI set on main (a59f69b) with the mends.
+Both runs below use the testbench, Python tests and vectors of f284405. The
+first took `rtl/` and `flow/crossing_check.py` back to release 1.4 (20e463a)
+in a scratch worktree of 6d90128, and the second is the CI set on the tree of
+f284405 with the mends.
 
 | Fault | Cause | Mend | Test |
 |---|---|---|---|
@@ -43,7 +43,7 @@ after LOAD MODE REGISTER, at most 1590 allowed": the old schedule could hold a
 refresh one cycle longer behind a fill's RESPOND. The six crossing check cases
 fail against release 1.4's `flow/crossing_check.py` (6 failed, 21 passed).
 
-Mended RTL, CI set (`TB_JOBS=8 tb/run.sh ci` on a59f69b): 108 passed, 0
+Mended RTL, CI set (`TB_JOBS=8 tb/run.sh ci` on f284405): 108 passed, 0
 failed, scenarios 277 s of wall time, with the seven new scenarios among
 them.
 
