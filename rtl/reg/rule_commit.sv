@@ -115,7 +115,8 @@ module rule_commit
   // commit sequence
   always_ff @(posedge clk)
     if (reset) begin
-      state <= keep_done ? DONE : IDLE;
+      if (keep_done) state <= DONE;
+      else state <= IDLE;
       active <= keep_done;
       done <= keep_done;
       commit_stop <= 1'b0;
