@@ -12,8 +12,10 @@ the device and its last checks added the rows CL-1 to CL-16. The review of
 the rule windows added the rows WU-1 to WU-3, and their design the rows WU-4
 to WU-6. The event check at commit added the rows WU-7 and WU-8, and the timing work
 on the dispatcher and the reorder buffer for release 1.2 the rows CL-17 to
-CL-21, and the core reset and the receive link the rows CL-22 to CL-24. A row
-whose test does not exist yet says so.
+CL-21, and the core reset and the receive link the rows CL-22 to CL-24. A run
+of release 1.4 against the interface and specification documents at its
+ports added the rows CL-25 to CL-32. A row whose test does not exist yet says
+so.
 
 .. list-table::
    :header-rows: 1
@@ -541,3 +543,69 @@ whose test does not exist yet says so.
      - Simulation assertion in link_rx that it equals the compare while a
        frame is open, seen to fire in ``traffic_512`` with the flag set one
        word early; testbench CI set
+   * - CL-25
+     - medium
+     - With the forwarded clock stopped, LINK_STATUS read 3 and LINK_SKEW the
+       trained skews for as long as the rx domain was held in reset, because
+       their source flops were reset on the stopped ``rx_sclk``.
+     - The deskew status and the trained flag are cleared asynchronously by
+       ``rx_reset``.
+     - Testbench scenario ``clock_loss_status``, 40 reads during a 150 µs stop
+   * - CL-26
+     - medium
+     - A core reset that held the response FIFO full kept the mover in
+       RESPOND, so a due refresh came up to 71 cycles late, and would wait
+       for the whole of a reset held by an unlocked PLL B.
+     - A move ends in IDLE with its response waiting, and IDLE takes a due
+       refresh first. A refresh is at most 27 cycles late (SDRAM interface
+       timing, Command and access schedule).
+     - Testbench scenario ``mover_refresh_core``, and the refresh gap check
+       at the SDRAM pins in every scenario
+   * - CL-27
+     - low
+     - MOVER_RESTARTS missed an sdram reset whose RESTARTED a link restart's
+       flush dropped, because the notice sent again no longer carried the
+       reset flag.
+     - MOVER_RESTARTS counts completed initialisations in the ``sdram``
+       domain.
+     - Testbench scenario ``mover_restart_link``
+   * - CL-28
+     - medium
+     - A core reset that landed as a commit ended cleared done while the
+       ``reg`` side's request was still high, so the commit ran again and
+       GENERATION advanced by 3.
+     - A served flag without reset keeps done through the reset once the
+       commit has its outcome.
+     - Testbench scenario ``commit_core_reset``, a sweep of the reset over the
+       commit's end
+   * - CL-29
+     - low
+     - SDRAM_REFRESHES counted a refresh that an sdram reset replaced by NOP
+       on the pins.
+     - The event is taken from the command register that drives the pins.
+       FILLS and EVICTIONS, which counted a request dropped in the first cycle
+       of a reset, are counted where the holding register takes it.
+     - Testbench scenario ``mover_double_reset``, and SDRAM_REFRESHES compared
+       with the pins wherever the counters are read
+   * - CL-30
+     - low
+     - A program at a protected address with a bad length set
+       ``command_error`` alone.
+     - Each rule sets its own bit.
+     - Testbench scenario ``flash_protect``
+   * - CL-31
+     - low
+     - The assertion that no job is taken after a restart's drain fired on a
+       correct run, when the copier took a frame-error job in the first FLUSH
+       cycle, before the registered flush reached it.
+     - That one free-only job is exempt, with the reason in the
+       specification, Resets.
+     - Testbench scenario ``restart_drain``, a sweep of the restart over the
+       drain
+   * - CL-32
+     - low
+     - The crossing check printed the fixed-phase SDRAM transfers with no
+       bound, so it could not fail on them.
+     - Both directions are held to the SDRAM interface budget, and a report
+       that lacks either fails.
+     - tests/python/test_flow_checks.py
