@@ -615,7 +615,57 @@ built around the inferred RAMs of the engines and the tag pipeline.
 
 ### Placement
 
-runs/placement.png shows the placement of seed 1 of run 19.
+runs/placement.png showed the placement of seed 1 of run 19 until release
+1.5.
+
+## Release 1.5
+
+Release 1.5 mends status, counter and reset faults in the link receiver, the
+context store, the commit sequence and the flash master
+(runs/reset-and-counter-faults.md), with no change to pins, clocks, PLL
+settings or the floorplan; `git diff 9c8455f -- constr/ rtl/top/clock_gen.sv`
+is empty. The crossing check now also holds the two fixed-phase SDRAM
+transfers to their budgets of 3.77 and 5.53 ns. Run 20 was `make pnr` on
+f284405, to learn early whether the mends close; run 21 is the release run of
+`make full` from a clean checkout of c73c28b (runs/release-1.5.md), whose RTL
+differs from f284405 only in how the commit sequence's reset state is written.
+
+| Clock (target) | Release 1.4 (run 19) | Run 20 (f284405) | Release 1.5 (run 21) |
+|---|---|---|---|
+| core_clk (90 MHz) | 104.79, 102.08, 105.08, 103.52 | 100.08, 102.98, 103.68, 103.77 | 103.84, 102.70, 104.25, 103.00 |
+| sdram_clock (100 MHz) | 128.85, 122.47, 122.00, 130.19 | 125.63, 124.60, 129.60, 125.11 | 135.83, 125.85, 126.63, 128.25 |
+| rx_sclk (150 MHz) | 178.22, 159.29, 170.04, 165.65 | 158.55, 159.03, 166.81, 181.52 | 164.66, 158.93, 163.67, 172.68 |
+| tx_sclk (150 MHz) | 183.52, 188.75, 182.52, 178.79 | 185.87, 193.65, 178.38, 178.06 | 177.05, 175.75, 159.39, 163.77 |
+| reg_clk (50 MHz) | 92.28, 91.51, 94.24, 93.92 | 95.79, 91.77, 92.86, 96.18 | 88.59, 94.14, 93.91, 96.08 |
+| hold violations | 0 | 0 | 0 |
+| core_clk to tx_sclk crossing | 3.59 to 3.97 ns of 6.67 | 3.36 to 3.82 ns of 6.67 | 3.16 to 3.59 ns of 6.67 |
+| sdram_clock to sdram_capture_clk | not bounded | 1.83, 1.75, 1.97, 1.97 ns of 3.77 | 1.99, 1.33, 1.68, 1.76 ns of 3.77 |
+| sdram_capture_clk to sdram_clock | not bounded | 1.23, 2.02, 2.01, 2.32 ns of 5.53 | 1.65, 1.23, 1.23, 1.23 ns of 5.53 |
+| TRELLIS_COMB, TRELLIS_FF | 45,499, 30,434 | 45,528, 30,436 | 45,512, 30,436 |
+| block RAMs | 141 | 141 | 141 |
+
+```
+4 of 4 runs meet every clock and hold
+core_clk worst 102.70 MHz (build/pnr-seed2/current) against the floor of 94.33 MHz, 0 of 4 runs below it
+| sdram_clock | sdram_capture_clk | fixed phase | 1.99 | 3.77 | PASS | store.dq_out_q_TRELLIS_FF_Q_28 to sdram_dq_TRELLIS_IO_B_28$IOL |
+| sdram_capture_clk | sdram_clock | fixed phase | 1.65 | 5.53 | PASS | sdram_dq_TRELLIS_IO_B_20$IOL to store.dq_in_q_TRELLIS_FF_Q_19 |
+```
+
+Both runs meet every clock and hold on every seed, with core_clk 6.1 % or
+more above the floor in run 20 and 8.9 % or more in run 21. The worst
+core_clk paths of run 21 are the dispatcher's insert grant and store count
+into the window entries (seeds 1 and 2, 9.63 and 9.74 ns), the age queue
+into the insert slot (seed 3, 9.59 ns) and an engine's state loop (seed 4,
+9.71 ns), all of them in units that release 1.5 did not change. The
+fixed-phase SDRAM transfers were last recorded for a full-device run in
+release 1.1 (one seed); they are now checked and recorded on every seed.
+The tightest of tx_sclk's four seeds fell from 178.79 to
+159.39 MHz; no path of the transmitter changed, so this is the spread of the
+placement.
+
+### Placement
+
+runs/placement.png shows the placement of seed 1 of run 21.
 
 ## Not covered
 
