@@ -515,3 +515,37 @@ trades a miss of one clock for a miss of the other on a single seed and would ha
 needed a second release run. The pointer compare is the receive link's next limit, as
 the record already gives.
 
+
+### Status cleared with the receive reset
+
+Release 1.5 clears the deskew status and the trained flag asynchronously with
+`rx_reset` (e5c8d84), 43 flip-flops that no longer share slices with
+synchronously reset ones. Timed alone on c73c28b, and release 1.4's link on
+the same seeds for comparison:
+
+| Seed | rx_sclk | tx_sclk | core_clk | ref_clk |
+|---|---|---|---|---|
+| 1 | 208.42 MHz | 215.15 MHz | 235.13 MHz | 266.03 MHz |
+| 2 | 220.65 MHz | 210.53 MHz | 209.07 MHz | 266.31 MHz |
+| 3 | **196.85 MHz** | 218.77 MHz | 222.47 MHz | 278.09 MHz |
+| 4 | **193.12 MHz** | **198.69 MHz** | 238.44 MHz | 252.72 MHz |
+| 3, release 1.4 | 217.58 MHz | 209.56 MHz | 216.36 MHz | 260.35 MHz |
+| 4, release 1.4 | 207.17 MHz | **186.57 MHz** | 205.80 MHz | 272.93 MHz |
+
+rx_sclk misses 200 MHz on seeds 3 and 4, both on the descriptor queue's fetch,
+from the written pointer through `fetch_room` and `fetch` into the clock
+enable of a block RAM of the queue (5.08 ns on seed 3, 1.31 ns of it the hop
+to the RAM):
+
+```
+Info:   clk-to-q  0.40  0.40 Source receiver.descriptor_queue.written_pointer_TRELLIS_FF_Q_2.Q
+Info:    routing  1.31  4.82 Net receiver.descriptor_queue.fetch (45,14) -> (33,22)
+Info:      setup  0.26  5.08 Source receiver.descriptor_queue.banks[2].memory.CEB
+```
+
+The logic of that path did not change. It is the limit the record gives above,
+and the new slices moved the placement onto it. tx_sclk on seed 4 is 12 MHz
+better and still short. No change was tried in this release, because every
+change to the receiver's placement needs a new release run, and the whole
+design meets rx_sclk at 158.93 to 172.68 MHz against 150 (runs/pnr-full.md,
+Release 1.5).
