@@ -128,7 +128,7 @@ records and documents.
 | Smoke test on the synthesized netlist | 24 of 24 verdicts with the plain image and 40 of 40 with a windowed one, 88 checks passed, 0 failed, with the DP16KD and PDPW16KD cells simulated by the models of sim/prims | 24 of 24 verdicts with the plain image and 40 of 40 with a windowed one, 82 checks passed, 0 failed, with the DP16KD and PDPW16KD cells simulated by the models of sim/prims | `make netlist-smoke`, runs/release-1.5.md |
 | Four-state run | 18 of 18 verdicts equal to the model with a windowed image, 12 fills, 8 write-backs and SDRAM traffic; no unknown control output in 385,668 samples; the assertion check caught its planted failure | 18 of 18 verdicts equal to the model with a windowed image, 12 fills, 8 write-backs and SDRAM traffic; no unknown control output in 385,668 samples; the assertion check caught its planted failure | `make icarus`, runs/release-1.5.md |
 | Murphi models | both pass (40.2 s and 112.8 s) | both pass (38.6 s and 131.2 s) | `make model`, runs/release-1.5.md |
-| Rule compiler, model and flow checks | 493 tests, six of them for the fixed-phase bounds of the crossing check | 485 tests | `make pytest` |
+| Rule compiler, model and flow checks | 497 tests, six of them for the fixed-phase bounds of the crossing check | 485 tests | `make pytest` |
 | Planted faults in CI | as in release 1.4 | 8 of 8 active rows caught; rows 9 and 10, drawn with the dispatcher kind, are shown equivalent by proofs and listed, and row 11, drawn in their place, is caught | `make mutants`, tests/mutants.tsv, runs/dispatcher-unit.md |
 | Floorplan | as in release 1.4 | engine and dispatcher block RAMs fixed, the tag store on five sites; transmit and receive regions beside their pins | flow/floorplan.py, doc/floorplan.rst |
 | Link lane deskew | as in release 1.4 | as in release 1.3 | testbench scenarios `deskew_*` |
@@ -180,11 +180,13 @@ These are the known issues. Work may land with them, and each has its reason.
 CI (`.ci/run`) runs lint, the Python tests, the pin check, the testbench CI
 set, the build of the four-state testbench, the engine and dispatcher
 testbenches, synthesis with its block RAM check, packing for the device with
-`nextpnr-ecp5 --pack-only`, and the planted faults. It passed in 818 s on a
-clean checkout of 30b0306, which holds the release and its records, with an
-empty HOME and the machine otherwise idle. Place and route, the Murphi models, the
+`nextpnr-ecp5 --pack-only`, and the planted faults. It passed in 987 s on a
+clean checkout of 0c47872, which holds release 1.5 and its records, with an
+empty HOME and the machine otherwise idle (108 testbench checks, 497 Python
+tests, 8 of 8 planted faults caught). Place and route, the Murphi models, the
 equivalence checks, the four-state run, coverage, the netlist smoke test, the
-rate runs, the long dispatcher runs and the field image are outside CI.
+rate runs, the SDRAM rate bench, the long dispatcher runs and the field image
+are outside CI.
 
 Where a package named in the requirements was not served, nothing was needed:
 every tool used is installed on the machine, and CI installs only pytest.
