@@ -62,3 +62,8 @@ What failed on the way:
   because a command meant to end a four-state run in the working checkout
   also ended the release run's own. The run above was started again from a
   new clone into an empty folder.
+
+CI (`.ci/run`) passed in 987 s on a clean clone of 0c47872, which holds the
+release and its records, with an empty HOME: 497 Python tests, 108 testbench
+checks with the seven new scenarios, the engine and dispatcher testbenches,
+synthesis, packing and 8 of 8 planted faults caught.
