@@ -147,7 +147,7 @@ These are the known issues. Work may land with them, and each has its reason.
 |---|---|
 | Engine alone against a third of margin | the engine out of context reaches 115.26 and 116.99 MHz on seeds 1 and 2 against 120 MHz with the block RAMs of release 1.4 (e15335e), and 117.12 and 116.74 MHz before them (release 1.1: 112.89 and 115.61). Three attempts on the state loop, the critical path of every run, stayed within the placement's spread: a copy of the state register (116.63 and 119.27 MHz, not kept because it needs 32 flip-flops an engine of the 24 that the growth limit leaves), one write address for both table builders, and one buffer in each builder. The loop is six cells, and its routing must stay below 6.85 ns for 120 MHz (runs/engine-ooc.md). In the full synthesis the engines' own paths are 7 LUT levels or fewer, and core_clk meets 94.33 MHz on every seed. |
 | Regions for the engines and the dispatcher | they are placed by their fixed block RAMs, not held in regions. nextpnr's static placer applies regions only when it legalises and did not finish with regions sized to the units; HeAP made no iteration in 35 minutes; regions drawn around the anchored placement split the cache arbiter, whose LUTs yosys names after engine ports, and core_clk fell to 69.5 to 84.6 MHz; with only flip-flops, LUT RAMs and carries in the regions one seed of two still missed at 85.1 MHz on the same arbiter (doc/floorplan.rst, runs/pnr-full.md, runs F1 to F8). The arbiter is not among the worst paths of release 1.1 or 1.2, so its request inputs were not registered. |
-| Receive link out of context | release 1.5 clears 43 status flip-flops of the receiver asynchronously with `rx_reset`, and the link timed alone then missed 200 MHz on rx_sclk on two seeds of four: 196.85 MHz on seed 3 and 193.12 MHz on seed 4, where release 1.4's link reached 217.58 and 207.17 MHz. Both misses are on the descriptor queue's fetch into a block RAM enable, whose logic did not change; the new slices moved the placement onto the limit that the record already named. No change was tried in this release. In the full design rx_sclk routes at 158.93 to 172.68 MHz against 150 (runs/link-ooc.md). |
+| Receive link out of context | release 1.5 clears 43 status flip-flops of the receiver asynchronously with `rx_reset`, and the link timed alone then missed 200 MHz on rx_sclk on two seeds of four: 196.85 MHz on seed 3 and 193.12 MHz on seed 4, where release 1.4's link reached 217.58 and 207.17 MHz. Both misses are on the descriptor queue's fetch into a block RAM enable, whose logic did not change; the new slices moved the placement onto the limit that the record already named. One attempt, the queue's pointer compare kept in a register, moved the limit onto that register's input and gave 154.34 to 172.62 MHz, and was dropped. In the full design rx_sclk routes at 158.93 to 172.68 MHz against 150 (runs/link-ooc.md). |
 | Transmit link out of context | the link timed alone misses 200 MHz on tx_sclk on one seed of four: 198.69 MHz on seed 4 of release 1.5 (186.57 MHz on ae1606e), both on the CRC slot's word (the CRC register's step, the last word's term and two selects into `word`, five LUTs), and 190.59 MHz on seed 3 of 7081a4a, on the verdict crossing's empty compare into `head_valid`'s enable. Release 1.2 reached 210.17 to 215.52 MHz. Taking the CRC slot's word from the CRC register a cycle later met 200 MHz on tx_sclk on every seed, but rx_sclk then fell to 195.89 MHz on seed 3 on the descriptor queue's pointer compare, and it was not kept. In the full design tx_sclk routes at 159.39 to 177.05 MHz against 150 in the release 1.5 run (runs/link-ooc.md, runs/pnr-full.md). |
 | Estimates of units | in the synthesis of release 1.5 (`flow/unit_size.py`): dispatcher 5,943 LUT sites against 4,500, after 114 more for the release 1.2 timing changes, and 5 block RAMs against 4 for its tag store on 18-bit ports; context cache 2,111 against 1,500 and SDRAM controller 3,209 against 2,500, both grown by about 1,900 LUT4 for the error injection on three paths. The engines, at 23,716 against 30,400, and the reorder buffer, at 820 against 1,800, are below. 141 block RAMs in all against the estimate of 148. The dispatcher did not change from release 1.4, whose synthesis gave it 5,862; the difference is yosys packing across the unit's boundary. |
 | Pin timing | nextpnr does not analyse the link or SDRAM pins; the budgets are arithmetic. The data sheet figures were read as the high-speed I/O technical note quotes them for a 400 MHz edge clock and must be checked against the speed grade 8 column; every host and board figure is assumed; the delay nextpnr writes for the DELAYG lanes was not compared with the vendor tools'. |

@@ -545,7 +545,13 @@ Info:      setup  0.26  5.08 Source receiver.descriptor_queue.banks[2].memory.CE
 
 The logic of that path did not change. It is the limit the record gives above,
 and the new slices moved the placement onto it. tx_sclk on seed 4 is 12 MHz
-better and still short. No change was tried in this release, because every
-change to the receiver's placement needs a new release run, and the whole
-design meets rx_sclk at 158.93 to 172.68 MHz against 150 (runs/pnr-full.md,
-Release 1.5).
+better and still short.
+
+One change was tried on a scratch branch after the release run: the queue
+kept `written_pointer != read_pointer` in a register of its own, set from the
+two pointers' next values, so that `fetch` is one LUT from `read_enable`.
+rx_sclk fell to 166.92, 154.34, 172.62 and 163.61 MHz on seeds 1 to 4, on the
+new register's input, which now takes `read_enable` through `fetch`, the
+pointer increment and the compare (6.48 ns on seed 2, thirteen LUT and carry
+steps). It was dropped. The whole design meets rx_sclk at 158.93 to
+172.68 MHz against 150 (runs/pnr-full.md, Release 1.5).
