@@ -245,9 +245,15 @@ Crossing list
      - ``reg_clk``
      - LINK_STATUS and LINK_SKEW fields
      - two-flop synchronizers, quasi-static; a field changes at most once per
-       marker while the receiver trains and holds once it is trained. The
-       source flip-flops are cleared asynchronously by ``rx_reset``, so the
-       fields fall to 0 also while ``rx_sclk`` is stopped
+       marker while the receiver trains and holds once it is trained
+   * - ``rx_sclk``
+     - ``reg_clk``
+     - ``rx_reset``
+     - two-flop synchronizer and one more register; while either is set,
+       LINK_STATUS and LINK_SKEW read 0, because the fields' source flip-flops
+       keep their values while ``rx_sclk`` is stopped. The fields are cleared
+       at least two ``rx_sclk`` cycles before ``rx_reset`` falls, so their own
+       synchronizers hold 0 by the time the reset has crossed
    * - ``reg_clk``
      - ``core_clk``, ``sdram_clk``
      - ECC injection request and its 23-bit setting

@@ -91,25 +91,21 @@ module link_deskew
     if (reset) begin
       for (int lane = 0; lane < 8; lane++) delay[lane] <= 2'd1;
       changed <= 1'b0;
-    end else begin
-      changed <= frame_marker && (delay_differs || in_window != 8'hFF);
-      if (frame_marker)
-        for (int lane = 0; lane < 8; lane++) if (in_window[lane]) delay[lane] <= delay_next[lane];
-    end
-
-  // The register port reads these while the reset is held, and the reset is
-  // held while the forwarded clock is lost, so they are cleared asynchronously.
-  always_ff @(posedge clk or posedge reset)
-    if (reset) begin
       measured <= 1'b0;
       failed <= 1'b0;
       outside <= '0;
       skew <= '0;
-    end else if (frame_marker) begin
-      measured <= 1'b1;
-      failed <= in_window != 8'hFF;
-      outside <= ~in_window;
-      for (int lane = 0; lane < 8; lane++) skew[4*lane +: 4] <= skew_next[lane];
+    end else begin
+      changed <= frame_marker && (delay_differs || in_window != 8'hFF);
+      if (frame_marker) begin
+        measured <= 1'b1;
+        failed <= in_window != 8'hFF;
+        outside <= ~in_window;
+        for (int lane = 0; lane < 8; lane++) begin
+          if (in_window[lane]) delay[lane] <= delay_next[lane];
+          skew[4*lane +: 4] <= skew_next[lane];
+        end
+      end
     end
 
 endmodule

@@ -160,10 +160,12 @@ module link_rx
       train_run <= '0;
       sync_count <= '0;
       ready_run <= '0;
+      trained <= 1'b0;
       peer_synced <= 1'b0;
       peer_ready <= 1'b0;
     end else begin
       if (train_pattern && train_count != 9'd256) train_count <= train_count + 9'd1;
+      if (train_count == 9'd256 && mark_run == 3'd4 && deskew_measured && !deskew_failed) trained <= 1'b1;
       if (!train_pattern) train_run <= '0;
       else if (train_run != 5'd16) train_run <= train_run + 5'd1;
       if (trained && (sync_word || ready_word) && sync_count != 5'd16) sync_count <= sync_count + 5'd1;
@@ -172,12 +174,6 @@ module link_rx
       peer_synced <= sync_count == 5'd16;
       peer_ready <= ready_run == 5'd16;
     end
-
-  // cleared asynchronously like the deskew status, which it is read with
-  always_ff @(posedge clk or posedge reset)
-    if (reset) trained <= 1'b0;
-    else if (restart_rise) trained <= 1'b0;
-    else if (train_count == 9'd256 && mark_run == 3'd4 && deskew_measured && !deskew_failed) trained <= 1'b1;
 
   always_ff @(posedge clk)
     if (reset) begin

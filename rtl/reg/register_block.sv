@@ -31,6 +31,7 @@ module register_block
   input  logic link_up,
   input  logic [15:0] link_status = '0,
   input  logic [31:0] link_lane_skew = '0,
+  input  logic rx_reset = 1'b0,
 
   // event pulses for the counters, each in its own clock
   input  logic rx_sclk = 1'b0,
@@ -122,6 +123,20 @@ module register_block
   sync_bit #(.WIDTH(48)) link_status_crossing (
     .clk(reg_clk), .reset(1'b0), .in({link_status, link_lane_skew}), .out({link_status_sync, link_lane_skew_sync})
   );
+
+  // The rx domain is held in reset while its forwarded clock is lost, and its
+  // flip-flops then keep their values, so both registers read 0 while the rx
+  // reset, brought across, is asserted. The extra cycle covers the fields'
+  // own synchronizers, which take the cleared values as the reset ends.
+  logic rx_reset_sync, rx_reset_last, link_status_held;
+
+  sync_bit #(.WIDTH(1)) rx_reset_crossing (
+    .clk(reg_clk), .reset(1'b0), .in(rx_reset), .out(rx_reset_sync)
+  );
+
+  always_ff @(posedge reg_clk) rx_reset_last <= rx_reset_sync;
+
+  assign link_status_held = rx_reset_sync || rx_reset_last;
 
   // commit handshake, reg side
   // the request is held until the core reports done, and a core reset in the
@@ -330,8 +345,8 @@ module register_block
         ADDRESS_STATUS: read_data = {28'd0, staging_write_dropped, commit_busy, link_up_sync, store_ready_sync};
         ADDRESS_GENERATION: read_data = generation_snapshot;
         ADDRESS_SCRATCH: read_data = scratch;
-        ADDRESS_LINK_STATUS: read_data = {16'd0, link_status_sync};
-        ADDRESS_LINK_SKEW: read_data = link_lane_skew_sync;
+        ADDRESS_LINK_STATUS: read_data = link_status_held ? '0 : {16'd0, link_status_sync};
+        ADDRESS_LINK_SKEW: read_data = link_status_held ? '0 : link_lane_skew_sync;
         ADDRESS_INJECT_CONTROL: read_data = {28'd0, inject_second_enable, inject_kind, inject_armed};
         ADDRESS_INJECT_FIRST: read_data = {22'd0, inject_first};
         ADDRESS_INJECT_SECOND: read_data = {22'd0, inject_second};

@@ -359,6 +359,7 @@ module kk_top
     .link_up(link_up),
     .link_status(link_status),
     .link_lane_skew(link_lane_skew),
+    .rx_reset(rx_reset),
     .rx_reset_request(soft_rx_reset),
     .tx_reset_request(soft_tx_reset),
     .core_reset_request(soft_core_reset),
