@@ -716,9 +716,11 @@ and generation. Its configuration value is 1. The restart of the ``core``
 domain at configuration advances it once before the link can first come up,
 so the host reads 2 once ``link_up`` is first set. A commit advances it by 1
 before ``commit_busy`` clears. A link restart advances it by 1, and so does a
-``core`` reset together with the link restart that it causes. A link restart
-before the link first comes up advances it as well, and LINK_RESTARTS does not
-count it.
+``core`` reset together with the link restart that it causes. An event that
+joins a restart under way (see Training and restart) advances it no further.
+Until the receiver first trains, every event joins the restart of
+configuration. A link restart after that but before the link first comes up
+advances it as well, and LINK_RESTARTS does not count it.
 
 Link status
 -----------

@@ -571,7 +571,9 @@ commit first checks the event section of the staged image (see `Windows`_),
 which takes 36 core cycles. An image that passes is committed: the commit stops
 dispatch, waits until every engine is idle and every store has been
 acknowledged, broadcasts the staged image to all engines, and advances the
-generation. Each link restart and each ``core`` reset advances it as well.
+generation. Each link restart and each ``core`` reset advances it as well,
+once for a restart and every event that joins it (interface document,
+Training and restart).
 
 The 36 cycles are counted from the core cycle in which the request is first
 seen to the one in which dispatch is stopped, or in which a refused image is
@@ -641,6 +643,15 @@ exception. The drain does not hold the dispatcher's path for frames with a bad
 CRC, and the unit resets are registered, so in the first of the 16 cycles the
 copier can still take the free-only job of such a frame. The flush drops that
 job, and the rebuilt free list holds its blocks again.
+
+A restart stays open until the receiver has trained again, and every event
+in that time joins it. A ``core`` reset that joins resets the link control,
+which raises the restart to the core once more, and runs the drain and flush
+again. LINK_RESTARTS counts the restart once and the generation advances once,
+because two flags without reset record both until the link control reports
+the receiver trained. No frame is dispatched before then, so no context of the
+advanced generation exists when a joining ``core`` reset drops the dirty
+lines.
 
 Budgets
 =======

@@ -55,6 +55,7 @@ module kk_core
   output logic generation_advance,
 
   input  logic link_restart,
+  input  logic link_trained,
   output logic core_restart_done
 );
 
@@ -136,7 +137,22 @@ module kk_core
   end
 
   assign ingress_rebuild = restart_state == REBUILD;
-  assign generation_advance = restart_state == ADVANCE;
+
+  // A core reset while the link restarts runs the sequence again, and a link
+  // fault before the receiver has trained again restarts it once more. Both
+  // join the restart under way, so the generation advances once until the
+  // receiver has trained. No packet is dispatched in that time, so no context
+  // of the advanced generation exists yet. The flag has no reset, because the
+  // core reset is one of the events that join.
+  /* verilator lint_off PROCASSINIT */
+  logic generation_advanced = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk)
+    if (link_trained) generation_advanced <= 1'b0;
+    else if (restart_state == ADVANCE) generation_advanced <= 1'b1;
+
+  assign generation_advance = restart_state == ADVANCE && !generation_advanced;
   assign core_restart_done = restart_state == DONE;
 
   // rule image chain

@@ -49,6 +49,7 @@ module host_link
   output logic link_restart,
   input  logic core_restart_done,
   output logic link_up,
+  output logic link_trained,
   output logic [15:0] rx_status,
   output logic [31:0] rx_lane_skew
 );
@@ -173,5 +174,6 @@ module host_link
   );
 
   assign link_up = up;
+  assign link_trained = trained;
 
 endmodule

@@ -85,7 +85,7 @@ module kk_top
   logic release_valid, release_ready;
   verdict_t release_verdict;
   logic [15:0] blocks_released, slots_released;
-  logic link_restart, core_restart_done, link_up;
+  logic link_restart, core_restart_done, link_up, link_trained;
   logic [15:0] link_status;
   logic [31:0] link_lane_skew;
   logic frame_event, bad_crc_event, verdict_event, refresh_event, mover_restart_event;
@@ -135,6 +135,7 @@ module kk_top
     .link_restart(link_restart),
     .core_restart_done(core_restart_done),
     .link_up(link_up),
+    .link_trained(link_trained),
     .rx_status(link_status),
     .rx_lane_skew(link_lane_skew)
   );
@@ -237,6 +238,7 @@ module kk_top
     .engines_idle(engines_idle),
     .generation_advance(generation_advance),
     .link_restart(link_restart),
+    .link_trained(link_trained),
     .core_restart_done(core_restart_done)
   );
 
@@ -299,10 +301,14 @@ module kk_top
   logic qspi_io_oe;
   logic [3:0] flash_io_out, flash_io_oe;
   logic link_restart_seen, link_restart_event, lookup_event;
-  // the bring-up after configuration passes through a restart of its own,
-  // which is not counted, so the count starts once the link has been up
+  // The bring-up after configuration passes through a restart of its own,
+  // which is not counted, so the count starts once the link has been up. A
+  // restart is counted once until the receiver has trained again, because a
+  // core reset in that time resets the link control, which raises the restart
+  // again. Neither flag has a reset for the same reason.
   /* verilator lint_off PROCASSINIT */
   logic link_was_up = 1'b0;
+  logic restart_counted = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
   // Loads and write-backs share the two ECC counters. Each source gives at most
@@ -333,7 +339,9 @@ module kk_top
 
   always_ff @(posedge core_clk) begin
     link_restart_seen <= link_restart;
-    link_restart_event <= link_restart && !link_restart_seen && link_was_up;
+    link_restart_event <= link_restart && !link_restart_seen && link_was_up && !restart_counted;
+    if (link_trained) restart_counted <= 1'b0;
+    else if (link_restart && !link_restart_seen) restart_counted <= 1'b1;
     if (link_up) link_was_up <= 1'b1;
     lookup_event <= descriptor_valid && descriptor_ready;
   end
