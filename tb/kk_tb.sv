@@ -1567,6 +1567,7 @@ module kk_tb
 `include "restart_checks.svh"
 `include "commit_flash_checks.svh"
 `include "mover_checks.svh"
+`include "join_checks.svh"
 
   // run
   initial begin
@@ -1648,6 +1649,7 @@ module kk_tb
     if (register_checks) check_registers_linked();
     read_mover_counters(counters_before, refresh_read_before);
     mover_checks_before_traffic();
+    join_checks_before_traffic();
     last_progress = $realtime;
     if (register_checks) begin
       register_traffic_done = 0;
