@@ -14,8 +14,8 @@ to WU-6. The event check at commit added the rows WU-7 and WU-8, and the timing 
 on the dispatcher and the reorder buffer for release 1.2 the rows CL-17 to
 CL-21, and the core reset and the receive link the rows CL-22 to CL-24. A run
 of release 1.4 against the interface and specification documents at its
-ports added the rows CL-25 to CL-32. A row whose test does not exist yet says
-so.
+ports added the rows CL-25 to CL-32, and a run of release 1.5 the row CL-33.
+A row whose test does not exist yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -548,8 +548,10 @@ so.
      - With the forwarded clock stopped, LINK_STATUS read 3 and LINK_SKEW the
        trained skews for as long as the rx domain was held in reset, because
        their source flops were reset on the stopped ``rx_sclk``.
-     - The deskew status and the trained flag are cleared asynchronously by
-       ``rx_reset``.
+     - Both registers read 0 on the register side while ``rx_reset``, brought
+       into the ``reg`` domain, is asserted. Clearing the receiver's flops
+       asynchronously instead moved the link's placement and cost it its
+       200 MHz margin timed alone.
      - Testbench scenario ``clock_loss_status``, 40 reads during a 150 µs stop
    * - CL-26
      - medium
@@ -609,3 +611,13 @@ so.
      - Both directions are held to the SDRAM interface budget, and a report
        that lacks either fails.
      - tests/python/test_flow_checks.py
+   * - CL-33
+     - low
+     - A core reset while the link restarted raised the restart to the core
+       once more, so LINK_RESTARTS advanced by 2, and by a reset after the
+       sequencer's advance GENERATION by 2 as well.
+     - LINK_RESTARTS counts, and the sequencer advances the generation, once
+       until the link control reports the receiver trained, by two flags
+       without reset.
+     - Testbench scenarios ``join_core``, ``join_core_start``,
+       ``join_core_end`` and ``join_controls``
