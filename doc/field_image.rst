@@ -261,19 +261,20 @@ and 0.06 ms through the register port at an SCK of 10 MHz, against a typical
 page program time of about 0.7 ms, so the 1.39 MB of release 1.0 are written
 in about 5 s after an erase of a few seconds.
 
-Upgrade to release 1.5
+Upgrade to release 1.6
 ======================
 
-A card of release 1.0 to 1.4 is moved to release 1.5 by the update
+A card of release 1.0 to 1.5 is moved to release 1.6 by the update
 procedure above, run on its own flash master, whose registers are those of
-this chapter in every release. Only ``field_update.bin`` of the release 1.5
+this chapter in every release. Only ``field_update.bin`` of the release 1.6
 build is written. The golden slot keeps the release 1.0 image that the card
 shipped with, because the flash master refuses every erase or program there.
 
 #. Read ID and VERSION. A card reads ``32'h4B4B_4450`` and, by release,
    ``32'h0001_0000``, ``32'h0001_0001``, ``32'h0001_0002``,
-   ``32'h0001_0003``, ``32'h0001_0004`` or ``32'h0001_0005``.
-#. Write ``field_update.bin`` of release 1.5 into the field slot with steps 1
+   ``32'h0001_0003``, ``32'h0001_0004``, ``32'h0001_0005`` or
+   ``32'h0001_0006``.
+#. Write ``field_update.bin`` of release 1.6 into the field slot with steps 1
    to 6 of the update procedure, which end with the page at ``0x000100`` and
    its read-back. The card goes on scanning meanwhile, because the running
    configuration does not depend on the flash.
@@ -281,12 +282,12 @@ shipped with, because the flash master refuses every erase or program there.
    that has no verdict, as after a link restart, and every flow restarts,
    because the contexts are cleared after configuration.
 #. Wait until STATUS shows ``store_ready`` and ``link_up``, then read VERSION.
-#. If VERSION reads ``32'h0001_0005``, the card runs release 1.5. Stage the
+#. If VERSION reads ``32'h0001_0006``, the card runs release 1.6. Stage the
    709-word rule image at ``16'h1000`` to ``16'h12C4``, read it back, commit
    it, and read RULE_STATUS once ``commit_busy`` is clear. An image written by
    the compiler is never refused.
 
-Releases 1.2 to 1.5 take the images of release 1.1 unchanged. Release 1.2
+Releases 1.2 to 1.6 take the images of release 1.1 unchanged. Release 1.2
 differs for the host only in RULE_STATUS and in the check at a commit, which
 refuses an event section that the compiler never writes (see the interface
 document under Rule staging). A release 1.1 card reads RULE_STATUS as 0, like
@@ -295,7 +296,9 @@ every unmapped address, and commits such an image without a check. Release
 1.4 changes only VERSION. Release 1.5 keeps every format and gives the values
 that the interface document states for LINK_STATUS and LINK_SKEW during a
 loss of the forwarded clock, for GENERATION when a reset meets a commit, for
-the SDRAM counters and for FLASH_STATUS. A host receiver aligns the card's transmit lanes as
+the SDRAM counters and for FLASH_STATUS. Release 1.6 keeps every format and
+counts LINK_RESTARTS and advances GENERATION once when a core reset joins a
+restart under way. A host receiver aligns the card's transmit lanes as
 the interface document describes under Host receiver deskew.
 
 Failed field image
@@ -423,10 +426,10 @@ missing file or tool, and reports every failed item.
    * - update file
      - equal to the field slot of the image
 
-Release 1.5 flash image
+Release 1.6 flash image
 -----------------------
 
-``make field-image`` builds the flash image of release 1.5 with the committed
+``make field-image`` builds the flash image of release 1.6 with the committed
 seed of ``make pnr`` as the field image and release 1.0, the shipping image,
 as the golden image. The golden image is rebuilt by ``make golden-image``
 (``flow/golden_image.sh``) from commit
@@ -474,7 +477,7 @@ structure check refuses. Release 1.0 is not built. The outputs go to
 build``, with the same structure check. ``GOLDEN`` takes ``release-1.0``, the
 default, or ``current``, and any other value stops the target.
 
-A card programmed from this image falls back to release 1.5, which reads
-VERSION ``32'h0001_0005`` and takes the rule images of release 1.1. Its field
+A card programmed from this image falls back to release 1.6, which reads
+VERSION ``32'h0001_0006`` and takes the rule images of release 1.1. Its field
 slot is updated by the update procedure like that of any other card, and its
-golden slot keeps release 1.5.
+golden slot keeps release 1.6.

@@ -577,7 +577,7 @@ Register map
    * - ``16'h0001``
      - VERSION
      - RO
-     - ``32'h0001_0005``, release 1.5
+     - ``32'h0001_0006``, release 1.6
    * - ``16'h0002``
      - STATUS
      - RO

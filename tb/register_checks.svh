@@ -115,7 +115,7 @@
 
     // values after configuration
     read_expect("Register map, ID", REGISTER_ID, 32'h4B4B_4450);
-    read_expect("Register map, VERSION", REGISTER_VERSION, 32'h0001_0005);
+    read_expect("Register map, VERSION", REGISTER_VERSION, 32'h0001_0006);
     read_expect("Register map, STATUS (undefined bits read 0)", REGISTER_STATUS, 32'h0, 32'hFFFF_FFFC);
     read_expect("Register map, INJECT_CONTROL", REGISTER_INJECT_CONTROL, 32'h0);
     read_expect("Rule staging, RULE_STATUS (0 after configuration)", REGISTER_RULE_STATUS, 32'h0);
@@ -153,7 +153,7 @@
     // bursts
     qspi.read_words(REGISTER_ID, 2);
     expect_value("Register port (address increments)", "burst word 0 (ID)", qspi.read_buffer[0], 32'h4B4B_4450);
-    expect_value("Register port (address increments)", "burst word 1 (VERSION)", qspi.read_buffer[1], 32'h0001_0005);
+    expect_value("Register port (address increments)", "burst word 1 (VERSION)", qspi.read_buffer[1], 32'h0001_0006);
     words = '{32'h0000_0155, 32'h0000_02AA};
     qspi.write_words(REGISTER_INJECT_FIRST, words);
     read_expect("Register port (address increments)", REGISTER_INJECT_FIRST, 32'h155, 32'h3FF);

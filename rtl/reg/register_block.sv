@@ -81,7 +81,7 @@ module register_block
   localparam logic [15:0] STAGING_BASE = 16'h1000;
 
   localparam logic [31:0] ID_VALUE = 32'h4B4B_4450;
-  localparam logic [31:0] VERSION_VALUE = 32'h0001_0005;
+  localparam logic [31:0] VERSION_VALUE = 32'h0001_0006;
 
   // 640 ns is 16 cycles of the 25 MHz reference, the slowest clock that a
   // request is applied in
