@@ -14,12 +14,12 @@ module link_fifo #(
 
   localparam int BANKS = (WIDTH + 17) / 18;
 
-  logic [DEPTH_LOG2:0] write_pointer, written_pointer, read_pointer;
+  logic [DEPTH_LOG2:0] write_pointer, written_pointer, read_pointer, read_ahead;
   logic [BANKS*18-1:0] write_staged, staged;
   logic [DEPTH_LOG2-1:0] write_address;
-  logic write_pending;
+  logic write_pending, available;
   logic fetched_valid, staged_valid, fetch, stage, advance;
-  logic fetched_next, staged_next, valid_next, fetch_room, stage_room;
+  logic fetch_room, stage_room;
 
   if (DEPTH_LOG2 > 10) begin : depth_check
     $error("link_fifo: DEPTH_LOG2 %0d is beyond the 1,024 entries of the block RAM", DEPTH_LOG2);
@@ -39,11 +39,29 @@ module link_fifo #(
   // build fetch from stage and stage from advance, and that chain from
   // read_enable was the longest receive path out of context.
   assign stage = stage_room || read_enable;
-  assign fetch = written_pointer != read_pointer && (fetch_room || read_enable);
+  assign fetch = available && (fetch_room || read_enable);
 
-  assign fetched_next = fetch || (fetched_valid && !stage);
-  assign staged_next = stage ? fetched_valid : staged_valid;
-  assign valid_next = advance ? staged_valid : valid;
+  // available holds written_pointer != read_pointer. Its next value is one of
+  // two compares of registers, chosen by fetch, so that read_enable does not
+  // pass through the pointer increment and the compare. The read pointer never
+  // passes the written one, so a pending write always leaves an entry.
+  logic available_next;
+
+  assign available_next = write_pending || (fetch ? written_pointer != read_ahead : written_pointer != read_pointer);
+
+  // The room flags are chosen by read_enable between two values computed from
+  // registers alone, so the take reaches them through one LUT.
+  logic fetch_room_taken, stage_room_taken, fetch_room_held, stage_room_held;
+  logic fetched_held, staged_held, valid_held;
+
+  assign fetch_room_taken = !(available && fetched_valid && staged_valid);
+  assign stage_room_taken = !(fetched_valid && staged_valid);
+
+  assign fetched_held = (available && fetch_room) || (fetched_valid && !stage_room);
+  assign staged_held = stage_room ? fetched_valid : staged_valid;
+  assign valid_held = valid || staged_valid;
+  assign fetch_room_held = !(fetched_held && staged_held && valid_held);
+  assign stage_room_held = !(staged_held && valid_held);
 
   always_ff @(posedge clk) begin
     write_staged <= (BANKS*18)'(write_data);
@@ -111,6 +129,8 @@ module link_fifo #(
       written_pointer <= '0;
       write_pending <= 1'b0;
       read_pointer <= '0;
+      read_ahead <= (DEPTH_LOG2+1)'(1);
+      available <= 1'b0;
       fetched_valid <= 1'b0;
       staged_valid <= 1'b0;
       valid <= 1'b0;
@@ -120,13 +140,36 @@ module link_fifo #(
       write_pending <= write_enable && !full;
       if (write_enable && !full) write_pointer <= write_pointer + 1'b1;
       if (write_pending) written_pointer <= written_pointer + 1'b1;
-      if (fetch) read_pointer <= read_pointer + 1'b1;
+      if (fetch) begin
+        read_pointer <= read_ahead;
+        read_ahead <= read_ahead + 1'b1;
+      end
+      available <= available_next;
       if (fetch) fetched_valid <= 1'b1;
       else if (stage) fetched_valid <= 1'b0;
       if (stage) staged_valid <= fetched_valid;
       if (advance) valid <= staged_valid;
-      fetch_room <= !(fetched_next && staged_next && valid_next);
-      stage_room <= !(staged_next && valid_next);
+      fetch_room <= read_enable ? fetch_room_taken : fetch_room_held;
+      stage_room <= read_enable ? stage_room_taken : stage_room_held;
     end
+
+`ifndef SYNTHESIS
+  // checked from the first reset on
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) if (reset) reset_seen <= 1'b1;
+
+  always_ff @(posedge clk)
+    if (reset_seen && !reset) begin
+      assert (available == (written_pointer != read_pointer))
+      else $error("link_fifo: available does not follow the pointers");
+      assert (read_ahead == read_pointer + 1'b1)
+      else $error("link_fifo: read_ahead does not follow read_pointer");
+      assert (!(fetch && write_pending && read_pointer[DEPTH_LOG2-1:0] == write_address))
+      else $error("link_fifo: one address fetched and written in the same cycle");
+    end
+`endif
 
 endmodule
