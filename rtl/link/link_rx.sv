@@ -60,7 +60,7 @@ module link_rx
 
   // word register after the deskew, with the frame code decoded
   logic [31:0] word;
-  logic is_start, is_data, is_end, is_idle, is_mark;
+  logic is_start, is_data, is_end, is_idle, is_mark, is_unknown;
   logic header_length_bad;
 
   // The CRC step is linear, so the word's own term is computed a cycle ahead and
@@ -95,6 +95,7 @@ module link_rx
     is_end <= lanes_code == CODE_END;
     is_idle <= lanes_code == CODE_IDLE;
     is_mark <= lanes_code == CODE_MARK;
+    is_unknown <= !(lanes_code inside {CODE_START, CODE_DATA, CODE_END, CODE_IDLE, CODE_MARK});
     header_length_bad <= lanes_word[11:0] == 12'd0 || lanes_word[11:0] > 12'(MAX_LENGTH);
     rotated_idle <= rotation_of_idle(lanes_code);
     train_word <= lanes_code == CODE_IDLE && lanes_word == IDLE_TRAIN;
@@ -196,7 +197,9 @@ module link_rx
   logic [15:0] sequence_number;
   logic [BLOCK_BITS-1:0] head_block, current_block;
   logic [BLOCK_BITS-1:0] spare [2];
+  logic [BLOCK_BITS-1:0] spare_head;
   logic [1:0] spare_count;
+  logic spare_read, spare_write;
   logic framing;
   logic violation;
   logic host_restart;
@@ -240,7 +243,7 @@ module link_rx
 
   assign violation = framing &&
                      (host_restart || (is_start && !start_ok) || (is_data && !data_ok) ||
-                      (is_end && !end_ok) || !(is_start || is_data || is_end || is_idle || is_mark));
+                      (is_end && !end_ok) || is_unknown);
 
   // Each word acts on its own checks only, which keeps the violation logic off the
   // write paths. A word that is good by its own checks but comes with the peer's
@@ -252,26 +255,28 @@ module link_rx
     if (reset || restart) link_event <= 1'b0;
     else if (violation) link_event <= 1'b1;
 
+  // The two spare blocks are a ring, so that a pop moves only the read index
+  // and no spare register is enabled by the framing checks.
+  assign spare_head = spare[spare_read];
+
+  always_ff @(posedge clk)
+    if (free_take) spare[spare_write] <= free_block;
+
   always_ff @(posedge clk)
     if (reset || restart) begin
       spare_count <= '0;
+      spare_read <= 1'b0;
+      spare_write <= 1'b0;
     end else begin
-      unique case ({pop_spare, free_take})
-        2'b10: begin
-          spare[0] <= spare[1];
-          spare_count <= spare_count - 2'd1;
-        end
-        2'b01: begin
-          if (spare_count == 2'd0) spare[0] <= free_block;
-          else spare[1] <= free_block;
-          spare_count <= spare_count + 2'd1;
-        end
-        // a pop needs a spare and a take needs room, so both happen only at one spare
-        2'b11: spare[0] <= free_block;
-        default: ;
-      endcase
+      if (pop_spare) spare_read <= !spare_read;
+      if (free_take) spare_write <= !spare_write;
+      if (pop_spare && !free_take) spare_count <= spare_count - 2'd1;
+      else if (free_take && !pop_spare) spare_count <= spare_count + 2'd1;
     end
 
+  // A violation does not close the frame, which keeps it off in_frame's
+  // reset. Its link_event stops every later word from acting, and the restart
+  // that follows clears in_frame.
   always_ff @(posedge clk)
     if (reset || restart) begin
       in_frame <= 1'b0;
@@ -283,7 +288,7 @@ module link_rx
       write_pending <= framing && is_data && data_ok;
       link_pending <= pop_spare && payload_index != 10'd0;
       pending_write <= framing && is_end && end_ok;
-      if (violation || (framing && is_end)) in_frame <= 1'b0;
+      if (framing && is_end) in_frame <= 1'b0;
       else if (framing && is_start) in_frame <= 1'b1;
       if (framing && is_end && end_ok) sequence_number <= sequence_number + 16'd1;
     end
@@ -312,12 +317,12 @@ module link_rx
       block_needed <= payload_index[3:0] == 4'd15;
       write_word <= payload_index[3:0];
       write_data <= word;
-      write_block <= block_needed ? spare[0] : current_block;
+      write_block <= block_needed ? spare_head : current_block;
       if (block_needed) begin
-        current_block <= spare[0];
-        if (payload_index == 10'd0) head_block <= spare[0];
+        current_block <= spare_head;
+        if (payload_index == 10'd0) head_block <= spare_head;
         link_block <= current_block;
-        link_next <= spare[0];
+        link_next <= spare_head;
       end
     end
 
