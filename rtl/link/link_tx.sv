@@ -101,13 +101,10 @@ module link_tx
 
   // a change or the credit interval is acted on one word late, which keeps the compare
   // off the path into the output word
-  logic credit_due;
   logic [5:0] words_since_credit;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     credit_changed <= block_credits != block_credits_sent || slot_credits != slot_credits_sent;
-    credit_due <= words_since_credit >= 6'd57;
-  end
 
   // record sequencing
 
@@ -115,7 +112,7 @@ module link_tx
   record_t record;
   logic [2:0] record_index;
   logic [31:0] record_word [1:4];
-  logic first_credit;
+  logic first_credit, credit_forced, record_idle;
   logic [10:0] train_count;
 
   logic [3:0] next_code;
@@ -145,10 +142,16 @@ module link_tx
   verdict_t head;
   logic head_valid;
 
-  assign start_credit = up && record == IDLE_WORDS &&
-                        (first_credit || credit_due || (credit_changed && !head_valid));
-  assign start_verdict = up && record == IDLE_WORDS && !start_credit && head_valid;
-  assign verdict_take = !verdict_empty && (!head_valid || start_verdict || !up);
+  // The record start reads two flags kept with the record state, so that it
+  // is one LUT deep. record_idle is record == IDLE_WORDS, and credit_forced is
+  // the first credit or the credit interval.
+  assign start_credit = up && record_idle && (credit_forced || (credit_changed && !head_valid));
+  assign start_verdict = up && record_idle && !credit_forced && head_valid;
+
+  // The head is refilled in the cycle after its record starts, which keeps
+  // start_verdict off the crossing's read enable. The record is six words
+  // long, so the next one finds the head filled.
+  assign verdict_take = !verdict_empty && (!head_valid || !up);
 
   // every verdict that reaches the link while it is down belongs to frames from before the restart
   always_ff @(posedge clk)
@@ -167,9 +170,14 @@ module link_tx
   send_t next_send;
   logic [31:0] next_data;
 
+  // the record word is used only with SEND_DATA, so it skips the priority chain
+  always_comb
+    if (start_credit) next_data = {RECORD_CREDIT, block_credits, slot_credits};
+    else if (start_verdict) next_data = {RECORD_VERDICT, 4'd0, head.status, head.sequence_number};
+    else next_data = record_word[1];
+
   always_comb begin
     next_send = SEND_IDLE;
-    next_data = record_word[1];
     next_code = CODE_IDLE;
     next_crc_slot = 1'b0;
     next_start = 1'b0;
@@ -184,12 +192,10 @@ module link_tx
       next_send = SEND_IDLE;
     end else if (start_credit) begin
       next_send = SEND_DATA;
-      next_data = {RECORD_CREDIT, block_credits, slot_credits};
       next_code = CODE_START;
       next_start = 1'b1;
     end else if (start_verdict) begin
       next_send = SEND_DATA;
-      next_data = {RECORD_VERDICT, 4'd0, head.status, head.sequence_number};
       next_code = CODE_START;
       next_start = 1'b1;
     end else if (record == CREDIT_RECORD) begin
@@ -205,24 +211,44 @@ module link_tx
   always_ff @(posedge clk)
     if (reset || restart || !up) begin
       record <= IDLE_WORDS;
+      record_idle <= 1'b1;
       record_index <= '0;
       words_since_credit <= '0;
       first_credit <= 1'b1;
+      credit_forced <= 1'b1;
     end else begin
       if (words_since_credit != 6'd63) words_since_credit <= words_since_credit + 6'd1;
+      credit_forced <= (first_credit && !start_credit) || words_since_credit >= 6'd57;
       if (start_credit) begin
         record <= CREDIT_RECORD;
+        record_idle <= 1'b0;
         first_credit <= 1'b0;
         words_since_credit <= 6'd1;
       end else if (start_verdict) begin
         record <= VERDICT_RECORD;
+        record_idle <= 1'b0;
         record_index <= 3'd1;
       end else if (record == CREDIT_RECORD || (record == VERDICT_RECORD && record_index == 3'd5)) begin
         record <= IDLE_WORDS;
+        record_idle <= 1'b1;
       end else if (record == VERDICT_RECORD) begin
         record_index <= record_index + 3'd1;
       end
     end
+
+`ifndef SYNTHESIS
+  // checked from the first reset on
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) if (reset) reset_seen <= 1'b1;
+
+  always_ff @(posedge clk)
+    if (reset_seen && !reset)
+      assert (record_idle == (record == IDLE_WORDS))
+      else $error("link_tx: record_idle does not follow record");
+`endif
 
   // words 1 to 4 of a verdict leave through a shift register
   always_ff @(posedge clk)
