@@ -277,10 +277,12 @@ module link_tx
       end
     end
 
-  // output stage, with the CRC of the words already sent
-  logic [31:0] launch_word, crc, crc_sent, chosen_data;
-  logic [3:0] launch_code, chosen_code;
-  logic launch_crc_slot, launch_start, chosen_crc_slot, chosen_start;
+  // Output stage. The words wait a cycle in late_word, so that the CRC slot
+  // takes its sum from the CRC register, which holds it by then, and not
+  // through the CRC step.
+  logic [31:0] launch_word, late_word, crc, crc_sent, chosen_data;
+  logic [3:0] launch_code, late_code, chosen_code;
+  logic launch_crc_slot, launch_start, late_crc_slot, chosen_crc_slot, chosen_start;
   logic chosen_sync;
   send_t chosen_send;
 
@@ -294,6 +296,9 @@ module link_tx
       launch_code <= CODE_IDLE;
       launch_crc_slot <= 1'b0;
       launch_start <= 1'b0;
+      late_word <= IDLE_TRAIN;
+      late_code <= CODE_IDLE;
+      late_crc_slot <= 1'b0;
       word <= IDLE_TRAIN;
       code <= CODE_IDLE;
     end else begin
@@ -310,8 +315,11 @@ module link_tx
       launch_code <= chosen_code;
       launch_crc_slot <= chosen_crc_slot;
       launch_start <= chosen_start;
-      word <= launch_crc_slot ? ~crc_sent : launch_word;
-      code <= launch_code;
+      late_word <= launch_word;
+      late_code <= launch_code;
+      late_crc_slot <= launch_crc_slot;
+      word <= late_crc_slot ? ~crc : late_word;
+      code <= late_code;
     end
 
   always_ff @(posedge clk) begin
