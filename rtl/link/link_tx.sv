@@ -153,14 +153,16 @@ module link_tx
   // long, so the next one finds the head filled.
   assign verdict_take = !verdict_empty && (!head_valid || !up);
 
-  // every verdict that reaches the link while it is down belongs to frames from before the restart
+  // Every verdict that reaches the link while it is down belongs to frames
+  // from before the restart. The head takes the crossing's output whenever it
+  // holds no verdict, so its 139 enables do not wait for the empty compare,
+  // and head_valid tells whether the word taken was a verdict.
   always_ff @(posedge clk)
     if (reset) head_valid <= 1'b0;
-    else if (verdict_take) head_valid <= up;
-    else if (start_verdict || !up) head_valid <= 1'b0;
+    else head_valid <= up && (head_valid ? !start_verdict : !verdict_empty);
 
   always_ff @(posedge clk)
-    if (verdict_take) head <= verdict;
+    if (!head_valid || !up) head <= verdict;
 
   // The word is chosen a cycle ahead of the launch register, in two parts: a
   // record word, and which idle or marker constant, if any, takes its place. The
