@@ -117,7 +117,7 @@ module link_tx
 
   logic [3:0] next_code;
   logic next_crc_slot, next_start;
-  logic start_credit, start_verdict;
+  logic start_credit, start_verdict, start_record;
   logic sync_turn;
 
   always_ff @(posedge clk) verdict_event <= start_verdict;
@@ -147,6 +147,7 @@ module link_tx
   // the first credit or the credit interval.
   assign start_credit = up && record_idle && (credit_forced || (credit_changed && !head_valid));
   assign start_verdict = up && record_idle && !credit_forced && head_valid;
+  assign start_record = up && record_idle && (credit_forced || credit_changed || head_valid);
 
   // The head is refilled in the cycle after its record starts, which keeps
   // start_verdict off the crossing's read enable. The record is six words
@@ -172,11 +173,12 @@ module link_tx
   send_t next_send;
   logic [31:0] next_data;
 
-  // the record word is used only with SEND_DATA, so it skips the priority chain
+  // The record word is used only with SEND_DATA, so it skips the priority
+  // chain, and between records it is chosen as if one started.
   always_comb
-    if (start_credit) next_data = {RECORD_CREDIT, block_credits, slot_credits};
-    else if (start_verdict) next_data = {RECORD_VERDICT, 4'd0, head.status, head.sequence_number};
-    else next_data = record_word[1];
+    if (!record_idle) next_data = record_word[1];
+    else if (credit_forced || (credit_changed && !head_valid)) next_data = {RECORD_CREDIT, block_credits, slot_credits};
+    else next_data = {RECORD_VERDICT, 4'd0, head.status, head.sequence_number};
 
   always_comb begin
     next_send = SEND_IDLE;
@@ -192,11 +194,7 @@ module link_tx
       next_send = SEND_TRAIN;
     end else if (!send_ready) begin
       next_send = SEND_IDLE;
-    end else if (start_credit) begin
-      next_send = SEND_DATA;
-      next_code = CODE_START;
-      next_start = 1'b1;
-    end else if (start_verdict) begin
+    end else if (start_record) begin
       next_send = SEND_DATA;
       next_code = CODE_START;
       next_start = 1'b1;
@@ -247,14 +245,19 @@ module link_tx
   always_ff @(posedge clk) if (reset) reset_seen <= 1'b1;
 
   always_ff @(posedge clk)
-    if (reset_seen && !reset)
+    if (reset_seen && !reset) begin
       assert (record_idle == (record == IDLE_WORDS))
       else $error("link_tx: record_idle does not follow record");
+      assert (start_record == (start_credit || start_verdict))
+      else $error("link_tx: start_record differs from the two starts");
+    end
 `endif
 
-  // words 1 to 4 of a verdict leave through a shift register
+  // Words 1 to 4 of a verdict leave through a shift register. It is loaded
+  // in every cycle between records, which keeps its 128 enables off the
+  // record start.
   always_ff @(posedge clk)
-    if (start_verdict) begin
+    if (record_idle) begin
       record_word[1] <= {head.first_valid, 3'd0, head.first_rule, 6'd0, head.context_number};
       record_word[2] <= {head.rule_bitmap, head.first_offset};
       record_word[3] <= {head.match_count, 4'd0, head.length};
