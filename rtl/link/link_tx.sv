@@ -167,7 +167,9 @@ module link_tx
 
   // The word is chosen a cycle ahead of the launch register, in two parts: a
   // record word, and which idle or marker constant, if any, takes its place. The
-  // record start then stays off the path into the launch register.
+  // record start then stays off the path into the launch register. A record
+  // starts only from IDLE_WORDS, so the start is tested after the record
+  // states, which keeps it out of their terms.
   typedef enum logic [1:0] {SEND_DATA, SEND_MARK, SEND_TRAIN, SEND_IDLE} send_t;
 
   send_t next_send;
@@ -194,10 +196,6 @@ module link_tx
       next_send = SEND_TRAIN;
     end else if (!send_ready) begin
       next_send = SEND_IDLE;
-    end else if (start_record) begin
-      next_send = SEND_DATA;
-      next_code = CODE_START;
-      next_start = 1'b1;
     end else if (record == CREDIT_RECORD) begin
       next_code = CODE_END;
       next_crc_slot = 1'b1;
@@ -205,6 +203,10 @@ module link_tx
       next_send = SEND_DATA;
       next_code = record_index == 3'd5 ? CODE_END : CODE_DATA;
       next_crc_slot = record_index == 3'd5;
+    end else if (start_record) begin
+      next_send = SEND_DATA;
+      next_code = CODE_START;
+      next_start = 1'b1;
     end
   end
 
