@@ -95,7 +95,8 @@ module link_rx
     is_end <= lanes_code == CODE_END;
     is_idle <= lanes_code == CODE_IDLE;
     is_mark <= lanes_code == CODE_MARK;
-    is_unknown <= !(lanes_code inside {CODE_START, CODE_DATA, CODE_END, CODE_IDLE, CODE_MARK});
+    is_unknown <= !(lanes_code == CODE_START || lanes_code == CODE_DATA || lanes_code == CODE_END ||
+                    lanes_code == CODE_IDLE || lanes_code == CODE_MARK);
     header_length_bad <= lanes_word[11:0] == 12'd0 || lanes_word[11:0] > 12'(MAX_LENGTH);
     rotated_idle <= rotation_of_idle(lanes_code);
     train_word <= lanes_code == CODE_IDLE && lanes_word == IDLE_TRAIN;
