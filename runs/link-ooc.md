@@ -555,3 +555,191 @@ new register's input, which now takes `read_enable` through `fetch`, the
 pointer increment and the compare (6.48 ns on seed 2, thirteen LUT and carry
 steps). It was dropped. The whole design meets rx_sclk at 158.93 to
 172.68 MHz against 150 (runs/pnr-full.md, Release 1.5).
+
+
+### Release 1.6 link timing
+
+Release 1.6 adds the output `link_trained` to host_link. With it the placement
+moved, and the link alone (`rtl/link/ooc.sh`, same tools and settings as
+above) missed 200 MHz on rx_sclk on seeds 1 and 2, on tx_sclk on seeds 1 and
+3, and on core_clk on seed 2 (commit 95b4238). The worst path of every clock on
+every seed was read before any change, and every change below was timed on
+seeds 1 to 4 from its own commit.
+
+| Seed | rx_sclk before | rx_sclk after | tx_sclk before | tx_sclk after | core_clk before | core_clk after | ref_clk before | ref_clk after |
+|---|---|---|---|---|---|---|---|---|
+| 1 | **198.69 MHz** | 226.50 MHz | **198.89 MHz** | 229.20 MHz | 203.17 MHz | 240.38 MHz | 302.76 MHz | 267.52 MHz |
+| 2 | **191.72 MHz** | 214.32 MHz | 216.12 MHz | 228.52 MHz | **197.67 MHz** | 214.92 MHz | 291.38 MHz | 263.78 MHz |
+| 3 | 204.04 MHz | 214.59 MHz | **198.06 MHz** | 237.30 MHz | 204.04 MHz | 246.97 MHz | 312.70 MHz | 274.88 MHz |
+| 4 | 209.95 MHz | 206.57 MHz | 207.99 MHz | 214.36 MHz | 223.96 MHz | 231.86 MHz | 275.94 MHz | 255.04 MHz |
+
+The figures after come from commit e4fea38. Every clock meets 200 MHz on all
+four seeds, and no nextpnr run ends with an error. Seeds 5 to 8, run on the
+same commit for comparison only, gave rx_sclk 209.51 to 219.49 MHz, tx_sclk
+217.39 to 239.41 MHz and core_clk 210.00 to 242.90 MHz. The link takes 2,216
+TRELLIS_COMB and 1,732 flip-flops after packing, against 2,314 and 1,682
+before, with 50 LUT RAMs and 4 block RAMs both times.
+
+#### Receive framing
+
+On seeds 2 and 3 the worst rx_sclk path ran from `spare_count` through the data
+word checks into the enables of the spare block registers, and on seed 1 from
+the word flags through `violation` into the reset of `in_frame`:
+
+```
+Info:   clk-to-q  0.40  0.40 Source receiver.spare_count_TRELLIS_FF_Q.Q
+Info:    routing  0.86  2.01 Net free_valid_LUT4_B_Z_LUT4_Z_B[3] (31,15) -> (30,14)
+Info:    routing  0.65  3.64 Net receiver.block_needed_LUT4_A_Z[1] (30,14) -> (30,16)
+Info:    routing  0.64  5.22 Net receiver.spare[0]_TRELLIS_FF_Q_CE (29,17) -> (31,17)
+Info:      setup  0.00  5.22 Source receiver.spare[0]_TRELLIS_FF_Q_8.CE
+```
+
+The two spare blocks now form a ring with a read and a write index, so a pop
+moves only the read index and the spare registers are enabled by the free block
+take alone. A violation no longer closes the frame. The link_event that it sets
+stops every later word from acting until the restart, which clears `in_frame`,
+so no output changes. An unknown frame code is decoded beside the word register
+(commit 28fd970).
+
+#### Descriptor queue
+
+The queue's fetch read `written_pointer != read_pointer` in front of the clock
+enables of its four block RAMs. The flag `available` now holds that compare.
+Its next value is one of two compares of registers, against `read_pointer` and
+against `read_ahead` (a register holding `read_pointer + 1`), chosen by fetch.
+Because the read pointer never passes the written one, a pending write always
+leaves an entry, so `write_pending` simply sets the flag. Fetch is then one LUT
+from the flag and the take. The room flags are chosen by `read_enable` between
+two values computed from registers alone (commit b7dc1e5). Simulation
+assertions check that the flag equals the compare, that `read_ahead` follows
+`read_pointer`, and that one address is never fetched and written in the same
+cycle.
+
+#### Transmit word
+
+On b7dc1e5 the worst tx_sclk path of seeds 1 to 3 was the word of the CRC
+slot, from the CRC register through its step and the last word's term into
+`word` (4.48 to 5.01 ns, seed 2 below), and it stayed among the worst paths
+after the record start was shortened:
+
+```
+Info:   clk-to-q  0.40  0.40 Source transmitter.crc_TRELLIS_FF_Q_23.Q
+Info:    routing  0.91  2.19 Net transmitter.crc_sent_PFUMX_Z_4_C0_LUT4_Z_D_LUT4_D_Z_LUT4_Z_D[3] (43,15) -> (46,16)
+Info:    routing  0.66  4.71 Net transmitter.crc_sent[1] (46,15) -> (46,14)
+Info:      setup  0.00  5.01 Source transmitter.word_TRELLIS_FF_Q.DI
+Info: 1.29 ns logic, 3.72 ns routing
+```
+
+This is the trial described in "Transmit word chosen a cycle ahead", written
+again. The words wait a cycle in `late_word`, and the CRC slot takes `~crc`,
+which holds the same sum by then, through one LUT (commit 6f4a1c3). Every
+transmit word leaves one tx_sclk cycle later. The wire format does not change.
+
+#### Verdict head and record start
+
+On seeds 1 to 3 the worst tx_sclk path ran from the verdict crossing's empty
+compare through `verdict_take` into the enables of `head_valid` and the 139
+head flip-flops:
+
+```
+Info:   clk-to-q  0.40  0.40 Source transmitter.verdict_crossing.write_gray_at_read_TRELLIS_FF_Q_1.Q
+Info:    routing  1.25  3.37 Net transmitter.verdict_crossing.read_enable_LUT4_Z_D[3] (33,11) -> (44,6)
+Info:    routing  1.01  4.56 Net transmitter.verdict_take (44,6) -> (34,7)
+Info:      setup  0.00  5.03 Source transmitter.head_valid_TRELLIS_FF_Q.CE
+```
+
+The take no longer waits for `start_verdict`, so the head is refilled in the
+cycle after its record starts, which a six-word record leaves unseen. The head
+then loads the crossing's output whenever it holds no verdict, and only
+`head_valid` depends on the empty flag (commit badb394). On seed 4 the worst
+path ran from `credit_changed` through the record start and the priority chain
+into `chosen_data`. The record start now reads two flags kept with the record
+state, `record_idle` and `credit_forced` (the first credit or the credit
+interval), and the record word is chosen from those flags apart from the chain
+of idle and marker words (commit eed12a8). The record word shift register is
+loaded in every cycle between records instead of on `start_verdict`, a single
+`start_record` replaces the pair of starts in the word choice (commit 9224689),
+and the start is tested after the record states (commit f733498). Synthesis
+does not know that `record_idle` follows `record`, and with the start tested
+first it kept the start in the terms of `next_code` and the CRC slot.
+Simulation assertions check `record_idle` against `record` and `start_record`
+against the two starts.
+
+| Commit | Seed 1 rx / tx / core | Seed 2 rx / tx / core | Seed 3 rx / tx / core | Seed 4 rx / tx / core |
+|---|---|---|---|---|
+| 95b4238, before | 198.69 / 198.89 / 203.17 | 191.72 / 216.12 / 197.67 | 204.04 / 198.06 / 204.04 | 209.95 / 207.99 / 223.96 |
+| b7dc1e5, queue flag | 210.44 / 204.96 / 226.60 | 202.31 / 199.56 / 217.68 | 212.90 / 223.16 / 217.11 | 216.17 / 219.73 / 234.91 |
+| 28fd970, framing | 218.05 / 212.09 / 222.77 | 232.77 / 199.20 / 203.38 | 211.60 / 194.97 / 225.38 | 225.02 / 209.56 / 226.96 |
+| eed12a8, record flags | 228.21 / 212.86 / 245.82 | 231.05 / 201.53 / 238.49 | 234.69 / 207.21 / 238.15 | 236.07 / 202.18 / 248.51 |
+| 6f4a1c3, CRC slot | 212.40 / 240.21 / 218.77 | 213.63 / 235.85 / 219.30 | 210.88 / 224.52 / 209.12 | 222.92 / 210.04 / **181.75** |
+| badb394, head | 212.90 / 205.51 / 222.12 | 221.29 / 204.33 / 233.10 | 227.79 / 212.59 / 234.25 | 219.35 / 219.06 / 222.92 |
+| 9224689, start_record | 223.31 / 214.59 / 228.83 | 202.68 / 205.13 / 243.19 | 219.68 / 231.70 / 237.53 | 212.45 / 214.22 / 253.04 |
+| f733498, start tested last | 230.20 / 212.72 / 226.45 | 224.97 / 242.42 / 219.30 | 218.67 / 235.57 / 219.59 | 222.77 / 232.56 / 230.04 |
+| e4fea38, code decode for Icarus | 226.50 / 229.20 / 240.38 | 214.32 / 228.52 / 214.92 | 214.59 / 237.30 / 246.97 | 206.57 / 214.36 / 231.86 |
+
+Figures are in MHz. Commit e4fea38 writes the unknown code decode with plain
+compares, the same logic, because Icarus rejects `inside`, and the placement
+moved with it. The tx_sclk misses of b7dc1e5 and 28fd970 were on the
+CRC slot and the record start, and the core_clk miss of 6f4a1c3 is the
+crossing path described below.
+
+#### Checks
+
+On commit e4fea38, `make lint` was clean, `TB_JOBS=4 tb/run.sh ci` passed
+108 of 108 (the 59 scenarios with no assertion error, among them `bad_crc`,
+`link_restart`, `reset_rx`, `reset_tx`, `resets`, `restart_drain` and
+`credit_crc_error`), `tb/run.sh selftest` passed 47 of 47, `make
+icarus-build` passed, and after `make synth`, `TB_JOBS=4 tb/run.sh netlist`
+passed both scenarios on the synthesized netlist (netlist_smoke 36 checks,
+netlist_windows 52). The same CI set had passed on f733498. The first
+four-state build of f733498 failed on `inside`, which e4fea38 replaces.
+
+With `write_pending` left out of the next value of `available` (queue of
+b7dc1e5), `traffic_64` reported the flag assertion 160 times, once for each
+descriptor, while every check of the run still passed. With `record_idle` left
+low after a credit record (link_tx of 6f4a1c3), the `record_idle` assertion
+fired from 19.5 µs on and the run failed. Both files were restored. `make
+formal` does not cover the link, and the shared crossing FIFO did not change.
+
+#### Attempts not kept
+
+A copy of fetch for each block RAM of the queue, kept with `(* keep *)` on its
+wire, was in the first run. Yosys merged the four copies, and one LUT drove all
+four CEB pins in the netlist, as before. It was dropped.
+
+The first three trial runs, ahead of the commits above, also wrote the verdict crossing's write enable as
+`release_valid` alone, because the crossing ignores a write while it is full.
+They gave core_clk 225.99 to 257.60 MHz. The logic is the same, so the change
+was dropped as placement alone, and 6f4a1c3 without it gave the 181.75 MHz
+above.
+
+`start_record` and the record word chosen from the flags, without the shift
+register change, gave tx_sclk 234.41, 222.07, 199.72 and 225.48 MHz. Seed 3
+missed from `record_idle` through `start_credit` into `chosen_code`. It was not
+committed, and 9224689 and f733498 followed.
+
+#### Open
+
+The worst core_clk path on every seed of e4fea38, and of every run above, is
+inside the shared crossing FIFO of the verdicts. It runs from the full compare
+of the synchronized read pointer through the write accept, which drives the
+write enables of 35 LUT RAMs and the write pointer's enables (seed 2):
+
+```
+Info:   clk-to-q  0.40  0.40 Source transmitter.verdict_crossing.write_gray_TRELLIS_FF_Q_3.Q
+Info:    routing  1.18  3.26 Net release_ready (38,14) -> (45,7)
+Info:    routing  1.21  4.65 Net release_valid_LUT4_C_Z (45,7) -> (39,13)
+Info:      setup  0.00  4.65 Source transmitter.verdict_crossing.write_gray_TRELLIS_FF_Q_4.CE
+Info: 1.06 ns logic, 3.59 ns routing
+```
+
+It moved from 181.75 to 257.60 MHz over these runs with no change to its logic.
+The descriptor crossing's write accept is the same path on rx_sclk. It is the
+worst rx_sclk path of e4fea38 on seeds 1, 3 and 4 (4.41 to 4.84 ns), and on
+seed 4 the accept LUT was placed nine columns from the write pointer. On seed 2
+the worst is the receive CRC compare into the descriptor's error flag
+(4.67 ns). A full flag held in a register, equal to the compare, would
+need the first synchronizer stage of the other side's pointer, so the shared
+FIFO was not changed. In the whole design core_clk runs at 90 MHz and rx_sclk
+at 150 MHz. The place and route of the whole design was not run on these
+commits.
