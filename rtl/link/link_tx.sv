@@ -101,13 +101,10 @@ module link_tx
 
   // a change or the credit interval is acted on one word late, which keeps the compare
   // off the path into the output word
-  logic credit_due;
   logic [5:0] words_since_credit;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     credit_changed <= block_credits != block_credits_sent || slot_credits != slot_credits_sent;
-    credit_due <= words_since_credit >= 6'd57;
-  end
 
   // record sequencing
 
@@ -115,12 +112,12 @@ module link_tx
   record_t record;
   logic [2:0] record_index;
   logic [31:0] record_word [1:4];
-  logic first_credit;
+  logic first_credit, credit_forced, record_idle;
   logic [10:0] train_count;
 
   logic [3:0] next_code;
   logic next_crc_slot, next_start;
-  logic start_credit, start_verdict;
+  logic start_credit, start_verdict, start_record;
   logic sync_turn;
 
   always_ff @(posedge clk) verdict_event <= start_verdict;
@@ -145,31 +142,48 @@ module link_tx
   verdict_t head;
   logic head_valid;
 
-  assign start_credit = up && record == IDLE_WORDS &&
-                        (first_credit || credit_due || (credit_changed && !head_valid));
-  assign start_verdict = up && record == IDLE_WORDS && !start_credit && head_valid;
-  assign verdict_take = !verdict_empty && (!head_valid || start_verdict || !up);
+  // The record start reads two flags kept with the record state, so that it
+  // is one LUT deep. record_idle is record == IDLE_WORDS, and credit_forced is
+  // the first credit or the credit interval.
+  assign start_credit = up && record_idle && (credit_forced || (credit_changed && !head_valid));
+  assign start_verdict = up && record_idle && !credit_forced && head_valid;
+  assign start_record = up && record_idle && (credit_forced || credit_changed || head_valid);
 
-  // every verdict that reaches the link while it is down belongs to frames from before the restart
+  // The head is refilled in the cycle after its record starts, which keeps
+  // start_verdict off the crossing's read enable. The record is six words
+  // long, so the next one finds the head filled.
+  assign verdict_take = !verdict_empty && (!head_valid || !up);
+
+  // Every verdict that reaches the link while it is down belongs to frames
+  // from before the restart. The head takes the crossing's output whenever it
+  // holds no verdict, so its 139 enables do not wait for the empty compare,
+  // and head_valid tells whether the word taken was a verdict.
   always_ff @(posedge clk)
     if (reset) head_valid <= 1'b0;
-    else if (verdict_take) head_valid <= up;
-    else if (start_verdict || !up) head_valid <= 1'b0;
+    else head_valid <= up && (head_valid ? !start_verdict : !verdict_empty);
 
   always_ff @(posedge clk)
-    if (verdict_take) head <= verdict;
+    if (!head_valid || !up) head <= verdict;
 
   // The word is chosen a cycle ahead of the launch register, in two parts: a
   // record word, and which idle or marker constant, if any, takes its place. The
-  // record start then stays off the path into the launch register.
+  // record start then stays off the path into the launch register. A record
+  // starts only from IDLE_WORDS, so the start is tested after the record
+  // states, which keeps it out of their terms.
   typedef enum logic [1:0] {SEND_DATA, SEND_MARK, SEND_TRAIN, SEND_IDLE} send_t;
 
   send_t next_send;
   logic [31:0] next_data;
 
+  // The record word is used only with SEND_DATA, so it skips the priority
+  // chain, and between records it is chosen as if one started.
+  always_comb
+    if (!record_idle) next_data = record_word[1];
+    else if (credit_forced || (credit_changed && !head_valid)) next_data = {RECORD_CREDIT, block_credits, slot_credits};
+    else next_data = {RECORD_VERDICT, 4'd0, head.status, head.sequence_number};
+
   always_comb begin
     next_send = SEND_IDLE;
-    next_data = record_word[1];
     next_code = CODE_IDLE;
     next_crc_slot = 1'b0;
     next_start = 1'b0;
@@ -182,16 +196,6 @@ module link_tx
       next_send = SEND_TRAIN;
     end else if (!send_ready) begin
       next_send = SEND_IDLE;
-    end else if (start_credit) begin
-      next_send = SEND_DATA;
-      next_data = {RECORD_CREDIT, block_credits, slot_credits};
-      next_code = CODE_START;
-      next_start = 1'b1;
-    end else if (start_verdict) begin
-      next_send = SEND_DATA;
-      next_data = {RECORD_VERDICT, 4'd0, head.status, head.sequence_number};
-      next_code = CODE_START;
-      next_start = 1'b1;
     end else if (record == CREDIT_RECORD) begin
       next_code = CODE_END;
       next_crc_slot = 1'b1;
@@ -199,34 +203,63 @@ module link_tx
       next_send = SEND_DATA;
       next_code = record_index == 3'd5 ? CODE_END : CODE_DATA;
       next_crc_slot = record_index == 3'd5;
+    end else if (start_record) begin
+      next_send = SEND_DATA;
+      next_code = CODE_START;
+      next_start = 1'b1;
     end
   end
 
   always_ff @(posedge clk)
     if (reset || restart || !up) begin
       record <= IDLE_WORDS;
+      record_idle <= 1'b1;
       record_index <= '0;
       words_since_credit <= '0;
       first_credit <= 1'b1;
+      credit_forced <= 1'b1;
     end else begin
       if (words_since_credit != 6'd63) words_since_credit <= words_since_credit + 6'd1;
+      credit_forced <= (first_credit && !start_credit) || words_since_credit >= 6'd57;
       if (start_credit) begin
         record <= CREDIT_RECORD;
+        record_idle <= 1'b0;
         first_credit <= 1'b0;
         words_since_credit <= 6'd1;
       end else if (start_verdict) begin
         record <= VERDICT_RECORD;
+        record_idle <= 1'b0;
         record_index <= 3'd1;
       end else if (record == CREDIT_RECORD || (record == VERDICT_RECORD && record_index == 3'd5)) begin
         record <= IDLE_WORDS;
+        record_idle <= 1'b1;
       end else if (record == VERDICT_RECORD) begin
         record_index <= record_index + 3'd1;
       end
     end
 
-  // words 1 to 4 of a verdict leave through a shift register
+`ifndef SYNTHESIS
+  // checked from the first reset on
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) if (reset) reset_seen <= 1'b1;
+
   always_ff @(posedge clk)
-    if (start_verdict) begin
+    if (reset_seen && !reset) begin
+      assert (record_idle == (record == IDLE_WORDS))
+      else $error("link_tx: record_idle does not follow record");
+      assert (start_record == (start_credit || start_verdict))
+      else $error("link_tx: start_record differs from the two starts");
+    end
+`endif
+
+  // Words 1 to 4 of a verdict leave through a shift register. It is loaded
+  // in every cycle between records, which keeps its 128 enables off the
+  // record start.
+  always_ff @(posedge clk)
+    if (record_idle) begin
       record_word[1] <= {head.first_valid, 3'd0, head.first_rule, 6'd0, head.context_number};
       record_word[2] <= {head.rule_bitmap, head.first_offset};
       record_word[3] <= {head.match_count, 4'd0, head.length};
@@ -251,10 +284,12 @@ module link_tx
       end
     end
 
-  // output stage, with the CRC of the words already sent
-  logic [31:0] launch_word, crc, crc_sent, chosen_data;
-  logic [3:0] launch_code, chosen_code;
-  logic launch_crc_slot, launch_start, chosen_crc_slot, chosen_start;
+  // Output stage. The words wait a cycle in late_word, so that the CRC slot
+  // takes its sum from the CRC register, which holds it by then, and not
+  // through the CRC step.
+  logic [31:0] launch_word, late_word, crc, crc_sent, chosen_data;
+  logic [3:0] launch_code, late_code, chosen_code;
+  logic launch_crc_slot, launch_start, late_crc_slot, chosen_crc_slot, chosen_start;
   logic chosen_sync;
   send_t chosen_send;
 
@@ -268,6 +303,9 @@ module link_tx
       launch_code <= CODE_IDLE;
       launch_crc_slot <= 1'b0;
       launch_start <= 1'b0;
+      late_word <= IDLE_TRAIN;
+      late_code <= CODE_IDLE;
+      late_crc_slot <= 1'b0;
       word <= IDLE_TRAIN;
       code <= CODE_IDLE;
     end else begin
@@ -284,8 +322,11 @@ module link_tx
       launch_code <= chosen_code;
       launch_crc_slot <= chosen_crc_slot;
       launch_start <= chosen_start;
-      word <= launch_crc_slot ? ~crc_sent : launch_word;
-      code <= launch_code;
+      late_word <= launch_word;
+      late_code <= launch_code;
+      late_crc_slot <= launch_crc_slot;
+      word <= late_crc_slot ? ~crc : late_word;
+      code <= late_code;
     end
 
   always_ff @(posedge clk) begin
