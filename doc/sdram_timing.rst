@@ -171,13 +171,13 @@ run compares their routed delays with the budget.
 
    * - Transfer
      - Budget
-     - Routed delay, seeds 1 to 4 of the release 1.5 run
+     - Routed delay, seeds 1 to 4 of the release 1.6 run
    * - ``sdram_clk`` to ``sdram_capture_clk`` (write data, enables)
      - PHASE − tCLK − 0.1 setup = 3.77 ns
-     - 1.33 to 1.99 ns
+     - 1.37 to 1.83 ns
    * - ``sdram_capture_clk`` to ``sdram_clk`` (read data)
      - T − PHASE − tCLK = 5.53 ns
-     - 1.23 to 1.65 ns
+     - 1.40 to 2.53 ns
 
 Each enable and data register has a single load and no logic before its I/O
 cell, so the placer keeps it next to the pin. A single shared enable with an

@@ -665,7 +665,57 @@ placement.
 
 ### Placement
 
-runs/placement.png shows the placement of seed 1 of run 21.
+runs/placement.png showed the placement of seed 1 of run 21 until release
+1.6.
+
+## Release 1.6
+
+Release 1.6 counts a restart once when a core reset joins it
+(runs/restart-join.md), reads LINK_STATUS and LINK_SKEW as 0 from the register
+side while the rx reset is held, and shortens the link's receive queue fetch,
+receive framing, transmit record start, verdict head and CRC slot so that the
+link alone meets 200 MHz on every clock (runs/link-ooc.md, Release 1.6 link
+timing). Pins, clocks, PLL settings and the floorplan did not change; `git
+diff 9c8455f -- constr/ rtl/top/clock_gen.sv` is empty. Run 22 was `make pnr`
+on 95b4238, the count mend and the status read without the link timing work,
+to learn early whether they close; run 23 is the release run of `make full`
+from a clean checkout of 5ba6f8a (runs/release-1.6.md).
+
+| Clock (target) | Release 1.5 (run 21) | Run 22 (95b4238) | Release 1.6 (run 23) |
+|---|---|---|---|
+| core_clk (90 MHz) | 103.84, 102.70, 104.25, 103.00 | 106.96, 99.87, 103.86, 103.57 | 105.73, 105.59, 107.30, 106.68 |
+| sdram_clock (100 MHz) | 135.83, 125.85, 126.63, 128.25 | 127.18, 125.11, 110.22, 128.55 | 130.63, 130.06, 118.64, 128.04 |
+| rx_sclk (150 MHz) | 164.66, 158.93, 163.67, 172.68 | 160.05, 167.22, 170.10, 176.74 | 166.14, 175.53, 161.55, 164.28 |
+| tx_sclk (150 MHz) | 177.05, 175.75, 159.39, 163.77 | 175.78, 164.96, 172.77, 169.78 | 203.62, 201.45, 201.37, 226.04 |
+| reg_clk (50 MHz) | 88.59, 94.14, 93.91, 96.08 | 93.01, 94.47, 89.22, 96.60 | 96.12, 87.09, 96.85, 94.14 |
+| hold violations | 0 | 0 | 0 |
+| core_clk to tx_sclk crossing | 3.16 to 3.59 ns of 6.67 | 4.14 to 4.67 ns of 6.67 | 4.38 to 4.73 ns of 6.67 |
+| sdram_clock to sdram_capture_clk | 1.99, 1.33, 1.68, 1.76 ns of 3.77 | 1.83, 1.99, 1.34, 1.97 ns of 3.77 | 1.83, 1.76, 1.53, 1.37 ns of 3.77 |
+| sdram_capture_clk to sdram_clock | 1.65, 1.23, 1.23, 1.23 ns of 5.53 | 2.26, 2.01, 2.53, 1.66 ns of 5.53 | 1.67, 1.40, 2.53, 2.45 ns of 5.53 |
+| TRELLIS_COMB, TRELLIS_FF | 45,512, 30,436 | 45,492, 30,441 | 45,446, 30,489 |
+| block RAMs | 141 | 141 | 141 |
+
+```
+4 of 4 runs meet every clock and hold
+core_clk worst 105.59 MHz (build/pnr-seed2/current) against the floor of 94.33 MHz, 0 of 4 runs below it
+| core_clk | tx_sclk | Gray | 4.73 | 6.67 | PASS | link.control.up_TRELLIS_FF_Q to link.tx_control_sync.stage1_TRELLIS_FF_Q_1 |
+| sdram_capture_clk | sdram_clock | fixed phase | 2.53 | 5.53 | PASS | sdram_dq_TRELLIS_IO_B_21$IOL to store.dq_in_q_TRELLIS_FF_Q_20 |
+```
+
+Both runs meet every clock and hold on every seed, with core_clk 5.9 % or
+more above the floor in run 22 and 11.9 % or more in run 23. The worst
+core_clk paths of run 23 are an engine's state loop (seeds 1, 3 and 4, 9.32
+to 9.46 ns, one of them into the tally's reset) and the dispatcher's age
+queue into the insert slot (seed 2, 9.47 ns), in units that release 1.6 did
+not change. tx_sclk gained 24 MHz or more on every seed with the link's
+transmit changes. The slowest crossing from core_clk to tx_sclk now leaves
+the link control's `up` and `trained` flip-flops, which also feed the
+restart flags in the core, at 4.38 to 4.73 ns of its 6.67 ns bound, against
+3.16 to 3.59 ns in release 1.5; both are quasi-static levels.
+
+### Placement
+
+runs/placement.png shows the placement of seed 1 of run 23.
 
 ## Not covered
 
