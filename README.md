@@ -185,10 +185,10 @@ These are the known issues. Work may land with them, and each has its reason.
 CI (`.ci/run`) runs lint, the Python tests, the pin check, the testbench CI
 set, the build of the four-state testbench, the engine and dispatcher
 testbenches, synthesis with its block RAM check, packing for the device with
-`nextpnr-ecp5 --pack-only`, and the planted faults. It passed in 987 s on a
-clean checkout of 0c47872, which holds release 1.5 and its records, with an
-empty HOME and the machine otherwise idle (108 testbench checks, 497 Python
-tests, 8 of 8 planted faults caught). Place and route, the Murphi models, the
+`nextpnr-ecp5 --pack-only`, and the planted faults. It passed in 892 s on a
+clean checkout of the release commit 5ba6f8a, with an empty HOME and the
+machine otherwise idle (112 testbench checks, 497 Python tests, 8 of 8
+planted faults caught). Place and route, the Murphi models, the
 equivalence checks, the four-state run, coverage, the netlist smoke test, the
 rate runs, the SDRAM rate bench, the long dispatcher runs and the field image
 are outside CI.

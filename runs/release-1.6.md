@@ -57,3 +57,8 @@ seeds 1 and 3 and on core_clk on seed 2; the link timing changes that
 followed are in runs/link-ooc.md. A first form of the unknown-code decode
 used `inside`, which the four-state build under Icarus refused (f733498); it
 is written with plain compares in e4fea38. Nothing failed in the release run.
+
+CI (`.ci/run`) passed in 892 s on a clean clone of 5ba6f8a with an empty
+HOME: 497 Python tests, 112 testbench checks with the four `join_*` lines,
+the engine and dispatcher testbenches, synthesis, packing and 8 of 8 planted
+faults caught.
