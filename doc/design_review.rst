@@ -549,9 +549,7 @@ A row whose test does not exist yet says so.
        trained skews for as long as the rx domain was held in reset, because
        their source flops were reset on the stopped ``rx_sclk``.
      - Both registers read 0 on the register side while ``rx_reset``, brought
-       into the ``reg`` domain, is asserted. Clearing the receiver's flops
-       asynchronously instead moved the link's placement and cost it its
-       200 MHz margin timed alone.
+       into the ``reg`` domain, is asserted.
      - Testbench scenario ``clock_loss_status``, 40 reads during a 150 µs stop
    * - CL-26
      - medium
